@@ -1,0 +1,497 @@
+..  ---------------------------------------------------------------------
+..  interface.rst             Ports, records, registers and ordering
+..  ---------------------------------------------------------------------
+
+==============================
+Grazingland-BEX interface
+==============================
+
+1 Overview
+==========
+
+Grazingland-BEX takes a stream of 256-bit input words from the host, expands
+the array references in it into trapezoids, cuts every trapezoid at the three
+strip edges, and returns the pieces on four 128-bit strip outputs, band by
+band and in increasing key within each band. The block has three clock
+domains (``clk_core``, ``clk_fabric``, ``tck``), each with its own reset.
+
+All figures below are exact and are the ones that the testbench and the
+reference model check. Coordinates are 20-bit unsigned values, and every sum
+and difference of coordinates is taken modulo 2\ :sup:`20`. The host keeps
+every final coordinate of every piece inside 0 to 2\ :sup:`20` - 1 without
+wrap, and the result is not specified when it does not.
+
+2 Top-level ports
+=================
+
+The ports of ``bex_top`` are listed below. A port is synchronous to the clock
+in its column and follows the timing budget of the specification.
+
+.. table:: Top-level ports
+
+   =================== ===== ====== =========== ==========================================
+   Port                Dir   Width  Clock       Function
+   =================== ===== ====== =========== ==========================================
+   ``clk_core``        in    1                  core clock, 1.40 GHz
+   ``clk_fabric``      in    1                  fabric clock, 800 MHz
+   ``rst_core_n``      in    1      async       core reset, active low
+   ``rst_fabric_n``    in    1      async       fabric reset, active low
+   ``in_valid``        in    1      clk_core    input word valid
+   ``in_ready``        out   1      clk_core    input word accepted when both are high
+   ``in_data``         in    256    clk_core    input word (section 4)
+   ``outN_valid``      out   1      clk_core    strip N record valid, N = 0 to 3
+   ``outN_ready``      in    1      clk_core    strip N record accepted when both are high
+   ``outN_last``       out   1      clk_core    last record of a band
+   ``outN_data``       out   128    clk_core    trapezoid record (section 3)
+   ``ahb_hsel``        in    1      clk_fabric  AHB-Lite slave select
+   ``ahb_haddr``       in    12     clk_fabric  byte address
+   ``ahb_htrans``      in    2      clk_fabric  transfer type
+   ``ahb_hwrite``      in    1      clk_fabric  write when high
+   ``ahb_hsize``       in    3      clk_fabric  transfer size
+   ``ahb_hburst``      in    3      clk_fabric  burst type, not used
+   ``ahb_hprot``       in    4      clk_fabric  protection, not used
+   ``ahb_hwdata``      in    32     clk_fabric  write data
+   ``ahb_hready``      in    1      clk_fabric  bus ready
+   ``ahb_hreadyout``   out   1      clk_fabric  slave ready
+   ``ahb_hrdata``      out   32     clk_fabric  read data
+   ``ahb_hresp``       out   1      clk_fabric  ERROR when high
+   ``irq``             out   1      clk_fabric  interrupt, active high
+   ``tck``             in    1                  test clock, 50 MHz
+   ``trst_n``          in    1      async       TAP reset, active low
+   ``tms``             in    1      tck         TAP mode select
+   ``tdi``             in    1      tck         TAP data in
+   ``tdo``             out   1      tck         TAP data out, changes on the falling edge
+   ``scan_en``         in    1      clk_core    scan shift enable
+   ``scan_in``         in    60     clk_core    scan chain inputs
+   ``scan_out``        out   60     clk_core    scan chain outputs
+   =================== ===== ====== =========== ==========================================
+
+3 Trapezoid record
+==================
+
+A trapezoid has a horizontal bottom base at ``y_bottom`` and a horizontal top
+base at ``y_top``, with ``y_top`` > ``y_bottom``. Its left side runs from
+(``x_bottom_left``, ``y_bottom``) to (``x_top_left``, ``y_top``) and its right
+side from (``x_bottom_right``, ``y_bottom``) to (``x_top_right``, ``y_top``).
+Each side is vertical or at 45 degrees, so ``x_top_left`` - ``x_bottom_left``
+and ``x_top_right`` - ``x_bottom_right`` are each -h, 0 or +h, where h is
+``y_top`` - ``y_bottom``. A base may have zero length (a triangle), and
+``x_bottom_left`` <= ``x_bottom_right`` and ``x_top_left`` <= ``x_top_right``.
+
+.. table:: Trapezoid record fields
+
+   ============ ================== ==========================================
+   Bits         Field              Meaning
+   ============ ================== ==========================================
+   [127:120]    ``tag``            carried unchanged from the cell definition
+   [119:100]    ``y_bottom``       bottom base
+   [99:80]      ``y_top``          top base
+   [79:60]      ``x_bottom_left``  left end of the bottom base
+   [59:40]      ``x_bottom_right`` right end of the bottom base
+   [39:20]      ``x_top_left``     left end of the top base
+   [19:0]       ``x_top_right``    right end of the top base
+   ============ ================== ==========================================
+
+The sort key is 32 bits: ``y_bottom`` above the upper 12 bits of
+``x_bottom_left`` (record bits [119:100] and [79:68]).
+
+An empty band is sent as one record with ``last`` set, ``y_bottom`` equal to
+``20'hFFFFF`` and every other field zero. Its top is below its bottom, so no
+trapezoid can take this form.
+
+4 Input words
+=============
+
+Every input word carries an opcode in bits [255:252] and its payload in bits
+[135:0]. Bits [251:136] are ignored. A word with any other opcode is accepted
+and has no effect.
+
+.. table:: Input word opcodes
+
+   ======== ================ ==================================================
+   Opcode   Word             Payload
+   ======== ================ ==================================================
+   0        no operation     none
+   1        definition load  [135:128] cache address, [127:0] trapezoid
+   2        array reference  table below
+   3        band end         none
+   4        swath start      none (the strip edges come from the registers)
+   ======== ================ ==================================================
+
+A definition load writes one trapezoid of a cell into every lane's 256-entry
+definition cache. Its coordinates are offsets from the cell origin.
+
+.. table:: Array reference payload
+
+   ========== ================ =================================================
+   Bits       Field            Meaning
+   ========== ================ =================================================
+   [7:0]      ``cell_start``   cache address of the cell's first trapezoid
+   [16:8]     ``cell_count``   trapezoids in the cell, 0 to 256
+   [19:17]    ``orientation``  section 5.2
+   [39:20]    ``origin_x``     x of the placement at column 0
+   [59:40]    ``origin_y``     y of the placement at row 0
+   [71:60]    ``columns``      placements in x, 0 to 4095
+   [83:72]    ``rows``         placements in y, 0 to 4095
+   [103:84]   ``column_pitch`` x step between columns
+   [123:104]  ``row_pitch``    y step between rows
+   [135:124]  reserved         ignored
+   ========== ================ =================================================
+
+A reference with zero columns, rows or cell count produces nothing. The cell's
+trapezoids are read from cache addresses ``cell_start`` to ``cell_start`` +
+``cell_count`` - 1, taken modulo 256.
+
+Definition loads take effect in stream order. A reference reads the
+definitions that precede it in the stream and never one that follows it, in
+every lane and under any back-pressure.
+
+5 Expansion
+===========
+
+5.1 Placements and the lane that expands them
+---------------------------------------------
+
+The placement at column c and row r has its origin at
+(``origin_x`` + c x ``column_pitch``, ``origin_y`` + r x ``row_pitch``).
+Strip k covers x from edge k to edge k+1, where edge 0 is 0 and edge 4 is
+2\ :sup:`20` - 1 and edges 1 to 3 come from the registers at the swath start.
+The host keeps edge 1 <= edge 2 <= edge 3.
+
+Every reference is given to all four lanes. Lane k expands exactly the
+columns whose origin x lies in strip k, taken as the half-open range
+[edge k, edge k+1) for k = 0 to 2 and [edge 3, 2\ :sup:`20`) for k = 3, so
+that each column is expanded by exactly one lane. A reference whose columns
+spread over several strips is therefore expanded by several lanes at once.
+
+5.2 Orientation
+---------------
+
+Each trapezoid of the cell is turned about the cell origin and then translated
+to the placement's origin. The orientation maps a point (x, y) of the cell as
+follows.
+
+.. table:: Orientations
+
+   ===== =========== ================= ====================
+   Code  Name        Maps (x, y) to    Quarter turn
+   ===== =========== ================= ====================
+   0     R0          (x, y)            no
+   1     R90         (-y, x)           yes
+   2     R180        (-x, -y)          no
+   3     R270        (y, -x)           yes
+   4     MX          (x, -y)           no
+   5     MX90        (y, x)            yes
+   6     MY          (-x, y)           no
+   7     MY90        (-y, -x)          yes
+   ===== =========== ================= ====================
+
+Without a quarter turn the four corners are mapped and the record is formed
+again from them, so that its bases stay horizontal and its left ends stay on
+the left.
+
+With a quarter turn the bases become vertical. The mapped shape is a convex
+quadrilateral with two vertical sides, and it is split at the distinct y
+values of its four corners into at most three trapezoids with horizontal
+bases. Each split piece is the slice of the shape between two consecutive
+distinct levels, and a slice of zero height is not produced. Every piece keeps
+the tag of its definition.
+
+5.3 Cutting at strip edges
+--------------------------
+
+Every trapezoid from the orientation step is cut at the edges of the strips
+that it overlaps. For strip k the piece is the part of the trapezoid with x
+in the closed range [edge k, edge k+1]. Where a slanted side of the trapezoid
+crosses x = edge k or x = edge k+1 strictly between its bases, the piece is
+split horizontally at the height of the crossing, so that each part is again a
+trapezoid with horizontal bases. The split levels of strip k are therefore the
+two bases and the crossings of both slanted sides with that strip's own two
+edges, and no other level splits a piece of strip k.
+
+A part is sent only if its area is positive: its height is positive and at
+least one of its bases has positive length. A trapezoid that lies exactly on
+an edge thus gives no zero-width piece to the strip beside it.
+
+Each piece is sent to the strip that it was cut for, tagged with that strip
+and with the band number of its reference.
+
+6 Bands and output order
+========================
+
+A band is the stream of references between two band ends. The first band of
+a swath starts after its swath start. Every piece of band b on strip k leaves
+on output k in band b, so a strip output carries its bands in stream order.
+
+Within a band the records leave in increasing key. The order among records
+with equal keys is free. The last record of each band has ``outN_last`` set.
+A band with no piece on strip k leaves as one empty band record (section 3).
+
+A record moves when ``outN_valid`` and ``outN_ready`` are both high at a
+rising edge of ``clk_core``. ``outN_valid`` never falls before its record has
+moved, and the record does not change while it waits. Each output can send one
+record every two cycles while its band is draining. ``outN_ready`` may be held
+low for any time, and only that output and, through the heaps, its own lane
+stop.
+
+A heap holds 511 entries. A piece that arrives for strip k while the band's
+heap holds 511 entries is dropped and counted in lane k's overflow count
+(section 8). Which pieces are dropped is not specified. The band then carries
+exactly 511 of its pieces, in key order, and its band end is unchanged.
+
+7 Configuration registers
+=========================
+
+The AHB-Lite slave runs on ``clk_fabric``. It accepts word transfers
+(``ahb_hsize`` = 2) at word-aligned addresses. Any other size gets the
+two-cycle ERROR response and changes nothing. Every response without an error
+is OKAY with no wait state, apart from the cases of section 9. Bursts are
+taken as single transfers. Addresses that are not listed read zero and ignore
+writes.
+
+.. table:: Register map
+
+   ========= ================ ====== ==================================================
+   Address   Register         Access Contents
+   ========= ================ ====== ==================================================
+   0x000     ``ID``           RO     ``0x42455801``
+   0x004     ``CTRL``         RW     [0] ``CFG_VALID``: write 1 to set, writing 0 has no effect
+   0x008     ``EDGE1``        RW     [19:0] strip edge 1
+   0x00C     ``EDGE2``        RW     [19:0] strip edge 2
+   0x010     ``EDGE3``        RW     [19:0] strip edge 3
+   0x014     ``STATUS``       RO     [3:0] lane k has dropped a piece, [8] core domain in reset
+   0x018     ``IRQ_STATUS``   W1C    [0] a lane's overflow count has grown
+   0x01C     ``IRQ_ENABLE``   RW     [0] drives ``irq`` from ``IRQ_STATUS[0]``
+   0x020     ``OVERFLOW0``    RO     [15:0] lane 0 overflow count
+   0x024     ``OVERFLOW1``    RO     [15:0] lane 1 overflow count
+   0x028     ``OVERFLOW2``    RO     [15:0] lane 2 overflow count
+   0x02C     ``OVERFLOW3``    RO     [15:0] lane 3 overflow count
+   ========= ================ ====== ==================================================
+
+The host writes the three edges and then sets ``CFG_VALID``. While
+``CFG_VALID`` is set, a write to an edge register gets the ERROR response and
+leaves the edge unchanged. A swath start waits in the dealer until
+``CFG_VALID`` has crossed into the core domain together with the edges. The
+dealer then takes the edges into the swath start, sends it to every lane and
+clears ``CFG_VALID``, which the host sees within 8 fabric cycles and 8 core
+cycles. The edges of one swath start are thus the ones written before the
+``CFG_VALID`` write that it consumed.
+
+``irq`` is ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]``. ``IRQ_STATUS[0]`` is set
+when an overflow count read by the fabric domain is larger than the one read
+before it. The counts saturate at 65535 and are cleared only by a core reset.
+
+8 Status
+========
+
+The overflow counts live in the core domain and reach the fabric registers as
+a snapshot taken under a synchronized request and acknowledge, so all four
+counts of one snapshot belong to one core cycle. A new snapshot reaches the
+registers within 40 core cycles plus 8 fabric cycles of a change. While the
+core domain is in reset, ``STATUS`` bit 8 is set and every core status field
+reads zero.
+
+9 Resets
+========
+
+Each domain has its own reset pin. Each is asserted asynchronously and
+released on the second rising edge of its own clock after the pin rises. The
+core and fabric domains leave their ready and valid outputs low from the
+moment that the pin falls. A reset of one domain alone leaves the others
+running.
+
+.. table:: Reset of one domain alone
+
+   ============ ===============================================================================
+   Reset        Behaviour
+   ============ ===============================================================================
+   core         Every queue, heap and band counter empties, and the band number restarts at 0.
+                ``in_ready`` and every ``outN_valid`` are low. After the release every lane
+                clears the valid bits of its heaps' register-file levels (128 cycles), and
+                ``in_ready`` rises only after that. Definition caches keep their contents but
+                must be loaded again by the host before use. The fabric domain goes on: its
+                registers keep their values, ``STATUS`` reads as in section 8, and a
+                configuration that is valid is taken again once the core is out of reset.
+   fabric       Registers return to their reset values (``CFG_VALID`` clear, edges 0,
+                interrupt clear). ``ahb_hreadyout`` is low while the reset is asserted. An
+                address phase accepted by this slave during the reset gets the two-cycle
+                ERROR response after the release and changes nothing. The core domain goes
+                on: the swath in progress finishes on the edges it holds, and the next swath
+                start waits until the host sets ``CFG_VALID`` again.
+   TAP          The controller goes to Test-Logic-Reset at once, whether ``tck`` runs or
+                not. The instruction becomes IDCODE and the scan and BIST modes are cleared.
+   ============ ===============================================================================
+
+The first transfer after a reset may start in the first cycle after the
+release: an input word with ``in_ready`` high, and an AHB-Lite address phase
+with ``ahb_hreadyout`` high.
+
+10 Test access port
+===================
+
+The TAP follows IEEE 1149.1 on ``tck``, with ``trst_n``. Its instruction
+register is 4 bits wide and captures ``0001``. There is no boundary register
+in this block.
+
+.. table:: TAP instructions
+
+   ============= ====== ======== ============================================================
+   Instruction   Code   Register Effect
+   ============= ====== ======== ============================================================
+   IDCODE        0001   32 bits  reads ``0x10BE0001``; selected after reset
+   SCAN_MODE     0010   bypass   test mode high while this is the instruction
+   BIST_RUN      0011   bypass   on Update-IR: BIST mode high and one BIST run starts
+   BIST_STATUS   0100   71 bits  bit 0 BIST done, bits 70:1 per-macro fail bits (below)
+   BYPASS        1111   1 bit    any code not listed also selects BYPASS
+   ============= ====== ======== ============================================================
+
+BIST mode stays high while the instruction is BIST_RUN or BIST_STATUS and is
+cleared by any other instruction and by Test-Logic-Reset. While BIST mode is
+high the functional ports stop: ``in_ready`` and every ``outN_valid`` are
+low. When BIST mode falls, the heaps clear their valid bits as after a core
+reset, and the core must then be reset before functional use.
+
+.. table:: BIST_STATUS bits (bit 0 is shifted out first)
+
+   ========== ==============================================================
+   Bits       Macro
+   ========== ==============================================================
+   0          BIST done
+   1, 2       input buffer even bank, odd bank
+   3 to 19    lane 0: ``bist_fail[0]`` to ``bist_fail[16]``
+   20 to 36   lane 1
+   37 to 53   lane 2
+   54 to 70   lane 3
+   ========== ==============================================================
+
+A fail bit is 1 when its macro failed. One BIST run takes the March C-
+algorithm over every macro's own depth and width, with solid backgrounds, at
+the core clock. It ends within 3,000 core cycles of its start.
+
+11 Scan
+=======
+
+There are 60 chains from ``scan_in[i]`` to ``scan_out[i]``. Scan shift runs
+with SCAN_MODE selected and ``scan_en`` high, at up to 200 MHz on both
+``clk_core`` and ``clk_fabric``. The chains are stitched in the layout, so
+their lengths and order are given in the integration notes of each release.
+
+12 Lane ports
+=============
+
+``bex_lane`` is hardened once and placed four times. Its ports are listed
+below, all on ``clk_core``.
+
+.. table:: Lane ports
+
+   ======================== ===== ====== ==================================================
+   Port                     Dir   Width  Function
+   ======================== ===== ====== ==================================================
+   ``clk_core``             in    1      core clock
+   ``rst_n``                in    1      synchronized core reset, active low
+   ``lane_id``              in    2      this lane's strip, tied at the top
+   ``ref_valid``            in    1      reference link from the dealer
+   ``ref_ready``            out   1
+   ``ref_data``             in    140    [139:136] opcode, [135:0] payload (section 4)
+   ``xout_valid``           out   1      pieces and markers to the crossbar
+   ``xout_ready``           in    1
+   ``xout_data``            out   133    section 13
+   ``xin_valid``            in    1      pieces and markers from the crossbar
+   ``xin_ready``            out   1
+   ``xin_data``             in    133    section 13
+   ``xin_open_band``        out   2      newest band this lane's sorter can take
+   ``trap_valid``           out   1      strip output
+   ``trap_ready``           in    1
+   ``trap_last``            out   1
+   ``trap_data``            out   128
+   ``stat_overflow_count``  out   16     pieces dropped since reset, saturating
+   ``stat_init_done``       out   1      heaps cleared after reset or BIST
+   ``bist_mode``            in    1      BIST owns the macros
+   ``bist_cmd_valid``       in    1      one BIST command
+   ``bist_cmd``             in    12     section 14
+   ``bist_fail``            out   17     sticky fail bit per macro
+   ``bist_done``            out   1      end command has passed every collar
+   ``scan_en``              in    1      scan shift enable
+   ``scan_test_mode``       in    1      test mode
+   ``scan_in``              in    15     lane scan chain inputs
+   ``scan_out``             out   15     lane scan chain outputs
+   ======================== ===== ====== ==================================================
+
+On the reference link a swath start carries edges 1, 2 and 3 in payload bits
+[19:0], [39:20] and [59:40]. A definition load on this link is written into
+the lane's cache only after every earlier reference has been read from it.
+
+13 Lane links and the crossbar
+==============================
+
+Both lane links carry a 133-bit item: bits [127:0] a trapezoid, [129:128] the
+band number modulo 4, [130] a band-end marker, and [132:131] the destination
+strip on ``xout`` or the source lane on ``xin``. A marker's trapezoid bits are
+zero.
+
+After the last piece of band b, each lane sends one band-end marker of band b
+to every destination, strip 0 first. A destination records one marker flag per
+source and band, and band b is complete when all four sources have sent their
+band-b marker. It drains band b only after band b-1 has drained.
+
+``xin_open_band`` is the newest band that the destination can take. After a
+reset both heaps are free and it is 1. It moves to b+1 when the last pop of
+band b-1 has entered its heap. The crossbar passes an item of band b to a
+destination only when (b - ``xin_open_band``) modulo 4 is 0 or 3, and holds it
+at the head of its source's queue otherwise. A held item stops only its own
+source.
+
+Each destination takes at most one item a cycle, and the crossbar grants its
+sources round-robin, starting from the one after the last granted. Items from
+one source reach a destination in the order that the source sent them. The
+order between sources is free.
+
+14 Memory BIST command
+======================
+
+The controller sends one command a cycle to every collar. A collar applies a
+command whose address is below its macro's depth and ignores the rest.
+
+.. table:: BIST command fields
+
+   ====== ============================================================
+   Bits   Field
+   ====== ============================================================
+   [7:0]  word address
+   [8]    data background, 0 for all zeros, 1 for all ones
+   [9]    read and compare with the background
+   [10]   write the background
+   [11]   end of run, no access
+   ====== ============================================================
+
+A collar sets its sticky fail bit when a compared read differs from the
+background in any bit. The fail bits and ``bist_done`` are held clear while
+``bist_mode`` is low, so a BIST run that starts from functional mode starts
+clean.
+
+15 Where requests meet
+======================
+
+.. table:: Shared resources and their outcome
+
+   ================================= ===========================================================
+   Case                              Outcome
+   ================================= ===========================================================
+   cache load against cache read     The load waits in stream order until every earlier reference
+                                     of the lane has read the cache, so reads see only earlier
+                                     loads.
+   input buffer bank conflict        A write and a read that meet on one bank give the bank to
+                                     the read. The write waits one cycle in a holding register,
+                                     so the buffer still takes one word and gives one word each
+                                     cycle, at one cycle more latency.
+   equal keys                        Records with equal keys leave in any order within their band.
+   crossbar arbitration              Round-robin per destination (section 13). Order is kept per
+                                     source.
+   AHB-Lite during a core reset      Transfers complete normally. Core status reads zero.
+   AHB-Lite during a fabric reset    ``ahb_hreadyout`` low, and ERROR after release (section 9).
+   edge write while CFG_VALID is set ERROR response, edge unchanged.
+   heap overflow                     Pieces past 511 are dropped and counted (section 6).
+   empty band                        One empty band record with ``last`` set (section 3).
+   swath start before CFG_VALID      The swath start waits in the dealer, and every later word
+                                     waits behind it.
+   ================================= ===========================================================
