@@ -154,6 +154,8 @@ every lane and under any back-pressure.
 
 The placement at column c and row r has its origin at
 (``origin_x`` + c x ``column_pitch``, ``origin_y`` + r x ``row_pitch``).
+Both pitches are unsigned, and the host keeps every placement origin inside
+the coordinate range without wrap, so column origins never decrease with c.
 Strip k covers x from edge k to edge k+1, where edge 0 is 0 and edge 4 is
 2\ :sup:`20` - 1 and edges 1 to 3 come from the registers at the swath start.
 The host keeps edge 1 <= edge 2 <= edge 3.
