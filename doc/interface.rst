@@ -127,7 +127,7 @@ definition cache. Its coordinates are offsets from the cell origin.
    Bits       Field            Meaning
    ========== ================ =================================================
    [7:0]      ``cell_start``   cache address of the cell's first trapezoid
-   [16:8]     ``cell_count``   trapezoids in the cell, 0 to 256
+   [16:8]     ``cell_count``   trapezoids in the cell, 0 to 256 (larger values are not allowed)
    [19:17]    ``orientation``  section 5.2
    [39:20]    ``origin_x``     x of the placement at column 0
    [59:40]    ``origin_y``     y of the placement at row 0
@@ -221,8 +221,10 @@ and with the band number of its reference.
 6 Bands and output order
 ========================
 
-A band is the stream of references between two band ends. The first band of
-a swath starts after its swath start. Every piece of band b on strip k leaves
+A band is the stream of references between two band ends, and bands are
+numbered from 0 after a core reset. A swath start does not end a band, so the
+host sends a band end before it. References before the first swath start after
+a core reset are expanded with all three edges at 0. Every piece of band b on strip k leaves
 on output k in band b, so a strip output carries its bands in stream order.
 
 Within a band the records leave in increasing key. The order among records
@@ -230,11 +232,16 @@ with equal keys is free. The last record of each band has ``outN_last`` set.
 A band with no piece on strip k leaves as one empty band record (section 3).
 
 A record moves when ``outN_valid`` and ``outN_ready`` are both high at a
-rising edge of ``clk_core``. ``outN_valid`` never falls before its record has
-moved, and the record does not change while it waits. Each output can send one
-record every two cycles while its band is draining. ``outN_ready`` may be held
-low for any time, and only that output and, through the heaps, its own lane
-stop.
+rising edge of ``clk_core``. Apart from a core reset and the entry into BIST
+mode, ``outN_valid`` never falls before its record has moved, and the record
+does not change while it waits. Each output can send one record every two
+cycles while its band is draining.
+
+``outN_ready`` may be held low for any time. Because a band completes only
+when every lane has sent its band-end markers, and the markers to all strips
+leave each lane in one queue, a stalled output holds back the other outputs
+within two bands, and ``in_ready`` then falls. No record is lost, and every
+output goes on when the stalled one is released.
 
 A heap holds 511 entries. A piece that arrives for strip k while the band's
 heap holds 511 entries is dropped and counted in lane k's overflow count
@@ -272,16 +279,32 @@ writes.
 
 The host writes the three edges and then sets ``CFG_VALID``. While
 ``CFG_VALID`` is set, a write to an edge register gets the ERROR response and
-leaves the edge unchanged. A swath start waits in the dealer until
+leaves the edge unchanged. The lock is judged in the write's data phase. The
+edge registers have no reset, so a fabric reset never changes an edge that the
+core may be sampling. A swath start waits in the dealer until
 ``CFG_VALID`` has crossed into the core domain together with the edges. The
 dealer then takes the edges into the swath start, sends it to every lane and
 clears ``CFG_VALID``, which the host sees within 8 fabric cycles and 8 core
 cycles. The edges of one swath start are thus the ones written before the
 ``CFG_VALID`` write that it consumed.
 
+The crossing is a four-phase handshake. ``CFG_VALID`` is the request. The core
+takes a configuration only while its synchronized copy of the request is high
+and its own acknowledge is low, raises the acknowledge when a swath start
+consumes it, and drops the acknowledge once the synchronized request has
+fallen. The fabric clears ``CFG_VALID`` when it sees the acknowledge, and a
+write of 1 to ``CFG_VALID`` is refused with ERROR until the synchronized
+acknowledge has fallen again, so one write always serves exactly one swath
+start. A core reset in the cycles around a consumption may or may not clear
+``CFG_VALID``: after a core reset the host reads ``CTRL`` once ``in_ready`` is
+high and sets ``CFG_VALID`` again if it is clear.
+
 ``irq`` is ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]``. ``IRQ_STATUS[0]`` is set
 when an overflow count read by the fabric domain is larger than the one read
-before it. The counts saturate at 65535 and are cleared only by a core reset.
+before it. The first snapshot after a fabric reset only sets the baseline and
+sets no interrupt. A write of 1 to clear ``IRQ_STATUS[0]`` in the cycle in
+which it is set leaves it set. The counts saturate at 65535 and are cleared
+only by a core reset.
 
 8 Status
 ========
@@ -314,10 +337,13 @@ running.
                 must be loaded again by the host before use. The fabric domain goes on: its
                 registers keep their values, ``STATUS`` reads as in section 8, and a
                 configuration that is valid is taken again once the core is out of reset.
-   fabric       Registers return to their reset values (``CFG_VALID`` clear, edges 0,
-                interrupt clear). ``ahb_hreadyout`` is low while the reset is asserted. An
-                address phase accepted by this slave during the reset gets the two-cycle
-                ERROR response after the release and changes nothing. The core domain goes
+   fabric       Registers return to their reset values (``CFG_VALID`` clear, interrupt
+                clear), and the edges keep theirs. ``ahb_hreadyout`` and ``ahb_hresp`` are
+                low while the reset is asserted. An address phase accepted by this slave
+                during the reset, including one sampled on the releasing edge, gets the
+                two-cycle ERROR response starting in the first cycle after the release,
+                and changes nothing. A data phase that began before the reset is ended
+                the same way. The core domain goes
                 on: the swath in progress finishes on the edges it holds, and the next swath
                 start waits until the host sets ``CFG_VALID`` again.
    TAP          The controller goes to Test-Logic-Reset at once, whether ``tck`` runs or
@@ -327,6 +353,12 @@ running.
 The first transfer after a reset may start in the first cycle after the
 release: an input word with ``in_ready`` high, and an AHB-Lite address phase
 with ``ahb_hreadyout`` high.
+
+The flag that records an AHB-Lite address phase during a fabric reset is not
+cleared by the fabric reset alone, but it is cleared while both the core and
+the fabric resets are asserted, as at power-up. ``STATUS[8]`` follows the core
+reset through a two-flop synchronizer and stays set until the heaps have
+cleared their valid bits.
 
 10 Test access port
 ===================
@@ -348,10 +380,13 @@ in this block.
    ============= ====== ======== ============================================================
 
 BIST mode stays high while the instruction is BIST_RUN or BIST_STATUS and is
-cleared by any other instruction and by Test-Logic-Reset. While BIST mode is
-high the functional ports stop: ``in_ready`` and every ``outN_valid`` are
-low. When BIST mode falls, the heaps clear their valid bits as after a core
-reset, and the core must then be reset before functional use.
+cleared by any other instruction and by Test-Logic-Reset. It enters the core
+domain through a two-flop synchronizer. The host lets the input and outputs
+go idle before it loads BIST_RUN. While BIST mode is high the functional ports
+stop: ``in_ready`` and every ``outN_valid`` are low. When BIST mode falls, the
+heaps clear their valid bits as after a core reset, and the core must then be
+reset before functional use. A core reset during a BIST run ends the run with
+``done`` low, and the run must be started again.
 
 .. table:: BIST_STATUS bits (bit 0 is shifted out first)
 
@@ -441,7 +476,8 @@ reset both heaps are free and it is 1. It moves to b+1 when the last pop of
 band b-1 has entered its heap. The crossbar passes an item of band b to a
 destination only when (b - ``xin_open_band``) modulo 4 is 0 or 3, and holds it
 at the head of its source's queue otherwise. A held item stops only its own
-source.
+source. An empty band frees its heap when its empty band record has been
+sent.
 
 Each destination takes at most one item a cycle, and the crossbar grants its
 sources round-robin, starting from the one after the last granted. Items from
@@ -466,10 +502,14 @@ command whose address is below its macro's depth and ignores the rest.
    [11]   end of run, no access
    ====== ============================================================
 
+A command with bits [11:9] all zero is a clear. The controller sends one at
+the start of every run, and it clears every collar's fail bit and
+``bist_done``.
+
 A collar sets its sticky fail bit when a compared read differs from the
 background in any bit. The fail bits and ``bist_done`` are held clear while
-``bist_mode`` is low, so a BIST run that starts from functional mode starts
-clean.
+``bist_mode`` is low and are cleared by the clear command, so every run starts
+clean, also a second run loaded while BIST mode is still high.
 
 15 Where requests meet
 ======================
