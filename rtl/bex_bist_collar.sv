@@ -1,0 +1,79 @@
+// ----------------------------------------------------------------------
+// bex_bist_collar.sv        Memory BIST command decode and compare
+// ----------------------------------------------------------------------
+
+// The collar is cleared while bist_mode is low, which also serves as its
+// reset, so it takes no rst_n. Every output is zero outside BIST mode,
+// which lets a macro wrapper OR the outputs into its functional inputs.
+
+module bex_bist_collar
+  import bex_pkg::*;
+#(
+  parameter int DEPTH         = 256,
+  parameter int WIDTH         = 128,
+  parameter bit SINGLE_PORT   = 1'b1,
+  localparam int ADDR_W       = $clog2(DEPTH)
+) (
+  input  logic                  clk,
+  input  logic                  bist_mode,
+  input  logic                  bist_cmd_valid,
+  input  logic [BIST_CMD_W-1:0] bist_cmd,
+  output logic                  read,
+  output logic                  write,
+  output logic [ADDR_W-1:0]     address,
+  output logic                  background,
+  input  logic [WIDTH-1:0]      rdata,
+  output logic                  bist_fail
+);
+
+  logic                  apply;
+  logic                  compare;
+  logic                  expected;
+  logic                  mismatch;
+  logic [7:0]            command_address;
+
+  // Command decode
+  assign command_address = bist_cmd[BC_ADDR_MSB:0];
+  assign apply           = bist_mode
+                         & bist_cmd_valid
+                         & ~bist_cmd[BC_END]
+                         & (int'(command_address) < DEPTH);
+
+  // A single-port macro cannot read and write in one cycle, so a command
+  // with both bits set only writes there.
+  always_ff @(posedge clk) begin
+    if (!bist_mode) begin
+      read       <= 1'b0;
+      write      <= 1'b0;
+      address    <= '0;
+      background <= 1'b0;
+    end else begin
+      read       <= apply & bist_cmd[BC_READ] & ~(SINGLE_PORT & bist_cmd[BC_WRITE]);
+      write      <= apply & bist_cmd[BC_WRITE];
+      address    <= apply ? command_address[ADDR_W-1:0] : '0;
+      background <= apply & bist_cmd[BC_DATA];
+    end
+  end
+
+  // Compare one cycle after the read edge
+  always_ff @(posedge clk) begin
+    if (!bist_mode) begin
+      compare  <= 1'b0;
+      expected <= 1'b0;
+    end else begin
+      compare  <= read;
+      expected <= background;
+    end
+  end
+
+  assign mismatch = |(rdata ^ {WIDTH{expected}});
+
+  always_ff @(posedge clk) begin
+    if (!bist_mode) begin
+      bist_fail <= 1'b0;
+    end else if (compare && mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule

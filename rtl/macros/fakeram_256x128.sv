@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------
+// fakeram_256x128.sv        Single-port SRAM simulation model
+// ----------------------------------------------------------------------
+
+// Read data is registered and holds until the next read. A write leaves
+// rd_out unchanged.
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [127:0] wd_in,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic         ce_in,
+  input  logic         clk
+);
+
+  logic [127:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
