@@ -1,0 +1,4 @@
+rtl/bex_pkg.sv
+rtl/bex_skid.sv
+rtl/bex_crossbar.sv
+tb/unit/top/tb_crossbar.sv

@@ -1,0 +1,9 @@
+rtl/bex_pkg.sv
+rtl/bex_sync.sv
+rtl/bex_bist_collar.sv
+rtl/bex_sram_sp.sv
+rtl/macros/fakeram7_256x256.sv
+rtl/macros/fakeram_256x128.sv
+rtl/bex_in_buffer.sv
+rtl/bex_mbist_ctrl.sv
+tb/unit/top/tb_mbist.sv

@@ -1,0 +1,3 @@
+rtl/bex_sync.sv
+rtl/bex_tap.sv
+tb/unit/top/tb_tap.sv
