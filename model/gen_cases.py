@@ -224,11 +224,16 @@ def case_workload(root):
 
     band_count = 8
     x_ordered_from = 5
-    targets_low, targets_high = 150, 280
     for band in range(band_count):
         y0 = band_y(band)
         refs = []
         totals = [0] * bm.LANES
+
+        # The host places the strip edges to share each band's pieces evenly
+        # over the strips, so every strip gets the same target within a few
+        # pieces and the target changes from band to band.
+        band_target = rng.randint(150, 270)
+        targets_high = band_target
 
         def accept(candidate):
             counts = stream.preview(*candidate)
@@ -248,9 +253,9 @@ def case_workload(root):
 
         for strip in rng.sample(range(bm.LANES), bm.LANES):
             low, high = strip_range(EDGES_MAIN, strip)
-            target = rng.randint(targets_low, targets_high - 30)
+            target = band_target - 12
             tries = 0
-            while totals[strip] < target and tries < 200:
+            while totals[strip] < target and tries < 400:
                 tries += 1
                 cell = rng.choice(cells)
                 orientation = pick_orientation(rng)
@@ -266,6 +271,11 @@ def case_workload(root):
                 y = y0 + rng.randint(0x400, BAND_HEIGHT - 0x400 - rows * pitch_y)
                 accept((cell, orientation, x, y, columns, rows, pitch_x, pitch_y))
 
+        # Top every strip up to the band's target exactly
+        for strip in range(bm.LANES):
+            place_exact(stream, rng, strip, band_target - totals[strip], y0, sink=refs.append)
+            totals[strip] = band_target
+
         if band >= x_ordered_from:
             refs.sort(key=lambda candidate: candidate[2])
         else:
@@ -279,6 +289,8 @@ def case_workload(root):
         "Cells of 1 to 5 trapezoids, about three quarters R0 and the rest in all orientations.",
         "Every band holds one or two arrays whose columns span several strips, and",
         "references near strip edges whose pieces cross to the next strip.",
+        "The strips of one band carry the same number of pieces, as edges placed",
+        "by the host to share the load give, and bands differ in size.",
         f"Bands 0 to {x_ordered_from - 1} list their references in random order, bands "
         f"{x_ordered_from} to {band_count - 1} in increasing origin x (x-ordered variant)."])
 
@@ -286,8 +298,12 @@ def case_workload(root):
 # ======================================================================
 # Random bands
 # ======================================================================
-def place_exact(stream, rng, strip, count, y0, edges=EDGES_MAIN, orientations=(0, 2, 4, 6)):
+def place_exact(stream, rng, strip, count, y0, edges=EDGES_MAIN, orientations=(0, 2, 4, 6),
+                sink=None):
     """Send exactly count pieces to one strip, all inside it."""
+    if sink is None:
+        def sink(candidate):
+            stream.ref(*candidate)
     low, high = strip_range(edges, strip)
     while count > 0:
         chunk = min(count, rng.choice((1, 2, 3, 4, 6, 8, 12, 16, 24, 32, 48, 64)))
@@ -305,7 +321,7 @@ def place_exact(stream, rng, strip, count, y0, edges=EDGES_MAIN, orientations=(0
         y = y0 + rng.randint(0x200 - min_y, BAND_HEIGHT - 0x200 - pitch_y * rows - max_y)
         counts = stream.preview(cell, orientation, x, y, columns, rows, pitch_x, pitch_y)
         assert counts[strip] == chunk and sum(counts) == chunk, counts
-        stream.ref(cell, orientation, x, y, columns, rows, pitch_x, pitch_y)
+        sink((cell, orientation, x, y, columns, rows, pitch_x, pitch_y))
         count -= chunk
 
 
