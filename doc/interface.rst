@@ -279,25 +279,32 @@ writes.
 
 The host writes the three edges and then sets ``CFG_VALID``. While
 ``CFG_VALID`` is set, a write to an edge register gets the ERROR response and
-leaves the edge unchanged. The lock is judged in the write's data phase. The
-edge registers have no reset, so a fabric reset never changes an edge that the
-core may be sampling. A swath start waits in the dealer until
+leaves the edge unchanged. The lock is judged in the write's address phase,
+and it also covers a write to ``CTRL`` that sets ``CFG_VALID`` in the data
+phase of that same cycle. A transfer that is not a word at a word-aligned
+address gets the ERROR response too. A swath start waits in the dealer until
 ``CFG_VALID`` has crossed into the core domain together with the edges. The
 dealer then takes the edges into the swath start, sends it to every lane and
 clears ``CFG_VALID``, which the host sees within 8 fabric cycles and 8 core
 cycles. The edges of one swath start are thus the ones written before the
 ``CFG_VALID`` write that it consumed.
 
-The crossing is a four-phase handshake. ``CFG_VALID`` is the request. The core
-takes a configuration only while its synchronized copy of the request is high
-and its own acknowledge is low, raises the acknowledge when a swath start
-consumes it, and drops the acknowledge once the synchronized request has
-fallen. The fabric clears ``CFG_VALID`` when it sees the acknowledge, and a
-write of 1 to ``CFG_VALID`` is refused with ERROR until the synchronized
-acknowledge has fallen again, so one write always serves exactly one swath
-start. A core reset in the cycles around a consumption may or may not clear
-``CFG_VALID``: after a core reset the host reads ``CTRL`` once ``in_ready`` is
-high and sets ``CFG_VALID`` again if it is clear.
+The crossing is a four-phase handshake. The fabric raises its request while
+``CFG_VALID`` is set and its synchronized copy of the core's acknowledge is
+low. The core samples the edges in the first cycle in which its synchronized
+request is high, and uses the sample only if the request is still high four
+cycles later, which is longer than the synchronizer's delay, so a fabric reset
+that cuts the request off in that window discards the sample. A swath start
+then takes the configuration and raises the acknowledge, which the core drops
+once the synchronized request has fallen. The fabric clears ``CFG_VALID`` and
+its request when it sees the acknowledge. A write of 1 made while the previous
+acknowledge is still high is kept, and its request rises once the
+acknowledge has fallen, so one write always serves exactly one swath start.
+The host sets ``CFG_VALID`` only when it reads as clear, and a write of 1
+while it is set has no effect. A core reset in the cycles around a
+consumption may or may not clear ``CFG_VALID``, so after a core reset the host
+reads ``CTRL`` once ``in_ready`` is high and sets ``CFG_VALID`` again if it
+is clear.
 
 ``irq`` is ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]``. ``IRQ_STATUS[0]`` is set
 when an overflow count read by the fabric domain is larger than the one read
@@ -337,8 +344,8 @@ running.
                 must be loaded again by the host before use. The fabric domain goes on: its
                 registers keep their values, ``STATUS`` reads as in section 8, and a
                 configuration that is valid is taken again once the core is out of reset.
-   fabric       Registers return to their reset values (``CFG_VALID`` clear, interrupt
-                clear), and the edges keep theirs. ``ahb_hreadyout`` and ``ahb_hresp`` are
+   fabric       Registers return to their reset values (``CFG_VALID`` clear, edges 0,
+                interrupt clear). ``ahb_hreadyout`` and ``ahb_hresp`` are
                 low while the reset is asserted. An address phase accepted by this slave
                 during the reset, including one sampled on the releasing edge, gets the
                 two-cycle ERROR response starting in the first cycle after the release,
