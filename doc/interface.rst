@@ -362,8 +362,10 @@ release: an input word with ``in_ready`` high, and an AHB-Lite address phase
 with ``ahb_hreadyout`` high.
 
 The flag that records an AHB-Lite address phase during a fabric reset is not
-cleared by the fabric reset alone, but it is cleared while both the core and
-the fabric resets are asserted, as at power-up. ``STATUS[8]`` follows the core
+cleared by the fabric reset alone. It is cleared once both the core and the
+fabric resets have been asserted together for three fabric cycles, as at
+power-up, and the clear wins, so an address phase accepted while both resets
+are asserted gets OKAY after the release and changes nothing. ``STATUS[8]`` follows the core
 reset through a two-flop synchronizer and stays set until the heaps have
 cleared their valid bits.
 
@@ -510,8 +512,8 @@ command whose address is below its macro's depth and ignores the rest.
    ====== ============================================================
 
 A command with bits [11:9] all zero is a clear. The controller sends one at
-the start of every run, and it clears every collar's fail bit and
-``bist_done``.
+the start of every run, and it clears every collar's fail bit, every lane's
+``bist_done`` and the input buffer's done.
 
 A collar sets its sticky fail bit when a compared read differs from the
 background in any bit. The fail bits and ``bist_done`` are held clear while

@@ -61,15 +61,20 @@ module bex_ahb_regs
   // ==================================================================
   // Pending data phase
   // ==================================================================
-  // This flag has no reset. It remembers an address phase that this
-  // slave accepted while the fabric reset was asserted, or one whose data
-  // phase the reset cut off, so that it can be answered with ERROR.
+  // This flag remembers an address phase that this slave accepted while
+  // the fabric reset was asserted, or one whose data phase the reset cut
+  // off, so that it can be answered with ERROR. The fabric reset alone
+  // must not clear it. It is cleared while the core domain is in reset as
+  // well, as at power-up, because a single-slave bus holds hready low
+  // through the reset and the flag would otherwise stay unknown.
   logic phase_pending;
   logic phase_next;
   logic address_phase;
+  logic both_in_reset;
 
   assign address_phase = hsel & hready & htrans[1];
-  assign phase_next    = address_phase | (phase_pending & !hready);
+  assign both_in_reset = !rst_n & core_in_reset;
+  assign phase_next    = !both_in_reset & (address_phase | (phase_pending & !hready));
 
   always_ff @(posedge clk) begin
     phase_pending <= phase_next;
@@ -183,6 +188,7 @@ module bex_ahb_regs
   logic request_sync;
   logic take_snapshot;
   logic count_grew;
+  logic baseline_valid;
 
   bex_sync #(
     .WIDTH  (1),
@@ -194,12 +200,14 @@ module bex_ahb_regs
     .q     (request_sync)
   );
 
+  // No reset here, so that the pending flag above sees the core reset
+  // while the fabric reset is asserted too.
   bex_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_core_reset_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (!core_rst_pin_n),
     .q     (core_in_reset)
   );
@@ -219,6 +227,7 @@ module bex_ahb_regs
     if (!rst_n) begin
       status_acknowledge <= 1'b0;
       counts             <= '0;
+      baseline_valid     <= 1'b0;
       irq_status         <= 1'b0;
     end else begin
       if (take_snapshot) begin
@@ -233,7 +242,12 @@ module bex_ahb_regs
         counts <= status_counts;
       end
 
-      if (take_snapshot && count_grew && !core_in_reset) begin
+      // The first snapshot after a fabric reset is only the baseline
+      if (take_snapshot) begin
+        baseline_valid <= 1'b1;
+      end
+
+      if (take_snapshot && baseline_valid && count_grew && !core_in_reset) begin
         irq_status <= 1'b1;
       end else if (write_cycle && data_addr == A_IRQ_STATUS && hwdata[0]) begin
         irq_status <= 1'b0;

@@ -5,6 +5,8 @@
 // The collar is cleared while bist_mode is low, which also serves as its
 // reset, so it takes no rst_n. Every output is zero outside BIST mode,
 // which lets a macro wrapper OR the outputs into its functional inputs.
+// A clear command follows the compare pipeline, so it clears the fail bit
+// in command order.
 
 module bex_bist_collar
   import bex_pkg::*;
@@ -27,6 +29,9 @@ module bex_bist_collar
 );
 
   logic                  apply;
+  logic                  clear;
+  logic                  clear_issued;
+  logic                  clear_compare;
   logic                  compare;
   logic                  expected;
   logic                  mismatch;
@@ -38,38 +43,43 @@ module bex_bist_collar
                          & bist_cmd_valid
                          & ~bist_cmd[BC_END]
                          & (int'(command_address) < DEPTH);
+  assign clear           = bist_cmd_valid & (bist_cmd[BC_END:BC_READ] == 3'b000);
 
   // A single-port macro cannot read and write in one cycle, so a command
   // with both bits set only writes there.
   always_ff @(posedge clk) begin
     if (!bist_mode) begin
-      read       <= 1'b0;
-      write      <= 1'b0;
-      address    <= '0;
-      background <= 1'b0;
+      read         <= 1'b0;
+      write        <= 1'b0;
+      address      <= '0;
+      background   <= 1'b0;
+      clear_issued <= 1'b0;
     end else begin
-      read       <= apply & bist_cmd[BC_READ] & ~(SINGLE_PORT & bist_cmd[BC_WRITE]);
-      write      <= apply & bist_cmd[BC_WRITE];
-      address    <= apply ? command_address[ADDR_W-1:0] : '0;
-      background <= apply & bist_cmd[BC_DATA];
+      read         <= apply & bist_cmd[BC_READ] & ~(SINGLE_PORT & bist_cmd[BC_WRITE]);
+      write        <= apply & bist_cmd[BC_WRITE];
+      address      <= apply ? command_address[ADDR_W-1:0] : '0;
+      background   <= apply & bist_cmd[BC_DATA];
+      clear_issued <= clear;
     end
   end
 
   // Compare one cycle after the read edge
   always_ff @(posedge clk) begin
     if (!bist_mode) begin
-      compare  <= 1'b0;
-      expected <= 1'b0;
+      compare       <= 1'b0;
+      expected      <= 1'b0;
+      clear_compare <= 1'b0;
     end else begin
-      compare  <= read;
-      expected <= background;
+      compare       <= read;
+      expected      <= background;
+      clear_compare <= clear_issued;
     end
   end
 
   assign mismatch = |(rdata ^ {WIDTH{expected}});
 
   always_ff @(posedge clk) begin
-    if (!bist_mode) begin
+    if (!bist_mode || clear_compare) begin
       bist_fail <= 1'b0;
     end else if (compare && mismatch) begin
       bist_fail <= 1'b1;

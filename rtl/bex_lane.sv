@@ -349,20 +349,29 @@ module bex_lane
   end
 
   // Done follows the end command down a delay line as long as the
-  // slowest collar takes to compare and flag its last read.
+  // slowest collar takes to compare and flag its last read. A clear
+  // command empties the line and drops done.
   logic [BIST_DRAIN-1:0] drain;
   logic                  end_sent;
+  logic                  clear_sent;
 
-  assign end_sent = bist_collar_valid & bist_collar_cmd[BC_END];
+  assign end_sent   = bist_collar_valid & bist_collar_cmd[BC_END];
+  assign clear_sent = bist_collar_valid & (bist_collar_cmd[BC_END:BC_READ] == 3'b000);
 
   always_ff @(posedge clk_core) begin
-    if (!lane_rst_n) begin
+    if (!lane_rst_n || clear_sent) begin
       drain     <= '0;
       bist_done <= 1'b0;
-      bist_fail <= '0;
     end else begin
       drain     <= {drain[BIST_DRAIN-2:0], end_sent & bist_collar_mode};
       bist_done <= bist_mode_q & (bist_done | drain[BIST_DRAIN-1]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!lane_rst_n) begin
+      bist_fail <= '0;
+    end else begin
       bist_fail <= {sorter_fail, cache_fail};
     end
   end

@@ -23,28 +23,36 @@ module bex_mbist_ctrl
   // ==================================================================
   logic mode_sync;
   logic run_sync;
-  logic run_prev;
+  logic armed;
+  logic armed_prev;
   logic start;
 
+  // The two levels rise together at Update-IR but may resolve a cycle
+  // apart, so a run starts when both are seen high. These synchronizers
+  // have no reset, and the previous value resets high, so levels still
+  // high after a core reset start nothing. Only a new BIST_RUN, whose
+  // Capture-IR drops the start level, starts the next run.
   bex_sync #(
     .WIDTH  (2),
     .STAGES (2)
   ) u_mode_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     ({bist_mode, bist_run}),
     .q     ({mode_sync, run_sync})
   );
 
+  assign armed = mode_sync & run_sync;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_prev <= 1'b0;
+      armed_prev <= 1'b1;
     end else begin
-      run_prev <= run_sync;
+      armed_prev <= armed;
     end
   end
 
-  assign start = mode_sync & run_sync & !run_prev;
+  assign start = armed & !armed_prev;
 
   // ==================================================================
   // March C- sequence
@@ -99,8 +107,12 @@ module bex_mbist_ctrl
     end else begin
       cmd_valid <= 1'b0;
       case (state)
+        // A clear command opens every run, so a second run within BIST
+        // mode reports its own result only
         IDLE: begin
           if (start) begin
+            cmd_valid <= 1'b1;
+            cmd       <= '0;
             state     <= MARCH;
             element   <= '0;
             address   <= '0;

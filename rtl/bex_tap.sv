@@ -98,7 +98,10 @@ module bex_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction and the modes change on the falling edge of tck in
+  // Update-IR and Test-Logic-Reset, as IEEE 1149.1 requires, so the new
+  // instruction is stable before the next rising edge.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
       test_mode   <= 1'b0;

@@ -108,10 +108,11 @@ The crossings and their schemes are listed below. Every synchronizer is a
    acknowledge
    overflow snapshot       core, fabric  four-phase request and acknowledge, 64-bit snapshot held
                                          while the request is high
-   core reset pin          core, fabric  ``rst_core_n`` synchronized as ``STATUS[8]``
-   test and BIST modes     tck, all      static, set and cleared by the TAP only
+   core reset pin          core, fabric  ``rst_core_n`` synchronized as ``STATUS[8]``, without reset
+   test mode               tck, all      static, set and cleared by the TAP only
+   BIST mode               tck, core     level, synchronized once on ``clk_core`` for every core user
    BIST start              tck, core     level set at Update-IR of BIST_RUN and cleared at Capture-IR
-                                         and Test-Logic-Reset, rising edge taken in the core
+                                         and Test-Logic-Reset, taken in the core together with BIST mode
    BIST done               core, tck     level, synchronized on ``tck``
    BIST fail bits          core, tck     quasi-static once done, captured at Capture-DR
    ======================= ============= ============================================================
@@ -130,7 +131,14 @@ request is seen low.
 
 The core snapshot has no reset, so a core reset cannot change it while the
 fabric may be sampling it. The fabric copy of the counts is cleared while
-``STATUS[8]`` is set.
+``STATUS[8]`` is set. The first snapshot after a fabric reset only loads
+this copy as the baseline, so a count that grew while the fabric was in
+reset sets no interrupt.
+
+The synchronizer of ``STATUS[8]`` has no reset, so it follows the core reset
+while the fabric reset is asserted as well. Its input is the raw core reset
+pin, so ``STATUS[8]`` falls two fabric cycles after the pin rises, before the
+heaps have finished their clear.
 
 4 Resets
 ========
@@ -162,15 +170,31 @@ once on the ports, as follows.
                 start levels through their asynchronous clear, with ``tck`` stopped or running.
    ============ ====================================================================================
 
-The pending data phase is kept in a flag without reset, whose next value is
-the accepted address phase (``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``)
-or its own value while ``ahb_hready`` is low. The ERROR decision for a
-pending phase is loaded into the response registers while the reset is held.
+The pending data phase is kept in a flag that the fabric reset does not
+clear. Its next value is the accepted address phase (``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]``) or its own value while ``ahb_hready``
+is low. The ERROR decision for a pending phase is loaded into the response
+registers while the reset is held.
+
+The flag has a synchronous clear while both the fabric reset and
+``STATUS[8]`` are asserted, as at power-up. On a single-slave bus
+``ahb_hready`` is ``ahb_hreadyout``, which is low through the reset, so
+without the clear the flag would keep its unknown power-up value. The clear
+takes effect once both resets have overlapped for three fabric cycles, two
+for the synchronizer and one for the flag. It takes precedence over an
+address phase in the same cycle, so a transfer accepted while both resets
+are asserted is answered OKAY after the release and changes nothing.
 
 While BIST mode is high, ``in_ready`` and every ``outN_valid`` are low as
-well. A record held in the output stage stays there and is offered again
-when the mode falls. ``outN_last`` is low whenever ``outN_valid`` is low, so
-it is known from the first cycle of a reset.
+well. BIST mode reaches these gates, the lanes and the BIST command
+registers through one two-flop ``bex_sync`` on ``clk_core``, so they see a
+change of the TAP's level on the second rising edge after it. The BIST
+controller synchronizes the mode and the start level in its own
+synchronizers, and its start does not depend on which resolves first
+(section 6). A record held
+in the output stage stays there and is offered again when the mode falls.
+``outN_last`` is low whenever ``outN_valid`` is low, so it is known from the
+first cycle of a reset.
 
 5 Where requests meet
 =====================
@@ -200,15 +224,16 @@ whole block are in the interface specification.
 6 Memory BIST
 =============
 
-``bex_mbist_ctrl`` starts on the rising edge of the synchronized BIST start
-level while BIST mode is high. It sends one command a cycle, March C- over
-addresses 0 to 255 with solid backgrounds, and then the end command.
+``bex_mbist_ctrl`` starts when it sees the synchronized BIST start level and
+BIST mode high together. It sends one command a cycle: a clear, March
+C- over addresses 0 to 255 with solid backgrounds, and then the end command.
 
 .. table:: March elements
 
    ======== ============ =============== ==========
    Element  Order        Operations      Commands
    ======== ============ =============== ==========
+   clear                 clear           1
    0        0 to 255     write 0         256
    1        0 to 255     read 0, write 1 512
    2        0 to 255     read 1, write 0 512
@@ -224,11 +249,49 @@ collars done six cycles after the end command, which covers the collar's
 command register, the macro read and the compare. The controller sets done
 31 cycles after the end command at the earliest, once every lane's
 ``bist_done`` and the buffer's done are high. Done and the fail bits stay
-until BIST mode falls. A second run within BIST mode starts with the fail
-bits of the first, because the collars clear them only while BIST mode is
-low.
+until BIST mode falls or the next run starts.
 
-7 Verification
+The clear command (bits [11:9] zero) takes the place of the idle cycle
+between the start and the first write, so a run still takes 2,595 cycles
+from the start level to done. Each collar carries the clear down its own
+compare pipeline and clears its fail bit three edges after the command, in
+command order, so a compare of an earlier read can never set the bit again
+after the clear. The lane drops its ``bist_done`` and empties its done delay
+line when the clear reaches its collars, and the input buffer drops its
+done in the same way. A second run loaded while BIST mode stays high
+(BIST_RUN after BIST_STATUS, or BIST_RUN again) therefore reports its own
+result only.
+
+A run starts on the rising edge of the mode and the start level seen high
+together, so the two levels may resolve a cycle apart when BIST_RUN is
+loaded from functional mode. A core reset ends a run with done low. The
+controller's synchronizers of the two levels have no reset, and its copy of
+the previous value resets high, so levels that are still high after the
+release give no rising edge. Only a new BIST_RUN, whose Capture-IR drops the
+start level, starts the next run.
+
+7 Test access port
+==================
+
+``bex_tap`` runs its controller, the instruction shift stage and the data
+shift register on the rising edge of ``tck``. The instruction register's
+parallel output and the test mode, BIST mode and BIST start levels change on
+the falling edge, in Update-IR, in Test-Logic-Reset, and (for the start
+level) in Capture-IR, as IEEE 1149.1 requires. The new instruction is
+therefore stable half a period before the next rising edge, where
+Capture-DR selects the register from it. No data register has an update
+stage, because IDCODE, BYPASS and BIST_STATUS are read only, so Update-DR
+changes nothing. ``tdo`` changes on the falling edge in Shift-IR and
+Shift-DR.
+
+The falling-edge registers and the controller take ``trst_n`` as an
+asynchronous clear. Synthesis maps the falling-edge registers to the
+kit's flop with asynchronous set and reset behind an inverted ``tck``,
+because the kit's falling-edge flops are kept out of synthesis. The done
+level from the core passes a two-flop ``bex_sync`` on ``tck`` before
+Capture-DR takes it.
+
+8 Verification
 ==============
 
 The unit testbenches in ``tb/unit/top`` (``run_top_units.sh``) were run in
@@ -252,19 +315,38 @@ and unused data bits).
                       destination (200 items each), a long band on one source with two
                       empty bands following (band hold engaged), 24 random bands with
                       back-pressure
-   ``tb_ahb_regs``    register map, size, alignment and lock errors, CTRL write followed pass
-                      by an edge write, snapshot and interrupt, core reset, address
-                      phase during a fabric reset, access in the first cycle after the
-                      release
+   ``tb_ahb_regs``    power-up on a single-slave bus with the pending flag set (or       pass
+                      unknown in four states), register map, size, alignment and lock
+                      errors, CTRL write followed by an edge write, snapshot and
+                      interrupt, core reset, address phase during a fabric reset with
+                      ``ahb_hresp`` low throughout, fabric reset in the first ERROR
+                      cycle, both resets over a pending phase, no interrupt from the
+                      first snapshot after a fabric reset, access in the first cycle
+                      after the release
    ``tb_tap``         trst_n with ``tck`` stopped from set modes, instruction load from  pass
-                      the first edge after trst_n, IDCODE, BYPASS, BIST_RUN, BIST_STATUS
-   ``tb_mbist``       exact command sequence (2,561 commands), done 2,595 cycles after   pass
-                      the start level, fault injected in the odd bank
+                      the first edge after trst_n, instruction and modes unchanged at
+                      the rising edge into Update-IR and updated at the falling edge,
+                      IDCODE, BYPASS, BIST_RUN, BIST_STATUS
+   ``tb_mbist``       exact command sequence (2,562 commands), done 2,595 cycles after   pass
+                      the start level, fault injected in the odd bank, then a clean run
+                      and a run with a fault in the even bank, both in BIST mode, no
+                      restart after a core reset with the start level held high, and a
+                      start with the start level a cycle ahead of the mode
    ``tb_top``         real lanes: input opening after the lanes' clear, no unknown       pass
                       control output after reset, swath start with the edges, two bands
                       checked record by record, core reset between edges, ``STATUS[8]``,
-                      scan ports, BIST through the TAP with every collar, IDCODE
+                      scan ports, BIST mode reaching the core on the second edge at
+                      entry and exit, BIST through the TAP with every collar, a second
+                      run in BIST mode with one word of lane 1's cache spoiled, lane and
+                      buffer done dropped by its clear, a third clean run, IDCODE
    ================== ================================================================== ======
+
+The lane benches (``run_lane_units.sh``, seeds 1 to 3, 64 runs) and the
+sorter's ``tb_heap`` and ``tb_sorter`` pass with the collar's clear. Of the
+block testbench's runs, ``ahb``, ``resets`` and ``tap_bist`` pass in
+Verilator and in four states with these units. Its ``overflow`` run fails,
+because it reads ``STATUS[8]`` as set 20 core cycles after a core reset,
+while the heaps are still clearing.
 
 The block's own testbench, run in Verilator against this RTL with seed 1,
 passed 11 of its 12 runs. The sustained workload failed its throughput
@@ -289,7 +371,7 @@ comes from the band window. Strip 0 has the smallest bands of the case,
 and it can fill band b+2 only when every source has sent its band b+2
 markers, which waits for the strip with the largest band b to drain.
 
-7.1 Trial synthesis
+8.1 Trial synthesis
 -------------------
 
 Each unit was synthesized alone at the SS corner with RVT cells and a
@@ -319,6 +401,12 @@ queue's full flag), so each has about 85 ps in hand at 714 ps. The
 dealer's -2 ps at 714 ps ends at its input ready, which was given a 100 ps
 output delay alone and drives only the input buffer's queue pointers in
 place.
+
+The TAP with its falling-edge instruction register, the AHB-Lite slave with
+the cleared pending flag and the interrupt baseline, and the BIST controller
+with the clear command were synthesized again alone, with RVT cells at the
+slow corner, the clock constraint only and no port delays. They came to 306,
+712 and 176 cells (89, 152 and 38 registers), and each met its clock.
 
 With the four reference link skids beside the lanes (about 1,800 cells)
 the top comes to about 31,500 cells, above the 20,000 of the

@@ -100,10 +100,12 @@ module tb_ahb_regs;
     end
   end
 
-  // Bus ready: this slave's ready during its own data phase
+  // Bus ready: this slave's ready during its own data phase, or always
+  // this slave's ready on a single-slave bus
   logic our_data_phase;
+  logic single_slave;
 
-  assign hready = our_data_phase ? hreadyout : 1'b1;
+  assign hready = (single_slave | our_data_phase) ? hreadyout : 1'b1;
 
   always @(posedge clk) begin
     if (hready) begin
@@ -198,13 +200,30 @@ module tb_ahb_regs;
     hwdata         = '0;
     overflow_count = '0;
     our_data_phase = 1'b0;
-    step(4);
+    single_slave   = 1'b1;
+
+    // Power-up on a single-slave bus: hready is hreadyout, so it stays low
+    // through both resets. A four-state simulator starts the pending flag
+    // unknown. A two-state one starts it at 0, so it is set here instead.
+    #1;
+    if (!$isunknown(u_dut.phase_pending)) begin
+      force u_dut.phase_pending = 1'b1;
+      #1;
+      release u_dut.phase_pending;
+    end
+    step(8);
+    check(u_dut.phase_pending === 1'b0, "pending flag not cleared with both resets asserted");
+    check(hreadyout === 1'b0 && hresp === 1'b0, "hreadyout or hresp not low in the reset");
     rst_pin_n  = 1'b1;
     core_pin_n = 1'b1;
 
     // First access in the first cycle after the release
     @(posedge rst_n);
+    #1;
+    check(hreadyout === 1'b1 && hresp === 1'b0, "not OKAY in the first cycle after power-up");
+    check(!$isunknown({hreadyout, hresp, irq, u_dut.phase_pending}), "control output unknown after power-up");
     read(12'h000, 32'h4245_5801);
+    single_slave = 1'b0;
 
     // Register map
     write(12'h008, 32'hFFF1_2345, 1'b0);
@@ -308,8 +327,10 @@ module tb_ahb_regs;
     hsel = 1'b1; htrans = 2'b10; haddr = 12'h01C; hwrite = 1'b1; hsize = 3'b010;
     @(negedge clk);
     hsel = 1'b0; htrans = 2'b00; hwdata = 32'h1;
-    step(4);
-    check(!hreadyout, "hreadyout high in the fabric reset");
+    for (int i = 0; i < 4; i++) begin
+      check(!hreadyout && !hresp, "hreadyout or hresp high in the fabric reset");
+      @(negedge clk);
+    end
     rst_pin_n = 1'b1;
     for (int i = 0; i < 20 && !(rst_n && hresp); i++) begin
       check(!hreadyout, "OKAY for the data phase held over the reset");
@@ -332,6 +353,69 @@ module tb_ahb_regs;
     check(hreadyout && !hresp, "not ready in the first cycle after the release");
     write(12'h010, 32'h0000_0042, 1'b0);
     read(12'h010, 32'h0000_0042);
+
+    // Fabric reset in the first cycle of an ERROR response: hresp falls
+    // with the pin, and the cut data phase ends with ERROR after the release
+    @(negedge clk);
+    hsel = 1'b1; htrans = 2'b10; haddr = 12'h008; hwrite = 1'b1; hsize = 3'b001;
+    @(negedge clk);
+    hsel = 1'b0; htrans = 2'b00; hwdata = 32'h77;
+    check(!hreadyout && hresp, "first ERROR cycle missing for a halfword write");
+    #100 rst_pin_n = 1'b0;
+    #1;
+    check(!hreadyout && !hresp, "hresp not low at once in the fabric reset");
+    @(negedge clk);
+    for (int i = 0; i < 4; i++) begin
+      check(!hreadyout && !hresp, "hreadyout or hresp high in the fabric reset");
+      @(negedge clk);
+    end
+    rst_pin_n = 1'b1;
+    for (int i = 0; i < 20 && !(rst_n && hresp); i++) @(negedge clk);
+    check(!hreadyout && hresp, "cut data phase not ended with ERROR");
+    @(negedge clk);
+    check(hreadyout && hresp, "second ERROR cycle missing after the cut");
+    read(12'h008, 32'h0);
+
+    // Both resets over a pending phase, as at power-up: the flag clears
+    // and the first cycle after the release is OKAY
+    @(negedge clk);
+    rst_pin_n = 1'b0;
+    @(negedge clk);
+    hsel = 1'b1; htrans = 2'b10; haddr = 12'h01C; hwrite = 1'b1; hsize = 3'b010;
+    @(negedge clk);
+    hsel = 1'b0; htrans = 2'b00; hwdata = 32'h1;
+    check(u_dut.phase_pending === 1'b1, "address phase in the fabric reset not recorded");
+    core_pin_n = 1'b0;
+    step(6);
+    check(u_dut.phase_pending === 1'b0, "pending flag kept with both resets asserted");
+    rst_pin_n = 1'b1;
+    @(posedge rst_n);
+    #1;
+    check(hreadyout && !hresp, "not OKAY after both resets");
+    core_pin_n = 1'b1;
+    step(10);
+    read(12'h01C, 32'h0);
+
+    // The first snapshot after a fabric reset alone sets no interrupt
+    write(12'h01C, 32'h1, 1'b0);
+    overflow_count[1] = 16'd7;
+    step(40);
+    read(12'h018, 32'h1);
+    write(12'h018, 32'h1, 1'b0);
+    @(negedge clk);
+    rst_pin_n = 1'b0;
+    step(3);
+    rst_pin_n = 1'b1;
+    @(posedge rst_n);
+    step(40);
+    read(12'h024, 32'd7);
+    read(12'h018, 32'h0);
+    write(12'h01C, 32'h1, 1'b0);
+    overflow_count[1] = 16'd8;
+    step(40);
+    read(12'h024, 32'd8);
+    read(12'h018, 32'h1);
+    check(irq, "irq not raised after the baseline");
 
     $display("checks %0d, errors %0d", checks, errors);
     if (errors == 0) $display("PASS tb_ahb_regs");

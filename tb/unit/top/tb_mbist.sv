@@ -53,11 +53,12 @@ module tb_mbist;
     .bist_done      (buffer_done)
   );
 
-  // Lanes answer done a few cycles after the end command
+  // Lanes answer done a few cycles after the end command, and a clear
+  // command drops it
   logic [7:0] end_delay;
 
   always @(posedge clk) begin
-    if (!bist_mode) begin
+    if (!bist_mode || (cmd_valid && cmd[BC_END:BC_READ] == 3'b000)) begin
       end_delay <= '0;
     end else begin
       end_delay <= {end_delay[6:0], end_delay[0] | (cmd_valid & cmd[BC_END])};
@@ -83,6 +84,7 @@ module tb_mbist;
 
   task automatic build_march();
     expected.delete();
+    expected.push_back(12'h000);
     for (int a = 0; a < 256; a++) expected.push_back(command(1, 0, a));
     for (int a = 0; a < 256; a++) begin
       expected.push_back(command(0, 0, a));
@@ -125,7 +127,7 @@ module tb_mbist;
     build_march();
     commands = 0;
     bist_run = 1'b1;
-    while (!done && cycles < 4000) begin
+    while ((!done || cycles < 8) && cycles < 4000) begin
       @(posedge clk);
       cycles++;
     end
@@ -133,6 +135,7 @@ module tb_mbist;
   endtask
 
   int cycles;
+  int first_cycles;
 
   initial begin
     errors    = 0;
@@ -148,6 +151,7 @@ module tb_mbist;
     bist_mode = 1'b1;
     repeat (10) @(posedge clk);
     run(cycles);
+    first_cycles = cycles;
     $display("clean run: %0d commands, done after %0d cycles, fail %b", commands, cycles, buffer_fail);
     if (!done || cycles >= 3000 || buffer_fail != 2'b00 || expected.size() != 0) begin
       $display("ERROR clean run");
@@ -175,6 +179,70 @@ module tb_mbist;
       $display("ERROR fault in the odd bank not reported");
       errors++;
     end
+
+    // A second run loaded while BIST mode stays high reports its own
+    // result only
+    repeat (10) @(posedge clk);
+    run(cycles);
+    $display("second run in BIST mode: %0d commands, done after %0d cycles, fail %b", commands, cycles,
+             buffer_fail);
+    if (!done || cycles != first_cycles || buffer_fail != 2'b00 || expected.size() != 0) begin
+      $display("ERROR second run in BIST mode kept the first run's result");
+      errors++;
+    end
+
+    // And a fault in the second run after a clean one
+    repeat (10) @(posedge clk);
+    fork
+      run(cycles);
+      begin
+        repeat (700) @(posedge clk);
+        u_in_buffer.u_bank_even.g_256x256.u_macro.memory[40] = '0;
+      end
+    join
+    $display("third run in BIST mode with a fault: done after %0d cycles, fail %b", cycles, buffer_fail);
+    if (!done || buffer_fail != 2'b01) begin
+      $display("ERROR fault in the even bank not reported in a later run");
+      errors++;
+    end
+
+    // A core reset ends a run for good. With the start level still high,
+    // no command follows the release and done stays low.
+    build_march();
+    bist_run = 1'b1;
+    repeat (500) @(posedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n    = 1'b1;
+    commands = 0;
+    repeat (3000) @(posedge clk);
+    $display("core reset in a run: %0d commands after the release, done %b", commands, done);
+    if (done || commands != 0) begin
+      $display("ERROR run started again after a core reset");
+      errors++;
+    end
+    bist_run = 1'b0;
+
+    // From functional mode, with the start level resolved a cycle before
+    // the mode, the run still starts
+    bist_mode = 1'b0;
+    repeat (10) @(posedge clk);
+    build_march();
+    commands = 0;
+    bist_run = 1'b1;
+    @(posedge clk);
+    bist_mode = 1'b1;
+    cycles = 0;
+    while (!done && cycles < 4000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    $display("start level a cycle ahead of the mode: %0d commands, done after %0d cycles", commands, cycles);
+    if (!done || commands != 2562 || expected.size() != 0) begin
+      $display("ERROR run not started with the start level ahead of the mode");
+      errors++;
+    end
+    bist_run = 1'b0;
 
     $display("errors %0d", errors);
     if (errors == 0) $display("PASS tb_mbist");

@@ -52,15 +52,28 @@ module tb_tap;
     clock(tms_value, 1'b0, unused);
   endtask
 
-  // From Run-Test/Idle through Shift-IR and back to Run-Test/Idle
+  // From Run-Test/Idle through Shift-IR and back to Run-Test/Idle. The
+  // instruction and the modes must hold over the rising edge into
+  // Update-IR and change on the falling edge that follows.
   task automatic load_ir(input logic [3:0] code, output logic [3:0] captured);
-    bit out;
+    bit         out;
+    logic [6:0] previous;
     move(1); move(1); move(0); move(0);
     for (int i = 0; i < 4; i++) begin
       clock(i == 3, code[i], out);
       captured[i] = out;
     end
-    move(1); move(0);
+    previous = {u_dut.instruction, test_mode, bist_mode, bist_run};
+    tms = 1'b1;
+    #10 tck = 1'b1;
+    #5;
+    check(u_dut.state == u_dut.UPDATE_IR, "not in Update-IR");
+    check({u_dut.instruction, test_mode, bist_mode, bist_run} == previous,
+          $sformatf("instruction or modes changed on the rising edge into Update-IR (%b)", code));
+    #5 tck = 1'b0;
+    #1;
+    check(u_dut.instruction == code, $sformatf("instruction %b not updated on the falling edge", code));
+    move(0);
   endtask
 
   // From Run-Test/Idle through Shift-DR and back to Run-Test/Idle

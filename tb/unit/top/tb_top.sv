@@ -217,6 +217,31 @@ module tb_top;
     for (int k = 0; k < LANES; k++) drained &= (expected[k].size() == 0);
   endfunction
 
+  // ==================================================================
+  // BIST mode crossing into the core
+  // ==================================================================
+  // Every core user of BIST mode must see the TAP's level only on the
+  // second rising edge of clk_core after it changes.
+  function automatic logic [5:0] core_modes();
+    core_modes = {u_dut.u_in_buffer.bist_mode, u_dut.u_out_stage.bist_mode, u_dut.u_lane0.bist_mode,
+                  u_dut.u_lane1.bist_mode, u_dut.u_lane2.bist_mode, u_dut.u_lane3.bist_mode};
+  endfunction
+
+  task automatic check_mode_crossing(input bit value);
+    wait (u_dut.u_tap.bist_mode == value);
+    #1;
+    check(core_modes() == {6{!value}} && (!value || in_ready),
+          $sformatf("BIST mode %b reached the core without a synchronizer", value));
+    @(posedge clk_core);
+    #1;
+    check(core_modes() == {6{!value}} && (!value || in_ready),
+          $sformatf("BIST mode %b reached the core after one flop", value));
+    @(posedge clk_core);
+    #1;
+    check(core_modes() == {6{value}} && (!value || !in_ready),
+          $sformatf("BIST mode %b not in the core two edges after the TAP", value));
+  endtask
+
   logic [31:0]  rdata;
   logic [127:0] status;
 
@@ -314,7 +339,11 @@ module tb_top;
     scan_en = 1'b0;
 
     // BIST through the TAP
-    tap_ir(4'b0011);
+    check(in_ready, "in_ready low before BIST mode");
+    fork
+      tap_ir(4'b0011);
+      check_mode_crossing(1'b1);
+    join
     #1;
     check(!in_ready && out_valid == '0, "ports open in BIST mode");
     repeat (3200) @(posedge clk_core);
@@ -322,7 +351,39 @@ module tb_top;
     tap_dr(71, status);
     $display("BIST_STATUS %h", status[70:0]);
     check(status[0] == 1'b1 && status[70:1] == '0, "BIST run did not finish clean");
-    tap_ir(4'b0001);
+
+    // A second run loaded in BIST mode, with one word of lane 1's cache
+    // spoiled, reports that macro alone. Its clear command drops the done
+    // of every lane and of the input buffer.
+    fork
+      tap_ir(4'b0011);
+      begin
+        @(posedge u_dut.u_mbist_ctrl.start);
+        repeat (20) @(posedge clk_core);
+        check(u_dut.lane_bist_done == '0, "lane done kept past the clear command");
+        check(!u_dut.buffer_bist_done, "input buffer done kept past the clear command");
+        repeat (680) @(posedge clk_core);
+        u_dut.u_lane1.u_def_cache.u_sram.g_256x128.u_macro.memory[77] = '0;
+      end
+    join
+    repeat (3200) @(posedge clk_core);
+    tap_ir(4'b0100);
+    tap_dr(71, status);
+    $display("BIST_STATUS %h", status[70:0]);
+    check(status[0] == 1'b1 && status[70:1] == 70'(1) << 19, "second run did not report lane 1's cache alone");
+
+    // A third, clean run in BIST mode reports no fail
+    tap_ir(4'b0011);
+    repeat (3200) @(posedge clk_core);
+    tap_ir(4'b0100);
+    tap_dr(71, status);
+    $display("BIST_STATUS %h", status[70:0]);
+    check(status[0] == 1'b1 && status[70:1] == '0, "third run kept the second run's fail");
+
+    fork
+      tap_ir(4'b0001);
+      check_mode_crossing(1'b0);
+    join
     tap_dr(32, status);
     check(status[31:0] == 32'h10BE_0001, "IDCODE");
 
