@@ -160,11 +160,16 @@ Strip k covers x from edge k to edge k+1, where edge 0 is 0 and edge 4 is
 2\ :sup:`20` - 1 and edges 1 to 3 come from the registers at the swath start.
 The host keeps edge 1 <= edge 2 <= edge 3.
 
-Every reference is given to all four lanes. Lane k expands exactly the
-columns whose origin x lies in strip k, taken as the half-open range
-[edge k, edge k+1) for k = 0 to 2 and [edge 3, 2\ :sup:`20`) for k = 3, so
-that each column is expanded by exactly one lane. A reference whose columns
-spread over several strips is therefore expanded by several lanes at once.
+Lane k expands exactly the columns whose origin x lies in strip k, taken as
+the half-open range [edge k, edge k+1) for k = 0 to 2 and
+[edge 3, 2\ :sup:`20`) for k = 3, so that each column is expanded by exactly
+one lane. The dealer gives an array reference only to the lanes whose strips
+meet the range from ``origin_x`` to ``origin_x`` + (``columns`` - 1) x
+``column_pitch``, under the edges of the latest swath start before it in the
+stream, and gives a reference with zero columns, rows or cell count to no
+lane. Every definition load, band end and swath start goes to every lane. A
+reference whose columns spread over several strips is therefore expanded by
+several lanes at once.
 
 5.2 Orientation
 ---------------
@@ -236,6 +241,24 @@ rising edge of ``clk_core``. Apart from a core reset and the entry into BIST
 mode, ``outN_valid`` never falls before its record has moved, and the record
 does not change while it waits. Each output can send one record every two
 cycles while its band is draining.
+
+Over a run of bands the outputs reach one record every two cycles when, for
+every band b+1 and with n\ :sub:`b` the record count of band b on each strip,
+these hold:
+
+- the strips of band b+1 carry the same number of records, as edges placed to
+  share each band's load give;
+- band b+1 holds at most 2 n\ :sub:`b` input words;
+- each lane needs at most 2 n\ :sub:`b` - 20 cycles for its own part of band
+  b+1, counting one cycle for each trapezoid read of its own columns,
+  definition load, band end, array reference taken after an idle cycle,
+  column below its strip of a reference that it receives, and extra
+  orientation slice or cut part;
+- no lane's words wait behind more than 22 words that other lanes have not
+  yet taken.
+
+A band whose strips differ in size drains at the pace of its largest strip on
+every output, because bands complete across all lanes.
 
 ``outN_ready`` may be held low for any time. Because a band completes only
 when every lane has sent its band-end markers, and the markers to all strips
@@ -464,7 +487,9 @@ below, all on ``clk_core``.
    ======================== ===== ====== ==================================================
 
 On the reference link a swath start carries edges 1, 2 and 3 in payload bits
-[19:0], [39:20] and [59:40]. A definition load on this link is written into
+[19:0], [39:20] and [59:40]. The reference link carries every definition load,
+band end and swath start, and only the array references that the dealer gives
+to the lane (section 5.1). A definition load on this link is written into
 the lane's cache only after every earlier reference has been read from it.
 
 13 Lane links and the crossbar

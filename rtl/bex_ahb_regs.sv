@@ -31,7 +31,7 @@ module bex_ahb_regs
   input  logic                       status_request,
   input  logic [LANES*COUNT_W-1:0]   status_counts,
   output logic                       status_acknowledge,
-  input  logic                       core_rst_pin_n
+  input  logic                       core_ready
 );
 
   // ==================================================================
@@ -208,7 +208,7 @@ module bex_ahb_regs
   ) u_core_reset_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (!core_rst_pin_n),
+    .d     (!core_ready),
     .q     (core_in_reset)
   );
 

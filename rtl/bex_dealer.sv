@@ -69,38 +69,44 @@ module bex_dealer
     end
   end
 
-  assign cfg_ready = request_sync & (request_age == 2'd3) & !cfg_acknowledge;
+  // Registered a cycle late to keep it off the input ready path. The
+  // swath start taken in the previous cycle clears it at once, so one
+  // configuration never serves two swath starts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_ready <= 1'b0;
+    end else begin
+      cfg_ready <= request_sync & (request_age == 2'd3) & !cfg_acknowledge & !swath_taken;
+    end
+  end
 
   // ==================================================================
   // Decode
   // ==================================================================
+  // The filter stages move together on the registered queue flag. A
+  // swath start that waits for its configuration stays in the decode
+  // register and sends bubbles down, so the words ahead of it still
+  // reach the lanes. The flag is kept twice, so that the stage enables
+  // do not load the copy that drives the input ready.
   logic                 held_valid;
+  logic                 held_word;
+  logic                 held_swath;
   logic [3:0]           held_opcode;
   logic [REF_W-5:0]     held_payload;
-  logic                 broadcast;
+  logic                 advance;
+  logic                 stage_advance;
   logic                 consume;
-  logic                 all_ready;
+  logic                 queue_full;
+  logic                 stage_full;
   logic [REF_W-1:0]     link_word;
 
-  always_comb begin
-    broadcast   = 1'b0;
-    consume     = 1'b0;
-    swath_taken = 1'b0;
-    case (held_opcode)
-      OP_DEF_LOAD, OP_ARRAY_REF, OP_BAND_END: begin
-        broadcast = held_valid & all_ready;
-        consume   = broadcast;
-      end
-      OP_SWATH_START: begin
-        broadcast   = held_valid & all_ready & cfg_ready;
-        consume     = broadcast;
-        swath_taken = broadcast;
-      end
-      default: begin
-        consume = held_valid;
-      end
-    endcase
-  end
+  assign advance       = !queue_full;
+  assign stage_advance = !stage_full;
+
+  // The opcode class is decoded as the word is taken, so the input
+  // ready sees flops and one gate level.
+  assign swath_taken = held_valid & held_swath & advance & cfg_ready;
+  assign consume     = held_valid & ((held_word & advance) | swath_taken | !(held_word | held_swath));
 
   assign word_ready = !held_valid | consume;
 
@@ -116,6 +122,8 @@ module bex_dealer
     if (word_ready && word_valid) begin
       held_opcode  <= word_data[REF_W-1:REF_W-4];
       held_payload <= word_data[REF_W-5:0];
+      held_word    <= word_data[REF_W-1:REF_W-4] inside {OP_DEF_LOAD, OP_ARRAY_REF, OP_BAND_END};
+      held_swath   <= (word_data[REF_W-1:REF_W-4] == OP_SWATH_START);
     end
   end
 
@@ -128,34 +136,138 @@ module bex_dealer
   end
 
   // ==================================================================
+  // Reference extent
+  // ==================================================================
+  // The last column lies at origin + (columns - 1) x pitch. The 12 x 20
+  // product is split into two 6 x 20 halves in the first stage and
+  // summed with the origin, less one pitch, in the second.
+  array_ref_t           held_reference;
+  logic                 pass_valid  [2];
+  logic [REF_W-1:0]     pass_word   [2];
+  logic                 pass_array  [2];
+  logic                 pass_empty;
+  logic [25:0]          product_low;
+  logic [25:0]          product_high;
+  array_ref_t           pass_reference [2];
+  logic [32:0]          last_sum;
+  logic                 last_beyond;
+  coord_t               last_x;
+
+  assign held_reference    = array_ref_t'(held_payload);
+  assign pass_reference[0] = array_ref_t'(pass_word[0][REF_W-5:0]);
+  assign pass_reference[1] = array_ref_t'(pass_word[1][REF_W-5:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_valid[0] <= 1'b0;
+      pass_valid[1] <= 1'b0;
+    end else if (stage_advance) begin
+      pass_valid[0] <= consume & (held_word | held_swath);
+      pass_valid[1] <= pass_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_advance) begin
+      pass_word[0]  <= link_word;
+      pass_array[0] <= (held_opcode == OP_ARRAY_REF);
+      pass_empty    <= (held_reference.columns == 12'd0) | (held_reference.rows == 12'd0)
+                     | (held_reference.cell_count == 9'd0);
+      product_low   <= 26'(held_reference.columns[5:0]) * 26'(held_reference.column_pitch);
+      product_high  <= 26'(held_reference.columns[11:6]) * 26'(held_reference.column_pitch);
+
+      pass_word[1]  <= pass_word[0];
+      pass_array[1] <= pass_array[0] & !pass_empty;
+      last_sum      <= 33'(pass_reference[0].origin_x) + 33'(product_low)
+                     + {1'b0, product_high, 6'd0} - 33'(pass_reference[0].column_pitch);
+    end
+  end
+
+  // A sum past the coordinate range is taken as the top of the range, so
+  // the filter never drops a lane that the lane's own walk would reach.
+  assign last_beyond = |last_sum[32:20];
+  assign last_x      = last_beyond ? {COORD_W{1'b1}} : last_sum[COORD_W-1:0];
+
+  // ==================================================================
+  // Lane filter
+  // ==================================================================
+  // An array reference goes to each lane whose strip [edge k, edge k+1)
+  // meets [origin x, last x], using the edges of the latest swath start
+  // that has passed this stage. Every other word goes to every lane, and
+  // a reference that produces nothing goes to none.
+  coord_t               filter_edge [LANES+1];
+  coord_t               pass_origin;
+  logic [LANES-1:0]     lane_mask;
+  logic                 write;
+  logic [3:0]           pass_opcode;
+
+  assign pass_opcode = pass_word[1][REF_W-1:REF_W-4];
+  assign pass_origin = pass_reference[1].origin_x;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filter_edge[1] <= '0;
+      filter_edge[2] <= '0;
+      filter_edge[3] <= '0;
+    end else if (stage_advance && pass_valid[1] && pass_opcode == OP_SWATH_START) begin
+      filter_edge[1] <= pass_word[1][19:0];
+      filter_edge[2] <= pass_word[1][39:20];
+      filter_edge[3] <= pass_word[1][59:40];
+    end
+  end
+
+  assign filter_edge[0] = '0;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic reach_low;
+      logic reach_high;
+      reach_low  = (last_x >= filter_edge[k]);
+      reach_high = 1'b1;
+      if (k < LANES - 1) begin
+        reach_high = (pass_origin < filter_edge[k+1]) & (filter_edge[k] < filter_edge[k+1]);
+      end
+      lane_mask[k] = pass_opcode == OP_ARRAY_REF ? pass_array[1] & reach_low & reach_high : 1'b1;
+    end
+  end
+
+  assign write = stage_advance & pass_valid[1] & (|lane_mask);
+
+  // ==================================================================
   // Broadcast queue
   // ==================================================================
   // One queue with a read pointer per lane lets the lanes run up to
-  // QUEUE_DEPTH words apart at the cost of one copy of each word. A word
-  // leaves when the last lane has read it. The full flag is registered,
-  // so the input handshake does not wait for the pointer compare.
+  // QUEUE_DEPTH words apart at the cost of one copy of each word. Each
+  // word keeps its lane mask, and a lane passes a word that is not its
+  // own in one cycle without offering it. A word leaves when the last
+  // lane has passed it. The full flag is registered, so the input
+  // handshake does not wait for the pointer compare.
   localparam int QUEUE_DEPTH = 8;
   localparam int POINTER_W   = $clog2(QUEUE_DEPTH) + 1;
 
   logic [REF_W-1:0]                 queue_word [QUEUE_DEPTH];
+  logic [LANES-1:0]                 queue_mask [QUEUE_DEPTH];
   logic [POINTER_W-1:0]             write_pointer;
   logic [POINTER_W-1:0]             write_next;
   logic [LANES-1:0][POINTER_W-1:0]  read_pointer;
   logic [LANES-1:0][POINTER_W-1:0]  read_next;
-  logic                             queue_full;
   logic                             full_next;
+  logic [LANES-1:0]                 lane_waiting;
+  logic [LANES-1:0]                 lane_own;
   logic [LANES-1:0]                 lane_valid;
+  logic [LANES-1:0]                 lane_pass;
   logic [LANES-1:0]                 skid_ready;
 
-  assign all_ready = !queue_full;
-
   always_comb begin
-    write_next = write_pointer + POINTER_W'(broadcast);
+    write_next = write_pointer + POINTER_W'(write);
     full_next  = 1'b0;
     for (int k = 0; k < LANES; k++) begin
-      lane_valid[k] = (write_pointer != read_pointer[k]);
-      read_next[k]  = read_pointer[k] + POINTER_W'(lane_valid[k] & skid_ready[k]);
-      full_next     = full_next | ((write_next - read_next[k]) == POINTER_W'(QUEUE_DEPTH));
+      lane_waiting[k] = (write_pointer != read_pointer[k]);
+      lane_own[k]     = queue_mask[read_pointer[k][POINTER_W-2:0]][k];
+      lane_valid[k]   = lane_waiting[k] & lane_own[k];
+      lane_pass[k]    = lane_waiting[k] & (skid_ready[k] | !lane_own[k]);
+      read_next[k]    = read_pointer[k] + POINTER_W'(lane_pass[k]);
+      full_next       = full_next | ((write_next - read_next[k]) == POINTER_W'(QUEUE_DEPTH));
     end
   end
 
@@ -164,16 +276,19 @@ module bex_dealer
       write_pointer <= '0;
       read_pointer  <= '0;
       queue_full    <= 1'b0;
+      stage_full    <= 1'b0;
     end else begin
       write_pointer <= write_next;
       read_pointer  <= read_next;
       queue_full    <= full_next;
+      stage_full    <= full_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (broadcast) begin
-      queue_word[write_pointer[POINTER_W-2:0]] <= link_word;
+    if (write) begin
+      queue_word[write_pointer[POINTER_W-2:0]] <= pass_word[1];
+      queue_mask[write_pointer[POINTER_W-2:0]] <= lane_mask;
     end
   end
 

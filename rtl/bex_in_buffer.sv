@@ -233,8 +233,9 @@ module bex_in_buffer
   // done waits six cycles after it.
   logic [5:0] end_seen;
 
+  // The clear command that opens every run drops done, as at the lanes
   always_ff @(posedge clk) begin
-    if (!bist_mode) begin
+    if (!bist_mode || (bist_cmd_valid && bist_cmd[BC_END:BC_READ] == 3'b000)) begin
       end_seen <= '0;
     end else begin
       end_seen <= {end_seen[4:0], end_seen[0] | (bist_cmd_valid & bist_cmd[BC_END])};

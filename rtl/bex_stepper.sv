@@ -35,6 +35,53 @@ module bex_stepper
   localparam logic [1:0] KIND_SWATH = 2'd2;
 
   // ==================================================================
+  // Word queue
+  // ==================================================================
+  // The queue lets this lane take its own words while another lane is
+  // still walking earlier references, which the dealer's shared queue
+  // alone cannot absorb when a band lists its references strip by
+  // strip. It shifts toward entry 0, so the head comes from flops, and
+  // its ready is a registered count compare.
+  localparam int WORD_QUEUE_DEPTH = 8;
+  localparam int WORD_COUNT_W     = $clog2(WORD_QUEUE_DEPTH + 1);
+
+  logic [139:0]            word_entry [WORD_QUEUE_DEPTH];
+  logic [WORD_COUNT_W-1:0] word_count;
+  logic [WORD_COUNT_W-1:0] word_fill;
+  logic                    word_push;
+  logic                    word_pop;
+  logic                    head_valid;
+  logic                    head_ready;
+  logic [139:0]            head_data;
+
+  assign in_ready   = (word_count != WORD_COUNT_W'(WORD_QUEUE_DEPTH));
+  assign word_push  = in_valid & in_ready;
+  assign word_pop   = head_valid & head_ready;
+  assign word_fill  = word_pop ? word_count - WORD_COUNT_W'(1) : word_count;
+  assign head_valid = (word_count != '0);
+  assign head_data  = word_entry[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_count <= '0;
+    end else if (word_push && !word_pop) begin
+      word_count <= word_count + WORD_COUNT_W'(1);
+    end else if (word_pop && !word_push) begin
+      word_count <= word_count - WORD_COUNT_W'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WORD_QUEUE_DEPTH; i++) begin
+      if (word_push && word_fill == WORD_COUNT_W'(i)) begin
+        word_entry[i] <= in_data;
+      end else if (word_pop && i < WORD_QUEUE_DEPTH - 1) begin
+        word_entry[i] <= word_entry[i + 1];
+      end
+    end
+  end
+
+  // ==================================================================
   // Input decode
   // ==================================================================
   logic [3:0]  opcode;
@@ -45,8 +92,8 @@ module bex_stepper
   logic        is_swath;
   logic        ref_empty;
 
-  assign opcode    = in_data[139:136];
-  assign reference = array_ref_t'(in_data[135:0]);
+  assign opcode    = head_data[139:136];
+  assign reference = array_ref_t'(head_data[135:0]);
   assign is_def    = (opcode == OP_DEF_LOAD);
   assign is_ref    = (opcode == OP_ARRAY_REF);
   assign is_band   = (opcode == OP_BAND_END);
@@ -71,18 +118,18 @@ module bex_stepper
     case (lane_id)
       2'd0: begin
         swath_low  = '0;
-        swath_high = in_data[19:0];
+        swath_high = head_data[19:0];
       end
       2'd1: begin
-        swath_low  = in_data[19:0];
-        swath_high = in_data[39:20];
+        swath_low  = head_data[19:0];
+        swath_high = head_data[39:20];
       end
       2'd2: begin
-        swath_low  = in_data[39:20];
-        swath_high = in_data[59:40];
+        swath_low  = head_data[39:20];
+        swath_high = head_data[59:40];
       end
       default: begin
-        swath_low  = in_data[59:40];
+        swath_low  = head_data[59:40];
         swath_high = '0;
       end
     endcase
@@ -217,16 +264,18 @@ module bex_stepper
   // ==================================================================
   // Band ends and swath starts take a queue slot, definition loads
   // write the macro at once. A load is taken only while no reference
-  // is being walked, so every earlier read has been issued.
+  // is being walked, so every earlier read has been issued. The next
+  // reference is taken in the cycle in which the current one finishes,
+  // so a reference costs no cycle of its own between walks.
   logic needs_slot;
 
   assign needs_slot = is_band | is_swath;
-  assign in_ready   = !busy & !hold & (!needs_slot | issue_space);
-  assign take       = in_valid & in_ready;
+  assign head_ready = (!busy & !hold & (!needs_slot | issue_space)) | (finish & is_ref);
+  assign take       = head_valid & head_ready;
 
   assign load_valid = take & is_def;
-  assign load_addr  = in_data[135:128];
-  assign load_data  = in_data[127:0];
+  assign load_addr  = head_data[135:128];
+  assign load_data  = head_data[127:0];
 
   always_comb begin
     issue_valid  = emit | (take & needs_slot);
@@ -234,7 +283,7 @@ module bex_stepper
     issue_addr   = cell_addr;
     issue_kind   = is_swath ? KIND_SWATH : KIND_BAND;
     issue_orient = orientation;
-    issue_aux    = in_data[59:0];
+    issue_aux    = head_data[59:0];
     if (busy) begin
       issue_kind = KIND_TRAP;
       issue_aux  = {20'd0, column_x, row_y};

@@ -92,6 +92,20 @@ module bex_top
     .rst_out_n (core_rst_n)
   );
 
+  // Every core user but the BIST controller, which keeps its own pair,
+  // takes BIST mode through this one synchronizer.
+  logic core_bist_mode;
+
+  bex_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_bist_mode_sync (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (bist_mode),
+    .q     (core_bist_mode)
+  );
+
   bex_reset_sync u_fabric_reset (
     .clk       (clk_fabric),
     .rst_in_n  (rst_fabric_n),
@@ -152,14 +166,14 @@ module bex_top
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .rst_pin_n      (rst_core_n),
-    .enable         (lanes_ready & !bist_mode),
+    .enable         (lanes_ready & !core_bist_mode),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),
     .out_valid      (word_valid),
     .out_ready      (word_ready),
     .out_data       (word_data),
-    .bist_mode      (bist_mode),
+    .bist_mode      (core_bist_mode),
     .bist_cmd_valid (buffer_bist_cmd_valid),
     .bist_cmd       (buffer_bist_cmd),
     .bist_fail      (buffer_bist_fail),
@@ -220,7 +234,7 @@ module bex_top
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .rst_pin_n  (rst_core_n),
-    .bist_mode  (bist_mode),
+    .bist_mode  (core_bist_mode),
     .trap_valid (trap_valid),
     .trap_ready (trap_ready),
     .trap_last  (trap_last),
@@ -282,7 +296,7 @@ module bex_top
     .status_request     (status_request),
     .status_counts      (status_counts),
     .status_acknowledge (status_acknowledge),
-    .core_rst_pin_n     (rst_core_n)
+    .core_ready         (lanes_ready)
   );
 
   // ==================================================================
@@ -308,7 +322,7 @@ module bex_top
 
   // Command bus, one register beside each destination
   always_ff @(posedge clk_core) begin
-    if (!bist_mode) begin
+    if (!core_bist_mode) begin
       lane_cmd_valid        <= '0;
       buffer_bist_cmd_valid <= 1'b0;
       lane_done_q           <= '0;
@@ -353,7 +367,7 @@ module bex_top
     .trap_data           (trap_data[0]),
     .stat_overflow_count (overflow_count[0]),
     .stat_init_done      (init_done[0]),
-    .bist_mode           (bist_mode),
+    .bist_mode           (core_bist_mode),
     .bist_cmd_valid      (lane_cmd_valid[0]),
     .bist_cmd            (lane_cmd[0]),
     .bist_fail           (lane_bist_fail[0]),
@@ -384,7 +398,7 @@ module bex_top
     .trap_data           (trap_data[1]),
     .stat_overflow_count (overflow_count[1]),
     .stat_init_done      (init_done[1]),
-    .bist_mode           (bist_mode),
+    .bist_mode           (core_bist_mode),
     .bist_cmd_valid      (lane_cmd_valid[1]),
     .bist_cmd            (lane_cmd[1]),
     .bist_fail           (lane_bist_fail[1]),
@@ -415,7 +429,7 @@ module bex_top
     .trap_data           (trap_data[2]),
     .stat_overflow_count (overflow_count[2]),
     .stat_init_done      (init_done[2]),
-    .bist_mode           (bist_mode),
+    .bist_mode           (core_bist_mode),
     .bist_cmd_valid      (lane_cmd_valid[2]),
     .bist_cmd            (lane_cmd[2]),
     .bist_fail           (lane_bist_fail[2]),
@@ -446,7 +460,7 @@ module bex_top
     .trap_data           (trap_data[3]),
     .stat_overflow_count (overflow_count[3]),
     .stat_init_done      (init_done[3]),
-    .bist_mode           (bist_mode),
+    .bist_mode           (core_bist_mode),
     .bist_cmd_valid      (lane_cmd_valid[3]),
     .bist_cmd            (lane_cmd[3]),
     .bist_fail           (lane_bist_fail[3]),

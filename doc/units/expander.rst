@@ -13,9 +13,9 @@ The expander path of a lane turns the items of the reference link into
 pieces and band-end markers for the crossbar. It is a chain of four units
 with valid and ready between each pair:
 
-- ``bex_stepper`` walks the columns, rows and cell trapezoids of every array
-  reference that falls in the lane's own strip and issues one cache read a
-  cycle.
+- ``bex_stepper`` keeps an 8-word queue of the lane's words, walks the
+  columns, rows and cell trapezoids of every array reference that falls in
+  the lane's own strip and issues one cache read a cycle.
 - ``bex_def_cache`` holds the 256-entry definition cache (one
   ``fakeram_256x128`` through ``bex_sram_sp``) and a three-entry read queue.
 - ``bex_orient`` turns and translates each trapezoid and splits a quarter
@@ -52,7 +52,16 @@ For each reference the stepper does the following:
 - the first column past the strip, or the last column, ends the reference.
 
 A reference with zero columns, rows or count is taken in one cycle and
-produces nothing. Loading a reference costs one cycle before its first read.
+produces nothing. The next reference is taken in the cycle in which the
+current one ends, so references that follow one another cost no cycle
+between walks. A reference taken while the stepper is idle costs one cycle
+before its first read.
+
+The words of the reference link enter an 8-entry queue in front of the
+stepper. Its head is a register and its ready is a compare of the
+registered count, so neither the decode path nor the link's ready grows.
+The queue lets the lane take its own words while another lane still walks
+earlier references (section 7).
 
 A definition load is written into the macro in the cycle that the stepper
 takes it. The stepper takes it only while no reference is being walked, so
@@ -174,7 +183,7 @@ Orientation and cut take one cycle per output, as listed below.
    ========================== =========================================== ==========
    stepper, owned column      1 per trapezoid                             1
    stepper, other column      1 per column below the strip, 1 to end       1
-   stepper, reference         1 to load                                   1
+   stepper, reference         0 after a walk, 1 after an idle cycle       1
    orientation                1 per slice                                 3
    cut stage A                1 per strip reached, 1 per record reaching  4
                               none, 4 per band end
@@ -186,11 +195,107 @@ slanted sides cross three edges) and at most 3 pieces in one strip. Its
 stage C cycles are the number of strips that it reaches plus twice the
 number of crossings, at most 4 + 2 x 6 = 16. A record that lies in one strip
 without crossing an edge takes one cycle in every unit, so the path keeps up
-with the stepper on such records. The ``stream`` case of the unit testbench
-sends its 1,285 items on lane 0 by cycle 1,413 of the run, which includes
-reset and the definition loads.
+with the stepper on such records.
 
-7 Hazards
+7 Dealer filter and throughput budget
+=====================================
+
+The dealer in the top sends each array reference only to the lanes whose
+strips [edge k, edge k+1) meet the range from ``origin_x`` to the origin of
+the last column, ``origin_x`` + (``columns`` - 1) x ``column_pitch``. It uses
+the edges of the latest swath start that it has sent, so the filter follows
+stream order as the cutters do. Definition loads, band ends and swath starts
+still go to every lane, and a reference with zero columns, rows or count goes
+to none. A lane that is not a destination spends no cycle on the reference.
+A reference that spans strips goes to several lanes, and each lane keeps its
+own column walk of section 2. The filter may send a reference to a lane that
+owns none of its columns (a strip that lies between two columns), which costs
+that lane the skipped columns and nothing else.
+
+The filter adds two stages between the decode register and the broadcast
+queue, as listed below.
+
+.. table:: Dealer stages
+
+   ========== ==============================================================
+   Stage      Work
+   ========== ==============================================================
+   decode     opcode, a swath start waits for ``CFG_VALID`` and takes the
+              edges
+   extent 1   ``columns`` x ``column_pitch`` as two 6 x 20 products
+   extent 2   ``origin_x`` plus both products less one pitch, clamped to
+              ``20'hFFFFF`` when it leaves the coordinate range
+   filter     lane mask against the edges, write into the broadcast queue
+   ========== ==============================================================
+
+The clamp keeps the filter a superset of the columns that a lane's walk can
+reach, even for a stream whose columns wrap. Each queue entry keeps its lane
+mask, and a lane passes an entry that is not its own in one cycle without
+offering it. The three stages move together on the registered full flag of
+the queue. A swath start that waits for its configuration stays in the decode
+register and sends bubbles down, so the words ahead of it still reach the
+lanes.
+
+A destination starts to fill band b+1 when band b-1 has drained, and band
+b+1 must be complete when band b has drained, 2 n\ :sub:`b` cycles later,
+where n\ :sub:`b` is the record count of band b on the strip. Every lane must
+therefore expand its own part of band b+1 within about 2 n\ :sub:`b` cycles,
+less the latency of about 20 cycles from the stepper to the sorter. A lane
+spends on band b+1 one cycle for each of the following:
+
+- owned trapezoid read,
+- definition load and band end,
+- reference taken after an idle cycle,
+- column below its strip in a reference that spans strips,
+- extra orientation slice and extra cut cycle (section 6).
+
+Three further conditions follow from the structure. The dealer takes one word
+a cycle, so the words of band b+1 must not exceed 2 n\ :sub:`b`, which is at
+least two pieces a word over the four strips when the bands are of equal
+size. A lane can run up to 22 words ahead of the slowest lane (8 in the
+dealer's queue, 2 in each of the three skid buffers of the link and 8 in the
+stepper's queue), and only words that wait in front of its own count against
+this. The strips move from band to band together, so a strip whose band is
+smaller than the largest strip's of that band waits for it.
+
+The ``workload`` case of the top-level testbench (bands 5 to 7 in x order)
+measures the budget. Before the filter every lane took every reference in a
+cycle of its own, owned or not, spent one more cycle to end a reference that
+lay past its strip, and one cycle on every column below its strip.
+In band 2, lane 3 spent 211 cycles on reads, 109 on skipped columns, 46 on
+references and 7 on definition loads, and its band-2 markers left 33 cycles
+after band 1 had drained. In band 5, listed in x order, lanes 2 and 3 waited
+112 and 192 cycles for words that stood behind the other lanes' words in the
+shared queue. The band steps are listed below, in cycles between the last
+records of two bands on each strip (every strip gives the same figure).
+
+.. table:: Workload band steps
+
+   ====== ======= ============ ============ ================
+   Band   Records Ideal        Before       After
+   ====== ======= ============ ============ ================
+   1      155     310          310          310
+   2      213     426          467          426
+   3      164     328          328          328
+   4      173     346          346          346
+   5      255     510          734          510
+   6      191     382          382          382
+   ====== ======= ============ ============ ================
+
+The figure went from 2.230 to 2.000 cycles per trapezoid on every strip. With
+the filter, the stepper's take at the end of a walk and its word queue, the
+band-5 markers of all four lanes left 84 cycles before band 4 had drained.
+
+The dealer was synthesized alone at the slow corner with LVT, RVT and SLVT
+cells, a 714 ps clock with 21.5 ps of setup uncertainty, the 5% late derate
+and 100 ps at every port. It came to 14,101 cells against 10,899 without the
+filter, with 203 ps of slack, and its slowest stage in the estimate of the
+layout is the 6 x 20 product (391 ps). The input ready decodes the opcode
+class as the word is taken, so its path stays at 143 ps in that estimate
+(136 ps without the filter). These figures leave out wires and the clock
+tree, so they are estimates.
+
+8 Hazards
 =========
 
 The hazards of the path and their resolution are listed below.
@@ -211,9 +316,15 @@ The hazards of the path and their resolution are listed below.
    load and read on the single port       Never in one cycle, because the stepper issues a read only
                                           while walking and takes a load only while idle.
    BIST during traffic                    The stepper holds and the reference port stops taking words.
+   references filtered around a swath     The dealer's filter edges switch when the swath start passes
+   start                                  the filter stage, so every later reference meets the new
+                                          edges and every earlier one the old.
+   reference taken at the end of a walk   Only a reference is taken in that cycle. A load, a band end
+                                          or a swath start waits for the idle cycle, so the single
+                                          port and the read queue see no second request.
    ====================================== ==========================================================
 
-8 Lane ports
+9 Lane ports
 ============
 
 Every data port of ``bex_lane`` is registered next to its pin. The link
@@ -250,8 +361,8 @@ registers, and ``bist_done`` stays high while ``bist_mode`` is high.
 ``bist_fail[0]`` is the definition cache and ``bist_fail[16:1]`` the
 sorter's.
 
-9 Timing
-========
+10 Timing
+=========
 
 The whole lane was synthesized with the lane constraints (mode synth) at
 the slow corner with LVT, RVT and SLVT cells. It came to 55,848 cells and
@@ -272,10 +383,13 @@ of the expander is listed below.
    =================== ======= ======= ==============================================
 
 The paths from ``ref_valid`` and ``xout_ready`` into their port registers
-have 87 ps and 75 ps of slack. These figures leave out wires and the clock
+have 87 ps and 75 ps of slack. The stepper's word queue and its take at the
+end of a walk came after this run. The stepper synthesized alone, under the
+dealer's settings of section 7, went from 1,773 to 5,616 cells and kept
+307 ps of slack. The lane has not been synthesized again since. These figures leave out wires and the clock
 tree, so they are estimates.
 
-10 Verification
+11 Verification
 ===============
 
 The unit testbench ``tb/unit/lane/run_lane_units.sh`` builds the lane with

@@ -71,7 +71,7 @@ module tb_ahb_regs;
     .status_request     (status_request),
     .status_counts      (status_counts),
     .status_acknowledge (status_acknowledge),
-    .core_rst_pin_n     (core_pin_n)
+    .core_ready         (core_pin_n)
   );
 
   bex_status_snap u_snap (

@@ -59,15 +59,59 @@ module tb_dealer;
     make_word = {opcode, 8'(n), 128'(n) * 128'h1_0000_0001};
   endfunction
 
-  task automatic push(input logic [3:0] opcode, input int n);
-    logic [REF_W-1:0] w;
-    w = make_word(opcode, n);
-    stream.push_back(w);
-    if (opcode >= 4'd1 && opcode <= 4'd3) begin
+  // Edges of the latest swath start, as the dealer's filter uses them
+  logic [COORD_W-1:0] filter_edge [LANES+1];
+
+  function automatic logic [LANES-1:0] lanes_of(input logic [REF_W-1:0] w);
+    array_ref_t r;
+    longint     last;
+    r = array_ref_t'(w[135:0]);
+    lanes_of = '0;
+    if (w[139:136] != OP_ARRAY_REF) begin
+      lanes_of = '1;
+    end else if (r.columns != 0 && r.rows != 0 && r.cell_count != 0) begin
+      last = longint'(r.origin_x) + longint'(r.columns - 1) * longint'(r.column_pitch);
+      if (last > 64'hFFFFF) last = 64'hFFFFF;
       for (int k = 0; k < LANES; k++) begin
-        expected[k].push_back(w);
+        logic high_ok;
+        high_ok = (k == LANES - 1) ? 1'b1
+                : (r.origin_x < filter_edge[k+1]) && (filter_edge[k] < filter_edge[k+1]);
+        lanes_of[k] = high_ok && (last >= longint'(filter_edge[k]));
       end
     end
+  endfunction
+
+  task automatic push_word(input logic [REF_W-1:0] w);
+    logic [LANES-1:0] mask;
+    mask = lanes_of(w);
+    stream.push_back(w);
+    for (int k = 0; k < LANES; k++) begin
+      if (mask[k]) expected[k].push_back(w);
+    end
+  endtask
+
+  task automatic push(input logic [3:0] opcode, input int n);
+    if (opcode >= 4'd1 && opcode <= 4'd3) begin
+      push_word(make_word(opcode, n));
+    end else begin
+      stream.push_back(make_word(opcode, n));
+    end
+  endtask
+
+  task automatic push_ref(input logic [19:0] origin_x, input logic [11:0] columns,
+                          input logic [19:0] pitch, input logic [8:0] count = 9'd3);
+    array_ref_t r;
+    r              = '0;
+    r.cell_start   = 8'd5;
+    r.cell_count   = count;
+    r.orientation  = 3'd2;
+    r.origin_x     = origin_x;
+    r.origin_y     = 20'h01234;
+    r.columns      = columns;
+    r.rows         = 12'd2;
+    r.column_pitch = pitch;
+    r.row_pitch    = 20'h00100;
+    push_word({OP_ARRAY_REF, 136'(r)});
   endtask
 
   task automatic push_swath(input logic [3*COORD_W-1:0] edges);
@@ -75,14 +119,19 @@ module tb_dealer;
     for (int k = 0; k < LANES; k++) begin
       expected[k].push_back({OP_SWATH_START, 76'd0, edges});
     end
+    filter_edge[1] = edges[19:0];
+    filter_edge[2] = edges[39:20];
+    filter_edge[3] = edges[59:40];
   endtask
 
   // ==================================================================
   // Lane sinks with random back-pressure
   // ==================================================================
+  logic [LANES-1:0] lane_stop;
+
   always @(negedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      ref_ready[k] = ($urandom_range(0, 3) != 0);
+      ref_ready[k] = !lane_stop[k] && ($urandom_range(0, 3) != 0);
     end
   end
 
@@ -163,6 +212,7 @@ module tb_dealer;
   localparam logic [59:0] EDGES_A = {20'h30000, 20'h20000, 20'h10000};
   localparam logic [59:0] EDGES_B = {20'h3AAAA, 20'h25555, 20'h12345};
   localparam logic [59:0] EDGES_C = {20'h0CCCC, 20'h0BBBB, 20'h0AAAA};
+  localparam logic [59:0] EDGES_D = {20'h20000, 20'h20000, 20'h10000};
 
   initial begin
     errors       = 0;
@@ -172,6 +222,8 @@ module tb_dealer;
     host_sets    = 0;
     word_valid   = 1'b0;
     ref_ready    = '0;
+    lane_stop    = '0;
+    for (int k = 0; k <= LANES; k++) filter_edge[k] = '0;
     step(4);
     rst_n        = 1'b1;
     fabric_rst_n = 1'b1;
@@ -193,7 +245,7 @@ module tb_dealer;
     push_swath(EDGES_A);
     for (int i = 0; i < 8; i++) push(OP_ARRAY_REF, 100 + i);
     step(100);
-    if (expected[0].size() != 9 || swaths_seen != 0) begin
+    if (expected[0].size() == 0 || expected[0][0][139:136] != OP_SWATH_START || swaths_seen != 0) begin
       $display("ERROR swath start did not wait: %0d left", expected[0].size());
       errors++;
     end
@@ -238,16 +290,76 @@ module tb_dealer;
       errors++;
     end
 
-    // Core reset alone keeps a valid configuration for the next swath
+    // Lane filter: each reference reaches the lanes whose strips meet
+    // the span of its column origins, under the edges of EDGES_B
+    push_ref(20'h00100, 12'd1, 20'h00000);
+    push_ref(20'h12344, 12'd2, 20'h00001);
+    push_ref(20'h12345, 12'd1, 20'h00000);
+    push_ref(20'h00100, 12'd3, 20'h12000);
+    push_ref(20'h00100, 12'd4095, 20'h00400);
+    push_ref(20'hFFF00, 12'd2, 20'h00200);
+    push_ref(20'h30000, 12'd0, 20'h00100);
+    push_ref(20'h30000, 12'd5, 20'h00100, 9'd0);
+    push_ref(20'h24000, 12'd3, 20'h00800);
+    push_ref(20'h3AAAA, 12'd1, 20'h00000);
+    push_ref(20'h3AAA9, 12'd1, 20'h00000);
+    push_ref(20'h00000, 12'd4095, 20'hFFFFF);
+    push(OP_DEF_LOAD, 300);
+    push(OP_BAND_END, 301);
+    step(100);
+    if (!drained()) begin
+      $display("ERROR filtered references not delivered");
+      errors++;
+    end
+
+    // Lanes 1 to 3 stopped: words of lane 0 alone pass them in the
+    // shared queue, then a word for every lane waits for all of them
+    lane_stop = 4'b1110;
+    for (int i = 0; i < 40; i++) push_ref(20'h00100 + 20'(i), 12'd1, 20'h00000);
+    step(150);
+    if (expected[0].size() != 0) begin
+      $display("ERROR lane 0 held by stopped lanes: %0d words left", expected[0].size());
+      errors++;
+    end
+    push(OP_BAND_END, 302);
+    step(20);
+    lane_stop = '0;
+    step(50);
+    if (!drained()) begin
+      $display("ERROR words lost after the stop");
+      errors++;
+    end
+
+    // Swath start with equal edges 2 and 3 leaves strip 2 empty
+    configure(EDGES_D);
+    push_swath(EDGES_D);
+    push_ref(20'h20000, 12'd1, 20'h00000);
+    push_ref(20'h10000, 12'd3, 20'h08000);
+    push_ref(20'h1FFFF, 12'd2, 20'h00001);
+    step(150);
+    if (!drained() || swaths_seen != 3) begin
+      $display("ERROR references under equal edges");
+      errors++;
+    end
+
+    // Core reset alone keeps a valid configuration for the next swath,
+    // and the filter edges return to zero, so lane 3 takes every reference
     step(40);
     configure(EDGES_A);
     step(20);
     rst_n = 1'b0;
     step(5);
     rst_n = 1'b1;
+    for (int k = 0; k <= LANES; k++) filter_edge[k] = '0;
+    push_ref(20'h00100, 12'd3, 20'h12000);
+    step(20);
+    if (!drained()) begin
+      $display("ERROR reference before the first swath start not at lane 3 alone");
+      errors++;
+    end
     push_swath(EDGES_A);
     step(100);
-    if (!drained() || swaths_seen != 3) begin
+    if (!drained() || swaths_seen != 4) begin
       $display("ERROR configuration lost across a core reset");
       errors++;
     end
