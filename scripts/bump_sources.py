@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# bump_sources.py           Bump feed points for the top's drop check
+# ----------------------------------------------------------------------
+"""Write each bump of bex_top as feed points on the M9 straps under its pad.
+
+The bumps of each rail stand on their own 50 um grid, the VSS grid offset by
+25 um in x and y from the VDD grid. A pad is 16 um square, and every M9 strap
+of its own rail that runs under the pad gets points along its centre line.
+The points replace the marked block of the sign-off configuration.
+"""
+
+import argparse
+import re
+import sys
+
+BUMP_PITCH  = 50.0
+PAD_SIZE    = 16.0
+POINT_STEP  = 5.0           # along a strap, within the pad
+LAYER       = "M9"
+ORIGINS     = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+
+BEGIN = "# Bump feed points, written by scripts/bump_sources.py from the placed DEF"
+END   = "# End of bump feed points"
+
+
+def read_def(path):
+    """Die box and {net: [(x, y0, y1)]} of vertical M9 strap centre lines, in um."""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S).group(1)
+    straps = {}
+    for net, body in re.findall(r"^\s*- (\S+)(.*?);\s*$", section, re.M | re.S):
+        if net not in ORIGINS:
+            continue
+        pattern = rf"(?:ROUTED|NEW) {LAYER} (\d+)[^(]*\( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)"
+        for width, x0, y0, x1, y1 in re.findall(pattern, body):
+            if x1 != "*" and x1 != x0:
+                continue
+            y1 = y0 if y1 == "*" else y1
+            low, high = sorted((float(y0) / units, float(y1) / units))
+            straps.setdefault(net, []).append((float(x0) / units, low, high))
+    return die, straps
+
+
+def bumps(net, die):
+    x0, y0 = ORIGINS[net]
+    half = PAD_SIZE / 2.0
+    x = x0
+    while x + half <= die[2]:
+        y = y0
+        while y + half <= die[3]:
+            yield x, y
+            y += BUMP_PITCH
+        x += BUMP_PITCH
+
+
+def feed_points(net, die, straps):
+    half = PAD_SIZE / 2.0
+    points = []
+    for bump_x, bump_y in bumps(net, die):
+        under = [strap for strap in straps.get(net, []) if abs(strap[0] - bump_x) <= half]
+        if not under:
+            sys.exit(f"bump_sources.py: no {LAYER} strap of {net} under the bump at ({bump_x}, {bump_y})")
+        for x, low, high in under:
+            for step in (-1, 0, 1):
+                y = bump_y + step * POINT_STEP
+                if low <= y <= high:
+                    points.append((x, y))
+    return points
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("layout", help="placed or routed DEF of bex_top")
+    parser.add_argument("config", help="sign-off configuration to update")
+    args = parser.parse_args()
+
+    die, straps = read_def(args.layout)
+    lines = [BEGIN, "[power.sources]"]
+    for net in ORIGINS:
+        points = feed_points(net, die, straps)
+        body = ",\n    ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
+        lines.append(f"{net} = [\n    {body},\n]")
+    lines.append(END)
+    block = "\n".join(lines)
+
+    text = open(args.config).read()
+    pattern = re.compile(re.escape(BEGIN) + ".*?" + re.escape(END), re.S)
+    if not pattern.search(text):
+        sys.exit(f"bump_sources.py: {args.config} has no block that starts with '{BEGIN}'")
+    with open(args.config, "w") as handle:
+        handle.write(pattern.sub(lambda match: block, text))
+
+
+if __name__ == "__main__":
+    main()
