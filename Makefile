@@ -11,15 +11,12 @@ include tools/tools.mk
 include flow/lane.mk
 include flow/top.mk
 
-.PHONY: all rtl-lint model bench signoff FORCE
+.PHONY: all FORCE
 FORCE:
 
 all: lane
 
 # ======================================================================
-# Verification and sign-off
+# Verification, continuous integration and sign-off
 # ======================================================================
-rtl-lint model bench::
-	@echo "$@: no recipe yet" >&2; exit 1
-
-signoff:: lane-early
+include verify.mk

@@ -18,7 +18,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random", "+test=orient", "+test=crossing", "+test=swaths", "+test=longref", "+test=overflow", "+test=backpressure", "+test=resets", "+test=ahb", "+test=tap_bist", "+test=fence"]
   },
   "spec": "doc/interface.rst",
   "model": "model/bex_model.py",

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------
+# verify.mk                 Verification, CI and sign-off targets
+# ----------------------------------------------------------------------
+
+VERIFY     := $(BUILD)/verify
+SIGNOFF_J  ?= 4
+RTL_FILES  := rtl/bex_pkg.sv $(filter-out rtl/bex_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+              $(sort $(wildcard rtl/macros/*.sv))
+KIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: rtl-lint cases model bench-top bench-lane function ci signoff signoff-lane signoff-top
+
+# ======================================================================
+# RTL and reference model
+# ======================================================================
+# Lint stops on errors only; style warnings are read by hand.
+rtl-lint:
+	mkdir -p $(VERIFY)
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	  --top-module bex_top $(RTL_FILES) -v $(KIT_CELL_MODELS) 2>&1 | tee $(VERIFY)/lint.log
+	! grep -q '%Error' $(VERIFY)/lint.log
+
+# The committed cases must be exactly what the generator writes, and the
+# reference model's geometric self-check must pass.
+cases:
+	python3 model/bex_model.py self-check
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+	python3 model/bex_model.py check-case tests/cases/*/ tests/cases/*/part2
+
+# Protocol models, outside CI
+model:
+	model/run_models.sh
+
+# ======================================================================
+# Testbench, coverage and mutants through sign-off
+# ======================================================================
+bench-top:
+	$(SIGNOFF) run signoff/bex_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) \
+	  --out $(VERIFY)/top-function
+
+bench-lane:
+	$(SIGNOFF) run signoff/bex_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) \
+	  --out $(VERIFY)/lane-function
+
+function: bench-lane bench-top
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+# Both levels at full size as far as the flow goes, each held to its
+# constraints (early sign-off), its floorplan and scan targets, and the
+# lane's last netlist proved equal to its RTL.
+ci: rtl-lint cases function lane lane-check lane-early top top-early
+
+# ======================================================================
+# Sign-off, outside CI
+# ======================================================================
+signoff: signoff-lane signoff-top
+
+signoff-lane: lane
+	$(SIGNOFF) run signoff/bex_lane.toml -j $(SIGNOFF_J) --out $(VERIFY)/lane-signoff
+
+signoff-top: top signoff-lane
+	$(SIGNOFF) run signoff/bex_top.toml -j $(SIGNOFF_J) --out $(VERIFY)/top-signoff
