@@ -19,8 +19,8 @@ a) Definition loads travel on each lane's reference link in stream order, and
    the lane writes them after every earlier reference has read the cache. The
    separate definition link is removed.
 
-b) Every reference is given to all four lanes, and each lane expands exactly
-   the columns whose origin lies in its strip.
+b) Each lane expands exactly the columns whose origin lies in its strip, and
+   an array reference is given to every lane whose strip its columns reach.
 
 c) After every core reset and at the end of every BIST run, every heap clears
    the valid bits of its register-file levels, and ``in_ready`` stays low until
@@ -30,6 +30,10 @@ d) An AHB-Lite address phase accepted during a fabric reset is recorded in a
    flag that the fabric reset does not clear, and is answered with the
    two-cycle ERROR after the release.
 
+Findings C1 to C12 come from a third reading, of the plan as changed by a to
+d. Their fixes are listed in the table, and section 3 describes the one that
+changed the architecture again.
+
 The findings, their fixes and the tests or runs that cover them are listed
 below. A serious finding loses or corrupts data, misses a target or leaves a
 block in an unknown state. The design is described in the specification and
@@ -37,113 +41,200 @@ the ports in the interface specification.
 
 .. table:: Findings
 
-   === ============================================== ======== ============================================== ======================================== ==========
+   === ============================================== ======== ============================================== ======================================== ==================================
    No. Finding                                        Severity Fix                                            Covered by                               Status
-   === ============================================== ======== ============================================== ======================================== ==========
-   R1  A pop that takes the last slot two cycles      serious  A heap drains only after it has filled, and a  heap pipeline model (back-to-back pops   not run
-       after the pop before it reads that entry                pop sinks the hole left by the root, so no     over the last slot), heap unit bench
-       before the earlier pop has moved it, so one             entry moves up from the bottom.                with these keys, ``+test=random``
+   === ============================================== ======== ============================================== ======================================== ==================================
+   R1  A pop that takes the last slot two cycles      serious  A heap drains only after it has filled, and a  heap pipeline model (back-to-back pops   pass (model, ``tb_heap``,
+       after the pop before it reads that entry                pop sinks the hole left by the root, so no     over the last slot), ``tb_heap`` with    ``+test=random``)
+       before the earlier pop has moved it, so one             entry moves up from the bottom.                these keys, ``+test=random``
        entry is duplicated and another lost (keys 1,
        2, 10, 3, 20 leave as 1, 2, 3, 3, 10).
 
-   R2  Inserts at the drain rate leave a gap at every serious  The filling heap takes one insert a cycle, and ``+test=workload`` with equal,           not run
-       band switch, giving 2.05 to 2.67 cycles per             a heap is free as soon as its last pop enters. alternating and random band sizes
+   R2  Inserts at the drain rate leave a gap at every serious  The filling heap takes one insert a cycle, and ``+test=workload`` with bands of         pass, 2.000 cycles per trapezoid
+       band switch, giving 2.05 to 2.67 cycles per             a heap is free as soon as its last pop enters. different sizes                          (``+test=workload``)
        trapezoid.
 
-   R3  A band-end marker of band b+2 completes band b serious  Band number modulo 4 on pieces and markers,    band protocol model, ``+test=longref``   not run
+   R3  A band-end marker of band b+2 completes band b serious  Band number modulo 4 on pieces and markers,    band protocol model, ``+test=longref``   pass (model, ``+test=longref``)
        while one lane is still cutting a long                  one marker flag per source and band, later
        reference of band b.                                    bands held per source by ``xin_open_band``.
 
-   R4  Dealing references round-robin lets            serious  Each lane expands the columns in its own strip ``+test=workload`` in random and         not run
-       head-of-line blocking starve the heaps, down            (change b, which replaces dealing by the strip x-ordered reference order,
-       to 4.0 cycles per trapezoid in a band listed            of the origin).                                ``+test=crossing``
-       in x order.
+   R4  Dealing references round-robin lets            serious  Each lane expands the columns in its own       ``+test=workload`` in random and         pass, 2.000 (``+test=workload``),
+       head-of-line blocking starve the heaps, down            strip, and the dealer gives a reference only   x-ordered reference order,               ``+test=crossing``
+       to 4.0 cycles per trapezoid in a band listed            to the lanes whose strips its columns reach    ``+test=crossing``
+       in x order.                                             (change b, C2, C3).
 
-   R5  The strip edges change under the last          serious  Swath start carries the edges in stream order, ``+test=swaths``                         not run
+   R5  The strip edges change under the last          serious  Swath start carries the edges in stream order, ``+test=swaths``                         pass (``+test=swaths``)
        references of a swath, so their pieces go to            and each cutter switches when it arrives.
        the wrong lanes.
 
-   R6  After a fabric reset alone, the next swath is  serious  ``CFG_VALID``, which the host sets after the   ``+test=resets`` (fabric reset with a    not run
+   R6  After a fabric reset alone, the next swath is  serious  ``CFG_VALID``, which the host sets after the   ``+test=resets`` (fabric reset with a    pass (``+test=resets``)
        cut at the reset values of the edges.                   edges and a fabric reset clears. A swath start swath start queued behind it)
                                                                waits for it.
 
-   R7  ``trst_n`` acts through a synchronizer, so     serious  ``trst_n`` clears the TAP registers directly,  ``+test=resets`` (TAP reset with ``tck`` not run
-       with ``tck`` stopped it does nothing, and               with recovery and removal timed against        stopped), ``+test=tap_bist``
+   R7  ``trst_n`` acts through a synchronizer, so     serious  ``trst_n`` clears the TAP registers directly,  ``+test=resets`` (TAP reset with ``tck`` pass (``+test=resets``,
+       with ``tck`` stopped it does nothing, and               with recovery and removal timed against        stopped), ``+test=tap_bist``, ``tb_tap`` ``+test=tap_bist``, ``tb_tap``)
        after its release two TMS bits are lost.                ``tck``.                                       (instruction load on the first ``tck``
                                                                                                               edge after ``trst_n`` rises)
 
-   R8  The heap path budget leaves out the bypass mux serious  Bypass entry compared in parallel and picked   trial synthesis of one heap with the     not run
-       and OCV, which leaves about 336 ps against              by a registered match, 374 ps budget with OCV, macro views derated 10%, placed STA at
-       about 405 ps of LVT logic.                              SLVT on the path.                              SS with 5% OCV on the level 5 to 8 paths
+   R8  The heap path budget leaves out the bypass mux serious  Bypass entry compared in parallel and picked   STA of the placed and then the routed    +13.8 ps placed at SS, an estimate
+       and OCV, which leaves about 336 ps against              by a registered match, 374 ps budget with OCV, lane at SS with 5% OCV and the macro     on typical-only macro views (run
+       about 405 ps of LVT logic.                              SLVT on the path.                              views derated 10%, level 5 to 8 paths    lane-01-place). Open until routed
 
-   R9  With VDD and VSS alternating on one bump grid  serious  Each rail on its own 50 um grid, offset by 25  IR drop of the first routed top with     open until
-       fed at single points, the top alone drops 3.7           um, fed as points on the M9 straps. Drop split sources at the bump sites                routed
+   R9  With VDD and VSS alternating on one bump grid  serious  Each rail on its own 50 um grid, offset by 25  IR drop of the first routed top with     open until the top is routed
+       fed at single points, the top alone drops 3.7           um, fed as points on the M9 straps. Drop split sources at the bump sites
        to 5.1%.                                                0.4% lane and 2.0% top.
 
-   m1  A core reset asserted between clock edges      minor    The asserted reset forces them low at once.    ``+test=resets`` (reset asserted between not run
+   m1  A core reset asserted between clock edges      minor    The asserted reset forces them low at once.    ``+test=resets`` (reset asserted between pass (``+test=resets``)
        leaves ``in_ready`` and the strip valids high                                                          edges)
        at the next edge.
 
-   m2  The scan hop exemption names lane ports and    minor    The rule reads as a hop that starts or ends at chain hop check on the stitched layout   not run
-       top pins instead of partition ports.                    a partition port.
+   m2  The scan hop exemption names lane ports and    minor    The rule reads as a hop that starts or ends at chain hop check on the stitched layout   lane: longest hop 36.8 um (run
+       top pins instead of partition ports.                    a partition port.                                                                       lane-01-place). Top not stitched
 
-   m3  An empty band cannot be marked within the 131  minor    One record with last set and top y below       ``+test=longref``, ``+test=random``      not run
-       pins of a strip.                                        bottom y.
+   m3  An empty band cannot be marked within the 131  minor    One record with last set and top y below       ``+test=longref``, ``+test=random``      pass (``+test=longref``,
+       pins of a strip.                                        bottom y.                                                                               ``+test=random``)
 
-   m4  A write and a read of the input buffer meet on minor    The read takes the bank and the write waits    input buffer unit bench (full rate with  not run
+   m4  A write and a read of the input buffer meet on minor    The read takes the bank and the write waits    ``tb_in_buffer`` (full rate with         pass (``tb_in_buffer``)
        one bank whenever it holds an even number of            one cycle in a holding register (interface     read-side stalls of 1 to 5 cycles)
        words, and the outcome is not stated.                   specification, section 15).
 
-   m5  A lane outline of 125 x 216 um starts at 63.7% minor    125 x 219 um, which starts at 62.8%.           utilization check on the placed lane     not run
-       utilization.
+   m5  A lane outline of 125 x 216 um starts at 63.7% minor    Outline derived again from the first           utilization of the placed lane           125 x 229 um at 63%, 72.4% placed
+       utilization.                                            synthesis, 125 x 229 um at 63% (specification,                                          (run lane-01-place)
+                                                               section 9.1).
 
-   m6  The lane's locked ceiling of 140,000 cells     minor    A lane that synthesizes above 110,000 cells    first synthesis of the lane              not run
-       lies above the sign-off's reach of about                drops to one heap.
+   m6  The lane's locked ceiling of 140,000 cells     minor    A lane that synthesizes above 110,000 cells    first synthesis of the lane              55,848 cells at first synthesis,
+       lies above the sign-off's reach of about                drops to one heap.                                                                      two heaps kept (run lane-01-place)
        110,000.
 
-   S1  Valid bits left in heap levels 6 to 8 by       serious  Every heap clears its register-file valid bits heap unit bench (clear after a BIST run  not run
-       power-up, a core reset or a BIST run join the           after every core reset and BIST run (128       that leaves every word valid),
-       next band as stale entries.                             cycles), and ``in_ready`` stays low until all  ``+test=resets`` (a large band, a core
+   S1  Valid bits left in heap levels 6 to 8 by       serious  Every heap clears its register-file valid bits ``tb_heap`` (clear after a BIST run that pass (``tb_heap``,
+       power-up, a core reset or a BIST run join the           after every core reset and BIST run (128       leaves every word valid),                ``+test=resets``,
+       next band as stale entries.                             cycles), and ``in_ready`` stays low until all  ``+test=resets`` (a large band, a core   ``+test=tap_bist``)
                                                                lanes are done (change c).                     reset, then a smaller band),
                                                                                                               ``+test=tap_bist`` (traffic after a BIST
                                                                                                               run)
 
-   S2  An array spanning the strips is expanded by    serious  Every reference goes to all four lanes, and    ``+test=crossing``, ``+test=workload``   not run
-       one lane, whose one expander feeds four                 each expands exactly its own columns (change
-       sorters, so throughput halves.                          b).
+   S2  An array spanning the strips is expanded by    serious  Each lane expands exactly its own columns, and ``+test=crossing``, ``+test=workload``   pass (``+test=crossing``,
+       one lane, whose one expander feeds four                 a spanning reference goes to every lane whose                                           ``+test=workload``)
+       sorters, so throughput halves.                          strip it reaches (change b).
 
-   S3  The definition fence has no completion signal, serious  Definition loads travel on the reference link  ``+test=fence``                          not run
+   S3  The definition fence has no completion signal, serious  Definition loads travel on the reference link  ``+test=fence``                          pass (``+test=fence``)
        and definitions on their own link can pass              in stream order and are written after every
        references.                                             earlier reference has read the cache. The
                                                                ``def_`` link is removed (change a).
 
-   S4  An AHB write addressed during a fabric reset   serious  A flag that the fabric reset does not clear    ``+test=ahb``, ``+test=resets``          not run
-       is accepted and lost with OKAY.                         records the address phase, which gets the
+   S4  An AHB write addressed during a fabric reset   serious  A flag that the fabric reset does not clear    ``+test=ahb``, ``+test=resets``          pass (``+test=ahb``,
+       is accepted and lost with OKAY.                         records the address phase, which gets the                                               ``+test=resets``)
                                                                two-cycle ERROR after release (change d).
-   === ============================================== ======== ============================================== ======================================== ==========
+
+   C1  A fabric reset clears the edges while the      serious  The core samples the edges in the first cycle  ``+test=resets`` (fabric reset 0.05 to   pass (``+test=resets``,
+       core's synchronized request is still high for           of a synchronized request and uses them only   3.9 ns after the ``CFG_VALID`` write,    ``tb_dealer``)
+       one to three core cycles, so a swath can start          if the request is still high four cycles later eight times), ``tb_dealer`` (request cut
+       on reset or torn edges.                                 (interface specification, section 7).          off with a swath start queued)
+
+   C2  A band listed in x order gives 3.4 to 3.8      serious  The dealer gives a reference only to the lanes ``+test=workload`` (bands 5 to 7 in x    pass, 2.000, was 2.230
+       cycles per trapezoid, because each lane's own           whose strips its columns reach, each lane      order)                                   (``+test=workload``)
+       words wait behind the other lanes' words in             queues eight words, and the stepper takes the
+       the shared queue.                                       next reference in the cycle the current one
+                                                               ends (commit a6db268).
+
+   C3  Every lane spends a cycle on every word, owned serious  The dealer filter of C2. A band holds at most  ``tb_dealer`` (lane filter),             pass (``tb_dealer``,
+       or not. Arrays across the swath with                    twice as many words as the previous band has   ``+test=workload``                       ``+test=workload``)
+       one-trapezoid cells give 4.0, and single                records on a strip, or at least two pieces a
+       placements of two-trapezoid cells in random             word (specification, section 11.2).
+       strips 2.5 to 2.6.
+
+   C4  The strips move from band to band together, so serious  No fix, because bands complete across all      ``+test=workload`` (equal strips). A     no fix, condition stated
+       a band whose strips differ slows every output.          lanes. Equal strips within a band are a stated generator variant with one strip at 300,
+       One strip at 300 pieces and the others at 150           condition, and the host places the edges to    rotating by band, and the others at 150
+       give 2.32, random sizes 2.64 to 2.82.                   share each band's load (interface              gave 2.194 (not committed)
+                                                               specification, section 6).
+
+   C5  A cell that spans the swath is expanded by the serious  No fix in the design. The host splits such     none                                     not run
+       lane that owns its origin, and that lane's one          cells at the strip edges (specification,
+       crossbar link carries the parts of all four             section 11.2).
+       strips, giving 4.0.
+
+   C6  The stated behaviour of a stalled output is    serious  The interface specification, section 6, states ``+test=backpressure`` (strip 2 held for pass (``+test=backpressure``)
+       wrong. Every lane's markers leave in one                the real behaviour.                            8,000 cycles, the others finish one or
+       queue, strip 0 first, so one stalled output                                                            two bands, then ``in_ready`` stays low)
+       stops the other three within two bands.
+
+   C7  On a single-slave bus ``ahb_hready`` is        serious  The flag clears once both resets have          ``tb_ahb_regs`` (power-up with the flag  pass (``tb_ahb_regs``)
+       ``ahb_hreadyout``, which is low through the             overlapped for three fabric cycles, and the    set, or unknown in four states)
+       reset, so the pending flag of change d stays            clear wins over an address phase.
+       unknown after power-up.
+
+   C8  ``ahb_hresp`` is not forced low with           minor    Both are low during the reset. The RTL already ``tb_ahb_regs`` (``ahb_hresp`` low       pass (``tb_ahb_regs``,
+       ``ahb_hreadyout`` during a fabric reset, which          did so, and a check was added.                 throughout), ``+test=resets``            ``+test=resets``)
+       would break the two-cycle ERROR.
+
+   C9  A core reset in the cycles around the          minor    No design change. After a core reset the host  none, a host rule                        not run
+       consumption of ``CFG_VALID`` may or may not             reads ``CTRL`` and sets ``CFG_VALID`` again if
+       clear it.                                               it is clear (interface specification, section
+                                                               7).
+
+   C10 After a fabric reset alone the first overflow  minor    The first snapshot after a fabric reset only   ``tb_ahb_regs``, ``+test=overflow``      pass (``tb_ahb_regs``,
+       snapshot is compared with cleared counts and            sets the baseline.                                                                      ``+test=overflow``)
+       raises a spurious interrupt.
+
+   C11 BIST mode stays high between two runs, so a    minor    Every run starts with a clear command, which   ``tb_mbist``, ``tb_top``,                pass (``tb_mbist``, ``tb_top``,
+       second run reports the fail bits of the first.          clears every fail bit and done flag.           ``+test=tap_bist`` (second run loaded    ``+test=tap_bist``)
+                                                                                                              with BIST mode still high)
+
+   C12 BIST mode reaches the core unsynchronized and  minor    BIST mode enters the core through a two-flop   ``tb_top`` (BIST mode reaching the core  pass (``tb_top``)
+       drops ``outN_valid`` before its record has              synchronizer, the host idles the ports before  on the second edge at entry and exit)
+       moved.                                                  BIST_RUN, and core reset and BIST entry are
+                                                               the listed exceptions to the valid rule
+                                                               (interface specification, sections 6 and 10).
+   === ============================================== ======== ============================================== ======================================== ==================================
 
 2 Status
 ========
 
-None of the tests or runs in the table had a run record when the table was
-written, so every one is shown as not run. R9 stays open until the top is
-first routed. The status column is updated as each run lands, with a
-reference to the run's record.
+The Status column gives the result of the last run of each covering test or
+run. The twelve testbench runs passed under the sign-off command's lock,
+design and bench checks at commit 11d32f0 (17 of 17 bench items,
+``bench_cycles_per_trapezoid`` = 2.0). The unit benches and the two Murphi
+models passed as given in the unit design notes, and every wrong variant of a
+model gave its counterexample. Layout runs are named by their run records. A
+test that has not been run is shown as not run.
 
-3 Changes a to d against the cases
-==================================
+R8 rests on a placed lane whose macro paths are timed from typical-only views
+with a 10% derate, so its slack is an estimate and stays to be confirmed after
+routing. R9 stays open until the top is routed and its drop is analysed with
+sources at the bump sites. C4 and C5 have no fix in the design. Their limits
+are stated as conditions and host rules in the interface specification,
+section 6, and the specification, section 11.2, and C5 has not been measured.
 
-The four architecture changes were themselves worked through every case in
-the table. Two results need a note.
+3 Changes against the cases
+===========================
 
-Change b replaces the fix of R4, so the x-ordered case of R4 was worked
-through it again. Every lane now sees every word, and the dealer moves on
-only when all four lane links have room. The 2.0 cycles per trapezoid of that
-case then depend on how many of its own references a lane can queue ahead of
-the others, and on how fast a lane passes the columns of a reference that lie
-outside its strip. Both conditions are derived in the specification, section
-11.2, and ``+test=workload`` covers them in x-ordered order.
+The four architecture changes were worked through every case in the table,
+and the third reading worked through the changed plan again. Three results
+need a note.
 
-The flag of change d has no reset. It records every cycle whether an address
-phase is waiting for its data phase, so it clears on the first idle bus cycle
-and does not stay unknown in the four-state run after reset.
+Change b at first gave every reference to all four lanes, and every lane
+spent a cycle on each word, whether it owned columns of it or not. The
+x-ordered case of R4 then depended on how many of its own words a lane could
+queue ahead of the others (C2), and arrays with few trapezoids a column on
+the cycles spent on other lanes' words (C3). The dealer now computes the x of
+a reference's last column from two pipelined 6 x 20 products and gives the
+reference only to the lanes whose strips it reaches. Each lane queues eight
+words ahead of its stepper, and the stepper takes the next reference in the
+cycle in which the current one ends. Definition loads, band ends and swath
+starts still go to every lane in stream order, so the fence of change a and
+the edge switch of R5 are unchanged. The filter uses the edges of the latest
+swath start that the dealer has sent, so every reference meets the same edges
+in the dealer and in the cutters. The sustained workload went from 2.230 to
+2.000 cycles per trapezoid on every strip, its x-ordered bands included. The
+budget behind this is derived in the specification, section 11.2.
+
+Two limits remain, because bands complete across all lanes and each lane has
+one link to the crossbar. A band whose strips differ drains at the pace of
+its largest strip on every output (C4), and a cell that spans the swath
+passes through one lane's link (C5). Both are left to the host, which places
+the edges to share each band's load and splits such cells at the strip edges.
+
+The flag of change d had no reset and relied on an idle bus cycle to clear.
+On a single-slave bus no such cycle comes while the slave is in reset, so the
+flag now clears when both resets overlap, as at power-up (C7).

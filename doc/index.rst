@@ -13,22 +13,43 @@ reader needs them.
 
 .. table:: Documents
 
-   ======================================================= ==========================================================
-   Document                                                Contents
-   ======================================================= ==========================================================
-   `Grazingland-BEX interface <interface.rst>`_            ports, records, input words, registers, resets, TAP, lane
-                                                           ports and links, and the outcome wherever requests meet
-   `Grazingland-BEX specification <specification.rst>`_    design and data flow, units and pipeline, heap and band
-                                                           protocol, memories, clocks, resets and modes, ports,
-                                                           test, floorplan, power, budgets, verification, sizing
-   `Grazingland-BEX design review <design_review.rst>`_    review findings with their severity, fix, covering test
-                                                           or run, and status
-   `Grazingland-BEX integration notes <integration.rst>`_  views handed over, clocks and resets at the boundary,
-                                                           pins, layers, power, scan, TAP, LVS and estimates
-   unit design notes (``units``)                           one page for each of the sorter, expander, top, models
-                                                           and testbench, with stages, hazards and what
-                                                           verification needs
-   ======================================================= ==========================================================
+   ============================================================= ==========================================================
+   Document                                                      Contents
+   ============================================================= ==========================================================
+   `Grazingland-BEX interface <interface.rst>`_                  ports, records, input words, registers, resets, TAP, lane
+                                                                 ports and links, and the outcome wherever requests meet
+   `Grazingland-BEX specification <specification.rst>`_          design and data flow, units and pipeline, heap and band
+                                                                 protocol, memories, clocks, resets and modes, ports,
+                                                                 test, floorplan, power, budgets and throughput,
+                                                                 verification results, sizing
+   `Grazingland-BEX design review <design_review.rst>`_          review findings with their severity, fix, covering test
+                                                                 or run, and status
+   `Grazingland-BEX integration notes <integration.rst>`_        views handed over, pins, layers, clocks and resets at the
+                                                                 boundary, power, scan, TAP, host rules, LVS and estimates
+   ============================================================= ==========================================================
+
+Each unit has a design note of its own, with its stages, its hazards and
+how they are resolved, and what verification needs. They are listed below.
+
+.. table:: Unit design notes
+
+   ============================================================= ==========================================================
+   Note                                                          Contents
+   ============================================================= ==========================================================
+   `Lane sorter <units/sorter.rst>`_                             heap pipeline, same-edge bypass, clear sweep, BIST
+                                                                 collars, band control
+   `Lane expander <units/expander.rst>`_                         stepper, definition cache, orientation, strip cut, the
+                                                                 dealer's filter and throughput budget, lane ports
+   `Top-level units <units/top.rst>`_                            input buffer, dealer, crossbar, clock-domain crossings,
+                                                                 resets, memory BIST controller, TAP
+   `Reference model and protocol models <units/models.rst>`_     Python reference model, test cases, Murphi models of the
+                                                                 band protocol and the heap pipeline, counterexamples
+   `Top-level testbench <units/bench.rst>`_                      checks, the twelve runs, the throughput figure, reset
+                                                                 sequences
+   ============================================================= ==========================================================
+
+The run records in ``runs/`` keep the layout and equivalence runs that
+decided something, with the table of all runs in ``runs/runs.csv``.
 
 The interface specification is the contract that the testbench and the
 reference model check. Where another document and the interface

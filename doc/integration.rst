@@ -9,16 +9,19 @@ Grazingland-BEX integration notes
 1 Block
 =======
 
-Grazingland-BEX is delivered as one hard block, ``bex_top``, of 585 x 291 um
+Grazingland-BEX is delivered as one hard block, ``bex_top``, of 585 x 301 um
 on ASAP7. It contains four placements (``u_lane0`` to ``u_lane3``) of one
 hardened partition, ``bex_lane``, and 70 SRAM macros. It runs on three
 asynchronous clocks and takes its supply from bumps on its own M9. Its
 behaviour at the pins is given in the interface specification, and its
 floorplan, clocking and budgets in the specification.
 
-No routed release has been made yet. Every item below that depends on a
-layout run is marked as such, and its figures will be filled in from the
-first routed release.
+No routed release has been made yet. Both levels have been synthesized and
+placed at full size (runs lane-01-place and top-01-place). The lane places
+with +6.3 ps of setup slack at the slow corner with an ideal clock, and the
+top misses by 137 ps, from RTL causes named in its run record. Every item
+below that depends on a later layout run is marked as such, and its figures
+will be filled in from the first routed release.
 
 2 Views
 =======
@@ -36,7 +39,7 @@ a clean checkout.
                             supply pins on M9 and obstructions
    Liberty                  timing view of ``bex_top`` at the slow corner (SS, 0.63 V,   after routing
                             100 C) and the fast corner, made from the routed design
-   netlists                 Verilog of ``bex_top`` and ``bex_lane`` after routing, with  after routing
+   netlists                 Verilog of ``bex_top`` and ``bex_lane`` after routing, with  placed only
                             scan stitched
    SPEF                     parasitics of each level at each corner                      after routing
    SDC                      the block's constraints, one file that covers the four       file written,
@@ -44,7 +47,9 @@ a clean checkout.
                             copy written out for each mode                               routing
    north pin order          ``flow/top/north_pins.txt``: every north pin from west to    written
                             east with its x centre and layer
-   scan chain reports       cells of every chain in shift order, per level               after placement
+   scan chain reports       cells of every chain in shift order, per level               lane written,
+                                                                                         top after
+                                                                                         stitching
    scan and BIST runs       scan shift through every chain and one BIST run on the       after routing
                             final netlists of both levels, with their logs
    ======================== ============================================================ ==================
@@ -52,8 +57,8 @@ a clean checkout.
 3 Outline, pins and layers
 ==========================
 
-The outline is a rectangle of 585 x 291 um with its origin at the lower left
-corner. The input stream and the four strip outputs (782 pins) are on the
+The outline is a rectangle of 585 x 301 um (1.94 to 1) with its origin at
+the lower left corner. The input stream and the four strip outputs (782 pins) are on the
 north edge, and control, AHB-Lite, TAP, scan, clocks and resets (224 pins)
 on the south edge. No pins are on the east or west edge. The north pins are
 on M5. The input pins lie at x = 4.0 to 65.7 um, every 0.24 um, and the strip
@@ -125,8 +130,9 @@ lanes and 2.0% in the top at the workload's power. The whole of the limit is
 spent inside the block, so the package and anything above the bumps is not
 included. The block's power comes from the workload run at the slow corner,
 with the macros counted at 1.5 mW for each of the 22 of 256 words and 0.6 mW
-for each of the 48 smaller ones. Until that run and the first routed drop
-exist, the power is an estimate of 150 to 200 mW (specification, section 10).
+for each of the 48 smaller ones. The workload run passes, but no power has
+yet been computed from its activity and no drop has been analysed, so the
+power is an estimate of 150 to 200 mW (specification, section 10).
 
 6 Test
 ======
@@ -148,8 +154,11 @@ order come from the layout. Each level writes a chain report,
 with the chain's cell count, its longest hop and the lockup latch that drives
 its output, followed by the chain's cells in shift order from the input. A
 chain of the top runs through the top's own share, then the lane chain named
-in the lane's report, then the top's second share. The chain lengths of the
-release will be listed here once the top has been stitched.
+in the lane's report, then the top's second share. The placed lane has 15
+chains of 895 to 896 cells with a longest hop of 36.8 um (run
+lane-01-place), and 15 of 988 cells with a longest hop of 38.3 um at the
+later RTL (run lane-02-equiv). The chain lengths of the release will be
+listed here once the top has been stitched.
 
 6.2 TAP and memory BIST
 -----------------------
@@ -158,14 +167,46 @@ The block has its own IEEE 1149.1 TAP with a 4-bit instruction register and
 no boundary register, which belongs to the chip's pad ring. Its instructions
 (BYPASS, IDCODE, SCAN_MODE, BIST_RUN, BIST_STATUS), their codes, the IDCODE
 value and the layout of the 71-bit BIST status are given in the interface
-specification, section 10. ``tdo`` changes on the falling edge of ``tck``.
+specification, section 10. ``tdo`` changes on the falling edge of ``tck``,
+and a new instruction and the test and BIST modes take effect on the falling
+edge in Update-IR, as IEEE 1149.1 requires.
 
 A BIST run covers all 70 macros with March C- at the core clock and ends
-within 3,000 core cycles of BIST_RUN's Update-IR. BIST_STATUS then reads the
-done bit first and one fail bit per macro. The core must be reset before
-functional use after a BIST run.
+within 3,000 core cycles of BIST_RUN's Update-IR (2,596 cycles from the
+start to done in the controller's unit testbench). Every run starts by clearing the fail bits, so
+a second run loaded while BIST mode is still high reports its own result.
+BIST_STATUS then reads the done bit first and one fail bit per macro. While
+BIST mode is high the input and the strip outputs stop, so the chip lets them
+go idle before it loads BIST_RUN. The core must be reset before functional
+use after a BIST run, and a core reset during a run ends it with done low.
 
-7 LVS of four identical lanes
+7 Host rules
+============
+
+The block reaches one record every two cycles on each strip output only for
+streams that meet the conditions of the interface specification, section 6.
+The host software that fractures and bins the mask data must follow the
+rules below.
+
+.. table:: Host rules
+
+   ======================================================= ==========================================
+   Rule                                                    Reason
+   ======================================================= ==========================================
+   Place the strip edges so that the strips of each band   A band drains at the pace of its largest
+   carry the same number of pieces.                        strip on every output.
+   Keep each band within twice as many words as the        The dealer takes one word a cycle.
+   previous band has records on a strip.
+   Split a cell that spans the swath at the strip edges,   One lane expands the cell, and its one link
+   so that each part is referenced from its own strip.     to the crossbar limits every output to one
+                                                           record in four cycles.
+   After a core reset, read ``CTRL`` once ``in_ready`` is  A core reset near a swath start may or may
+   high and set ``CFG_VALID`` again if it is clear.        not clear ``CFG_VALID``.
+   Let the input and the strip outputs go idle before      BIST mode stops the functional ports.
+   loading BIST_RUN, and reset the core after a BIST run.
+   ======================================================= ==========================================
+
+8 LVS of four identical lanes
 =============================
 
 The four lanes are one cell placed four times, and many of their bus bits are
@@ -201,7 +242,7 @@ The block is therefore checked, and must be integrated, with these rules.
 The block's own LVS has not been run yet. Its result comes with the routed
 release.
 
-8 Estimates and open items
+9 Estimates and open items
 ==========================
 
 The kit's SRAM macros have a typical Liberty view alone. Every path that
@@ -217,12 +258,18 @@ The items below depend on layout runs that have not been made.
    =============================================== ===================================
    Item                                            Run
    =============================================== ===================================
+   top setup slack, -137 ps placed                 placement of the top after its RTL
+                                                   fixes
    GDS, LEF, Liberty, routed netlists, SPEF        first routed top
-   chain lengths and order                         scan stitching of both levels
+   chain lengths and order of the top              scan stitching of the top
    static drop with sources at the bump sites      first routed top
    bump site list                                  first routed top
    setup and hold in every mode at both corners    sign-off of the routed levels
    LVS and DRC of both levels                      sign-off of the routed levels
    scan shift and BIST simulations on the netlist  final netlists of both levels
-   north band wiring (specification, section 9.4)  first global route of the top
    =============================================== ===================================
+
+The north band's wiring, which the specification, section 9.4, estimated
+from the die, was checked at the first global route of the top. It had no
+overflow, and its busiest cut, at the crossbar, carries 1,080 nets at 50% of
+M4 (run top-01-place).

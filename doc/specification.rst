@@ -23,26 +23,31 @@ the dealer, the crossbar, the output stage, control and test, and the four
 lane instances.
 
 Data flows in one direction. The host writes 256-bit words into the input
-buffer. The dealer decodes each word and passes it, in stream order, to all
-four lanes on their reference links. Every lane writes definition loads into
-its own definition cache. It steps every array reference through the
-placements whose column origin lies in its own strip and through the cell's
-trapezoids, applies the orientation, re-splits quarter turns, cuts the result
-at the three strip edges and sends each piece to the crossbar, tagged with its
-strip and band number. The crossbar returns each piece to the lane that owns
-its strip. That lane inserts the piece into the heap of its band while its
-other heap drains the previous band onto the lane's strip output.
+buffer. The dealer decodes each word and passes it, in stream order, to the
+lanes on their reference links. Definition loads, band ends and swath starts
+go to every lane. An array reference goes only to the lanes whose strips are
+reached by its columns, which the dealer finds from the x of the reference's
+last column. Every lane writes definition loads into its own definition
+cache. It steps each array reference that it receives through the placements
+whose column origin lies in its own strip and through the cell's trapezoids,
+applies the orientation, re-splits quarter turns, cuts the result at the
+three strip edges and sends each piece to the crossbar, tagged with its strip
+and band number. The crossbar returns each piece to the lane that owns its
+strip. That lane inserts the piece into the heap of its band while its other
+heap drains the previous band onto the lane's strip output.
 
 Because each lane expands only its own columns, an array that spans several
 strips is expanded by several lanes at once. Most pieces then take the path
 from a lane's cutter back to its own sorter, and the crossbar carries only
-the parts of trapezoids that reach across a strip edge.
+the parts of trapezoids that reach across a strip edge. A lane spends no
+cycle on a reference whose columns all lie in other strips.
 
 2 Units and pipeline
 ====================
 
 The units below are the module boundaries. Stage counts are estimates at the
-714 ps period and are revised from the first synthesis.
+714 ps period, apart from the dealer's, and the design notes of each unit
+give its stages as built.
 
 .. table:: Units
 
@@ -52,8 +57,10 @@ The units below are the module boundaries. Stage counts are estimates at the
    ``bex_in_buffer``     top   512-word FIFO in two single-port 256x256 macros, even and  3
                                odd words banked so that one write and one read proceed
                                every cycle
-   ``bex_dealer``        top   word decode, swath start held until ``CFG_VALID``, every   2
-                               word to all four reference links
+   ``bex_dealer``        top   word decode, swath start held until ``CFG_VALID``, x of    4
+                               a reference's last column (two 6 x 20 products), lane
+                               mask against the edges, 8-word queue with one mask an
+                               entry feeding the four reference links
    ``bex_crossbar``      top   4x4, one item a cycle per source and destination,          3
                                round-robin per destination, band hold per source, skid
                                buffers at both ends of every lane link
@@ -61,8 +68,10 @@ The units below are the module boundaries. Stage counts are estimates at the
    ``bex_ahb_regs``      top   AHB-Lite slave, configuration, status, interrupt           2
    ``bex_tap``           top   IEEE 1149.1 TAP on ``tck``
    ``bex_mbist_ctrl``    top   March C- controller for all 70 macros at the core clock
-   ``bex_stepper``       lane  own columns of each reference, placements times            2
-                               trapezoids, one trapezoid a cycle, reads the cache
+   ``bex_stepper``       lane  8-word queue of the lane's words, own columns of each      2
+                               reference, placements times trapezoids, one trapezoid a
+                               cycle, next reference taken in the cycle the current one
+                               ends, reads the cache
    ``bex_def_cache``     lane  256x128 definition cache, loads and reads on one port      1
    ``bex_orient``        lane  eight Manhattan orientations, quarter turns re-split       3
                                into up to three
@@ -79,27 +88,43 @@ stages, hazards and their resolution.
 2.1 Reference links
 -------------------
 
-The dealer holds each decoded word and offers it to the four lane links at
-once. It takes the next word when all four link queues have room, so the four
-links carry one stream in one order. Words with opcode 0 or an unlisted
-opcode end in the dealer. A swath start waits in the dealer until
-``CFG_VALID`` has crossed into the core domain with the edges, and leaves with
-edges 1 to 3 in its payload (the interface specification, sections 7 and 12).
+The dealer decodes one word a cycle. An array reference then passes two
+extent stages, which form the x of its last column, ``origin_x`` +
+(``columns`` - 1) x ``column_pitch``, from two 6 x 20 products and clamp it to
+the coordinate range. A filter stage compares that range with the edges of
+the latest swath start that the dealer has sent and writes the word, with a
+mask of its destination lanes, into an 8-word queue. Definition loads, band
+ends and swath starts carry a full mask, and a reference with zero columns,
+rows or cell count an empty one. Each lane reads the queue through its own
+pointer and passes an entry outside its mask in one cycle without offering
+it. Words with opcode 0 or an unlisted opcode end in the dealer. A swath
+start waits in the decode register until ``CFG_VALID`` has crossed into the
+core domain with the edges, and leaves with edges 1 to 3 in its payload (the
+interface specification, sections 5.1, 7 and 12). The words ahead of it still
+reach the lanes.
+
+Each lane link has a skid buffer at the dealer, one beside the lane and the
+lane's own port register, and each lane queues eight words ahead of its
+stepper. A lane can therefore take its own words while another lane still
+walks earlier references, up to 22 words ahead of the slowest lane (8 in the
+dealer's queue, 2 in each of the three skid buffers and 8 in the lane's
+queue).
 
 Each lane knows its strip from its ``lane_id`` input, which the top ties to
 the instance number. It expands exactly the columns of a reference whose
 origin x lies in that strip (the interface specification, section 5.1). The
 origin moves by one column pitch from column to column, so a lane's own
-columns form one unbroken run. Every lane sees every reference, so the cycles
-that a lane spends on columns outside its strip hold back the other lanes
-(section 11.2).
+columns form one unbroken run. A lane skips each column below its strip in
+one cycle and ends the reference at its first column past the strip. The
+stepper takes the next reference in the cycle in which the current one ends,
+so references that follow one another cost no cycle between walks.
 
 Definition loads travel on the same link as references. A lane writes a load
 into its cache only after every earlier reference has finished reading the
 cache, so a reference reads exactly the definitions that precede it in the
-stream. Loads and reads share the cache's one port, and a load that waits
-stalls the lane's link behind it. The ordering needs no signal between lanes
-or back to the dealer.
+stream. Loads and reads share the cache's one port. The stepper takes a load
+only between references, and a load that waits holds the lane's queue behind
+it. The ordering needs no signal between lanes or back to the dealer.
 
 3 Heap
 ======
@@ -205,6 +230,12 @@ Counting by band number matters for a long last reference on one lane
 followed by two empty bands, in which the other lanes send their band b+2
 markers before band b is complete.
 
+Bands complete across all lanes, so the strips move from band to band
+together. A stalled strip output therefore holds back the other outputs
+within two bands, and a band whose strips differ in size drains at the pace
+of its largest strip on every output (the interface specification,
+section 6).
+
 4.1 Model checking
 ------------------
 
@@ -292,11 +323,15 @@ Signals cross between the domains only at the points listed below.
    =============================== ============== =====================================================
    Signal                          From, to       Method
    =============================== ============== =====================================================
-   strip edges, ``CFG_VALID``      fabric, core   request through ``bex_sync``, edges held static and
-                                                  sampled into core shadow registers for the swath start
+   strip edges, ``CFG_VALID``      fabric, core   four-phase request through ``bex_sync``. The edges are
+                                                  sampled in the first core cycle of the synchronized
+                                                  request and used only if the request is still high
+                                                  four cycles later
    ``CFG_VALID`` clear             core, fabric   acknowledge through ``bex_sync``
-   overflow counts, core in reset  core, fabric   snapshot under a synchronized request and acknowledge
-   test mode, BIST mode            tck, core      static during test
+   overflow counts                 core, fabric   snapshot under a synchronized request and acknowledge
+   core in reset                   core, fabric   raw core reset pin through ``bex_sync`` as ``STATUS[8]``
+   test mode                       tck, all       static during test
+   BIST mode                       tck, core      one two-flop ``bex_sync`` for every core user
    BIST start and done             tck, core      two-flop synchronizers
    =============================== ============== =====================================================
 
@@ -333,14 +368,25 @@ controls the reset. The TAP registers stay out of the scan chains.
 After a core reset the heaps clear their register-file levels (section 3.4)
 before ``in_ready`` rises.
 
-During a fabric reset ``ahb_hreadyout`` is low. The bus itself keeps running,
-so it can accept an address phase to this slave while the slave is in reset.
-Such an address phase is recorded in a flag that the fabric reset does not
-clear, and after the release the slave answers it with the two-cycle ERROR
-response. The flag has no reset. Every cycle it records whether an address
-phase to this slave is waiting for its data phase, so it clears in the first
-cycle in which ``ahb_hready`` is high without a new address phase, and it is
-never left unknown after power-up.
+During a fabric reset ``ahb_hreadyout`` and ``ahb_hresp`` are low. The bus
+itself keeps running, so it can accept an address phase to this slave while
+the slave is in reset. Such an address phase is recorded in a flag that the
+fabric reset does not clear, and after the release the slave answers it with
+the two-cycle ERROR response. On a single-slave bus ``ahb_hready`` is
+``ahb_hreadyout``, which stays low through the reset, so the flag cannot
+clear itself from the bus at power-up. It is therefore cleared once the core
+and fabric resets have been asserted together for three fabric cycles, as at
+power-up, and the clear wins over an address phase in the same cycle.
+
+The edges of a swath are confirmed before use. A fabric reset clears the
+edges and the configuration request on one fabric edge, and the request
+reaches the core two cycles later, so a request that is still high four core
+cycles after the edges were sampled proves that the sample came from the
+host. A request cut off by a fabric reset is never taken. The first overflow
+snapshot after a fabric reset only sets the baseline, so a count that grew
+during the reset raises no interrupt. A core reset in the cycles around a
+consumption of ``CFG_VALID`` may or may not clear it, and the host then
+reads ``CTRL`` again (the interface specification, section 7).
 
 6.3 Modes
 ---------
@@ -446,7 +492,10 @@ lane i div 15, and back out through another share of the top's flops to
 2% of the longest, and the lane's 15 chains are equal to one flop. Chains are
 stitched by location after the first global placement, so their lengths and
 order come from the layout and are given in the integration notes of each
-release.
+release. The placed lane has 15 chains of 895 to 896 cells with a longest hop
+of 36.8 um (run lane-01-place), and 15 of 988 cells with a longest hop of
+38.3 um at the later RTL (run lane-02-equiv). The top's chains are not yet
+stitched.
 
 A lockup latch (``bex_lockup``, on the launching clock) stands at every lane
 port that a chain crosses and at every change of clock domain. No hop between
@@ -471,10 +520,18 @@ muxes its macro's inputs, compares read data with the background at speed and
 keeps a sticky fail bit. The controller runs March C- over every macro's own
 depth and width with solid backgrounds, one command a cycle at 1.40 GHz. A
 collar ignores commands whose address lies beyond its macro's depth, so all
-70 macros are tested in one pass. March C- takes 10 operations a word, or
-2,560 cycles for 256 words, within the 3,000 cycles of the interface
-specification, section 10. The command format is given in section 14 of that
-document.
+70 macros are tested in one pass. Every run starts with a clear command,
+which clears every fail bit and done flag, so a second run loaded while BIST
+mode is still high reports its own result only. March C- takes 10 operations
+a word, or 2,560 commands for 256 words, and with the clear and the end
+command a run takes 2,596 cycles from the start to done, within the 3,000
+cycles of the interface specification, section 10. The command format is
+given in section 14 of that document.
+
+BIST mode enters the core through one two-flop ``bex_sync``, whose output
+serves every core user. While it is high ``in_ready`` and every
+``outN_valid`` are low, so the host lets the input and outputs go idle before
+it loads BIST_RUN. A core reset ends a run with done low.
 
 8.3 Test access port
 --------------------
@@ -482,9 +539,12 @@ document.
 The TAP follows IEEE 1149.1 on ``tck`` with ``trst_n``. Its instructions are
 BYPASS, IDCODE, SCAN_MODE, BIST_RUN and BIST_STATUS, which reads the 70 fail
 bits and done, with the codes and register layout of the interface
-specification, section 10. The boundary register belongs to the chip's pad
-ring, outside this block. Scan shift through every chain and the BIST run are
-simulated on the final netlists of both levels.
+specification, section 10. The instruction register's parallel output and
+the test mode, BIST mode and BIST start levels change on the falling edge of
+``tck`` in Update-IR, as IEEE 1149.1 requires, so a new instruction is stable
+half a period before Capture-DR reads it. The boundary register belongs to the
+chip's pad ring, outside this block. Scan shift through every chain and the
+BIST run are simulated on the final netlists of both levels.
 
 9 Floorplan
 ===========
@@ -492,28 +552,39 @@ simulated on the final netlists of both levels.
 9.1 Lane outline
 ----------------
 
-The first floorplan comes from the estimates below and is redone from the
-first synthesis. The average cell area of 0.11 um2 is an estimate for the
-kit's cells with scan flops.
+The lane outline is derived from the first synthesis of the lane (run
+lane-01-place), which gave 55,848 cells with two heaps. The area of its cells
+and macros is taken from their LEF sizes before scan flops, tap cells and
+repair are added. The lane is 125 um wide, the width of the first outline, and
+the core lies 1.08 um inside the outline on every side.
 
 .. table:: Lane outline
 
-   ====================================== ============== ==========
-   Item                                   Working        Area (um2)
-   ====================================== ============== ==========
-   cells                                  70,000 x 0.11  7,700
-   ``fakeram_256x128``                    5 x 1,404.5    7,022
-   ``fakeregfile_32x46``                  4 x 102.1      409
-   ``fakeregfile_64x64``                  4 x 234.1      936
-   ``fakeregfile_128x64``                 4 x 280.9      1,124
-   cells and macros                                      17,191
-   needed at 63% utilization              17,191 / 0.63  27,287
-   outline 125 x 219 um                                  27,375
-   ====================================== ============== ==========
+   ====================================== ================= ==========
+   Item                                   Working           Value
+   ====================================== ================= ==========
+   cells, first synthesis (55,848)        17,575 - 9,491    8,084 um2
+   ``fakeram_256x128``                    5 x 1,404.5       7,022 um2
+   ``fakeregfile_32x46``                  4 x 102.1         409 um2
+   ``fakeregfile_64x64``                  4 x 234.1         936 um2
+   ``fakeregfile_128x64``                 4 x 280.9         1,124 um2
+   cells and macros                                         17,575 um2
+   core needed at 63% utilization         17,575 / 0.63     27,897 um2
+   core width                             125 - 2 x 1.08    122.84 um
+   core height                            27,897 / 122.84   227.1 um
+   outline height                         227.1 + 2 x 1.08  229 um
+   ====================================== ================= ==========
 
-The outline starts at 17,191 / 27,375 = 62.8% utilization. The height holds
-two payload macros stacked (168 um) with room for the register files of a heap
-below the heap's flop levels.
+The outline of 125 x 229 um has a core of 122.84 x 226.84 um, so the lane
+starts at 17,575 / 27,865 = 63.1% utilization. The cells average 0.145 um2
+against the 0.11 um2 first estimated, so the lane is 10 um taller than the
+first outline of 125 x 219 um, although it has fewer cells than the 70,000
+estimated. With scan flops, tap cells and repair the placed lane reaches 72.4%
+(run lane-01-place). The lane synthesizes to 61,777 cells at commit a6db268
+and to 66,235 cells at the later RTL, which places at 74.0% (run
+lane-02-equiv), within the layout's 75% limit. The height holds two payload
+macros stacked (168 um) with room for the register files of a heap below the
+heap's flop levels.
 
 Inside a lane the expander and the cache sit in the north centre. Heap 0 fills
 the west half and heap 1 the east half, each as a column from its root near
@@ -525,8 +596,8 @@ edge.
 9.2 Die
 -------
 
-The regions are placed as follows, in a die of 585 x 291 um (2.01 to 1,
-0.170 mm2).
+The die follows from the lane outline. The regions are placed as follows, in
+a die of 585 x 301 um (1.94 to 1, 0.176 mm2).
 
 .. table:: Regions
 
@@ -536,23 +607,25 @@ The regions are placed as follows, in a die of 585 x 291 um (2.01 to 1,
    south band   0 to 585                    0 to 12    AHB slave and registers, TAP, MBIST
                                                        controller, reset synchronizers, scan
                                                        heads and tails
-   west column  0 to 45                     12 to 231  both 256x256 macros stacked, placed MY
-                                                       with pins east, input buffer control,
-                                                       dealer
-   lane i       50 + 135i to 175 + 135i     12 to 231  one lane, all four R0
-   channels     175 + 135i to 185 + 135i    12 to 231  clock trunk, control to the north band,
+   west column  0 to 45                     12 to 241  both 256x256 macros stacked against the
+                                                       lanes' north edge, placed MY with pins
+                                                       east, input buffer control, dealer
+   lane i       50 + 135i to 175 + 135i     12 to 241  one lane, all four R0
+   channels     175 + 135i to 185 + 135i    12 to 241  clock trunk, control to the north band,
                                                        repeaters (i = 0 to 2)
-   north band   0 to 585                    231 to 291 reference link registers, lane link skid
+   north band   0 to 585                    241 to 301 reference link registers, lane link skid
                                                        buffers, crossbar centred at x = 315,
                                                        output stage
    ============ =========================== ========== =========================================
 
 The width is 45 for the west column, 5 to the first lane, four lanes of 125,
 three channels of 10 and 5 at the east edge, 585 um in all. The height is 12
-for the south band, 219 for the lanes and 60 for the north band, 291 um in
-all. The channels stay within the 12 um limit. The top's 20,000 cells need
-about 2,200 um2 beside 5,586 um2 of macros, against 60,735 um2 of die outside
-the lanes, so the top is sized by its wiring, not by its cells.
+for the south band, 229 for the lanes and 60 for the north band, 301 um in
+all. The channels stay within the 12 um limit. The top synthesized to 41,755
+cells (run top-01-place), about twice the estimate of 20,000, mostly in the
+skid buffers at both ends of every lane link. Its cells and the 5,586 um2 of
+macros still take a small part of the 61,585 um2 of die outside the lanes, so
+the top is sized by its wiring, not by its cells.
 
 The lanes route to M6 and M8 carries power alone, so the top has no
 horizontal signal layer over a lane. All of the top's east-west wiring runs in
@@ -604,7 +677,11 @@ every 8.64 um) take about 8% of M6, which leaves 2,112. With 80% of those
 usable for routing, about 1,690 remain, so the cut is filled to 65%. The
 demand alone would need about 39 um. The rest leaves room for the vertical
 escapes from the lanes' north pins and for the crossbar, skid buffers and
-output stage. The figure is checked at the first global route of the top.
+output stage.
+
+The first global route of the top had no overflow (run top-01-place). Its
+busiest cut lies at the crossbar (x = 315 um) and carries 1,080 nets, close
+to the estimate above, at 43% of M2, 50% of M4 and 39% of M6.
 
 10 Power
 ========
@@ -642,7 +719,8 @@ The top takes the larger share because the thin M9 and the bump spacing
 dominate. A lane fed over its own M6 pins is expected to drop about 0.2%, an
 estimate that the first routed lane checks. Power is taken at the slow corner,
 where the targets stand, with the activity of the sustained workload run.
-Until that run exists the block's power is estimated at 150 to 200 mW, or
+That run passes, but no power analysis has yet been made from its activity,
+so the block's power is still estimated at 150 to 200 mW, or
 240 to 320 mA at the workload and 300 to 400 mA at 1.25 times. The VSS rail,
 with fewer bumps, then carries up to 400 / 55 = 7.3 mA a bump.
 
@@ -688,65 +766,136 @@ About 340 ps of the 374 ps is logic in SLVT, against about 405 ps in LVT, so
 this path takes SLVT within the 25% cap. The flop levels start from a flop's
 clock to output and have more margin.
 
+In the placed lane the worst compare path runs from the level 8 register
+file's read data through the compare, the select and the collar to the level
+7 register file's write data, with +13.8 ps of slack at the slow corner and
+an ideal clock (run lane-01-place). Its macro clock to output takes 239.8 ps
+with the derate, and its logic and wire take 384 ps, 10 ps over the budget
+above, which the slack absorbs. SLVT cells make up 17.0% of the lane. The
+figure rests on the typical-only macro views, so it is an estimate, and it is
+confirmed only once the lane has been routed.
+
 11.2 Throughput
 ---------------
 
 A draining heap pops every second cycle, so a lane sends at most one record
-every two cycles. The filling heap takes one insert a cycle, so a band of N
-pieces fills in about N cycles against the 2N cycles in which the other heap
-drains, and a heap is free for the next band as soon as its last pop has
-entered. The output then need not pause at a band switch, which is what lets
-every lane hold 2.0 cycles per trapezoid over the workload's steady state.
+every two cycles. The filling heap takes one insert a cycle, and a heap is
+free for the next band as soon as its last pop has entered. The output then
+need not pause at a band switch, provided that the next band is complete by
+the time the current one has drained. The conditions under which the outputs
+reach one record every two cycles are given in the interface specification,
+section 6, and the budget behind them is derived here.
 
-Every lane sees every word, and the dealer moves on only when all four link
-queues have room. A lane that is busy with one reference therefore holds back
-the words behind it, for every lane, once its queue is full. Two cases follow
-from this, and the workload run covers both.
+A destination opens band b+1 when the last pop of band b-1 has entered its
+heap, which is when band b starts to drain. Band b drains in 2 n\ :sub:`b`
+cycles, where n\ :sub:`b` is its record count on the strip, and band b+1 must
+be complete by then. Every lane must therefore have sent all of its pieces
+and markers of band b+1 within 2 n\ :sub:`b` cycles. About 20 of these go to
+the path from the stepper through orientation, cut, crossbar and lane links
+to the sorter, which leaves 2 n\ :sub:`b` - 20 cycles for the lane's own work
+on band b+1. The lane's expander spends one cycle on each of the items below.
 
-Where a band's references are listed in increasing x, each lane's own
-references arrive in one block, and the lanes overlap only as far as each can
-queue its own references ahead of the others. With four equal strips of N
-pieces and R references each, and a lane queue of Q references, the band
-passes the dealer in about 4N(1 - Q/R) cycles, which must stay within the 2N
-cycles of a drain. The target then holds only when a lane can queue at least
-half of its own references of one band.
+.. table:: Lane cycles for one band
 
-A lane also spends cycles on the columns of a reference that lie outside its
-strip. If it passes them one a cycle, a reference of C columns spread evenly
-over the four strips, with r trapezoids in each column (rows times cell
-count), keeps lane 3 busy for 3C/4 + rC/4 cycles while each lane receives
-about rC/4 pieces. The lanes then deliver r/(3 + r) pieces a cycle, against
-the 0.5 that the output needs, so the target holds only for r of 3 or more.
-A stepper that reaches its first own column in one step removes this limit.
+   ======================================================= ===============
+   Item                                                    Cycles
+   ======================================================= ===============
+   trapezoid read of an owned column                       1 each
+   definition load, band end                               1 each
+   array reference taken after an idle cycle               1
+   column below the lane's strip, in a reference received  1 each
+   extra orientation slice or extra cut part               1 each
+   array reference outside the lane's strips               0 (filtered)
+   ======================================================= ===============
+
+Three further limits come from the structure of the design.
+
+- The dealer takes one word a cycle, so band b+1 may hold at most
+  2 n\ :sub:`b` words. With bands of similar size that is at least two pieces
+  a word over the four strips. References that each give one piece limit the
+  four outputs together to one record a cycle, or 4.0 cycles per trapezoid on
+  each.
+- A lane can run at most 22 words ahead of the slowest lane (section 2.1). A
+  lane whose own words wait behind more words than that, which other lanes
+  have not yet taken, stalls with them.
+- Bands complete across all lanes (section 4), so a band whose strips differ
+  in size drains at the pace of its largest strip on every output. With one
+  strip at 300 pieces, rotating from band to band, and the others at 150,
+  the workload gave 2.194 cycles per trapezoid. This was measured on a
+  generator variant of the workload case, which is not committed. The host
+  places the strip edges so that each band's pieces are shared evenly.
+
+Each lane sends its pieces to the crossbar on one link at one item a cycle.
+A cell that spans the whole swath is expanded by the one lane that owns its
+origin, and all four strips' parts leave on that lane's link, which limits
+every output to one record in four cycles (4.0). The host therefore splits
+such cells at the strip edges, so that every part is referenced from the
+strip that it covers. This case has not been measured.
+
+The sustained workload of the testbench (``+test=workload``) measures the
+budget. Its eight bands carry 155 to 255 records a strip, equal on the four
+strips of each band, with bands 0 to 4 listed in random order and bands 5 to
+7 in increasing origin x. Before commit a6db268 the dealer gave every
+reference to all four lanes, each lane spent a cycle on every reference word
+and on every column below its strip, and the lanes waited behind each
+other's words in the shared queue. The dealer's filter, the lane's word queue
+and the stepper's take at the end of a walk removed these losses, as listed
+below (cycles between the last records of two bands, the same on every
+strip).
+
+.. table:: Workload band steps before and after commit a6db268
+
+   ========================== ======= ======= ========
+   Figure                     Ideal   Before  After
+   ========================== ======= ======= ========
+   band 2 step, 213 records   426     467     426
+   band 5 step, 255 records   510     734     510
+   cycles per trapezoid       2.000   2.230   2.000
+   ========================== ======= ======= ========
+
+After the change the band-5 markers of all four lanes left 84 cycles before
+band 4 had drained. Under the sign-off command at commit 11d32f0 the run
+passes with ``bench_cycles_per_trapezoid`` = 2.0.
 
 11.3 Summary
 ------------
 
-The main budgets are these.
+The main budgets and the figures measured against them are these. Figures of
+placed runs are taken at the slow corner with an ideal clock, and those that
+rest on a macro path are estimates.
 
 .. table:: Budgets
 
-   ================= ==================================================================
-   Item              Budget
-   ================= ==================================================================
-   cells             lane 70,000 and top 20,000 estimated, 300,000 placed in all
+   ================= ======================================================= ===================================
+   Item              Budget                                                  Measured
+   ================= ======================================================= ===================================
+   lane cells        70,000 estimated, one heap above 110,000                55,848 first synthesis, 66,235 at
+                                                                             the later RTL, two heaps kept (runs
+                                                                             lane-01-place, lane-02-equiv)
+   top cells         20,000 estimated, 40,000 locked, 60,000 allowed by the  41,755 (run top-01-place)
+                     sign-off's size check
    cell ceilings     lane 140,000 and top 40,000, locked
-   sign-off reach    about 110,000 cells in one level on this machine, above which a lane
-                     drops to one heap
-   heaps per lane    2, range 1 to 2 (section 13)
-   heap compare path 374 ps for compare, select, collar and wire (section 11.1)
-   throughput        at most 2.0 cycles per trapezoid on every lane over the workload's
-                     steady state (``cycles_per_trapezoid``)
-   SLVT              at most 25% of cells, 17,500 a lane
-   hold buffers      under 7% of cell area, about 540 um2 a lane
-   static drop       lane 0.4%, top 2.0% at the workload's power (section 10)
+   sign-off reach    about 110,000 cells in one level on this machine
+   heaps per lane    2, range 1 to 2 (section 13)                            2
+   lane outline      125 x 229 um, 63% at the start (section 9.1)            72.4% placed (run lane-01-place)
+   heap compare path 374 ps for compare, select, collar and wire             +13.8 ps slack placed, estimate
+                     (section 11.1)                                          (run lane-01-place)
+   throughput        at most 2.0 cycles per trapezoid on every lane over     2.000 (``+test=workload``)
+                     the workload's steady state (``cycles_per_trapezoid``)
+   SLVT              at most 25% of cells                                    17.0% of the lane (run
+                                                                             lane-01-place)
+   hold buffers      under 7% of cell area, about 750 um2 a lane             not run
+   static drop       lane 0.4%, top 2.0% at the workload's power (section    not run
+                     10)
    layers            lanes to M6, top to M7, M8 and M9 power only
    lane ports        55% of the period to the top on every data port
-   ================= ==================================================================
+   ================= ======================================================= ===================================
 
-Hold buffers gather at the macro inputs. A lane has 1,554 macro input pins
-(address, data and enables), and the 540 um2 allows about six of the kit's
-smallest hold buffers (0.058 um2) on each of them.
+Hold buffers gather at the macro inputs. The placed lane holds about
+10,700 um2 of standard cells (its 20,162 um2 of placed area less 9,491 um2 of
+macros, run lane-01-place), so 7% allows about 750 um2. A lane has 1,554
+macro input pins (address, data and enables), and that allows about eight of
+the kit's smallest hold buffers (0.058 um2) on each of them.
 
 12 Verification and sign-off
 ============================
@@ -786,8 +935,32 @@ the crossbar have unit benches of their own. The heap's runs the directed key
 sequences of the design review and random bands against a reference heap, and
 checks that no stale valid bit survives the clear. The input buffer's runs the
 input at full rate with read-side stalls, so that reads and writes meet on one
-bank. The two Murphi models of section 4.1 run outside
-CI. Each finding of the design review has a test or run named in its table.
+bank. The two Murphi models of section 4.1 run outside CI. Each finding of
+the design review has a test or run named in its table.
+
+The results so far are listed below.
+
+.. table:: Verification results
+
+   ================================ ==================================================== ==============
+   Check                            Result                                               Where
+   ================================ ==================================================== ==============
+   testbench, all twelve runs       pass under the sign-off command's lock, design and   commit 11d32f0
+                                    bench checks, 17 of 17 bench items,
+                                    ``bench_cycles_per_trapezoid`` = 2.0
+   Murphi models                    both pass, and every wrong variant gives a           model notes
+                                    counterexample that a testbench case replays
+   unit benches                     heap, sorter, lane and top-level units pass          unit notes
+   placed lane against its RTL      equivalent, with scan held off                       run
+                                                                                         lane-02-equiv
+   early sign-off, both levels      PARTIAL, every judged check passing                  runs
+                                                                                         lane-01-place,
+                                                                                         top-01-place
+   ================================ ==================================================== ==============
+
+No clock tree, routing, scan shift simulation, power or drop analysis has
+been run yet, and the top misses setup by 137 ps after placement, from RTL
+causes named in run top-01-place.
 
 CI runs the sign-off command's lock, design and bench checks on every landing,
 with mutants from the first landing whose testbench passes and coverage from
@@ -814,4 +987,5 @@ and draining, and the output stops while it fills, so a band of N pieces takes
 at least N + 2N cycles. Throughput falls to about 3.0 cycles per trapezoid or
 worse, and the throughput target is missed. The port widths do not change,
 and the fail bits of the absent heap's macros read 0. One heap is used only
-if the lane synthesizes above 110,000 cells.
+if the lane synthesizes above 110,000 cells. The first synthesis gave 55,848
+cells and the later RTL 66,235, so the lane keeps two heaps.
