@@ -32,6 +32,10 @@ module bex_bist_collar
   logic                  clear;
   logic                  clear_issued;
   logic                  clear_compare;
+  logic                  capture;
+  logic                  capture_level;
+  logic                  clear_capture;
+  logic [WIDTH-1:0]      read_data;
   logic                  compare;
   logic                  expected;
   logic                  mismatch;
@@ -63,20 +67,41 @@ module bex_bist_collar
     end
   end
 
-  // Compare one cycle after the read edge
+  // Read data register
+  // The macro's clock to output leaves no time for a wide compare, so
+  // the read data is registered first and compared a cycle later.
+  always_ff @(posedge clk) begin
+    if (!bist_mode) begin
+      capture       <= 1'b0;
+      capture_level <= 1'b0;
+      clear_capture <= 1'b0;
+    end else begin
+      capture       <= read;
+      capture_level <= background;
+      clear_capture <= clear_issued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      read_data <= rdata;
+    end
+  end
+
+  // Compare
   always_ff @(posedge clk) begin
     if (!bist_mode) begin
       compare       <= 1'b0;
       expected      <= 1'b0;
       clear_compare <= 1'b0;
     end else begin
-      compare       <= read;
-      expected      <= background;
-      clear_compare <= clear_issued;
+      compare       <= capture;
+      expected      <= capture_level;
+      clear_compare <= clear_capture;
     end
   end
 
-  assign mismatch = |(rdata ^ {WIDTH{expected}});
+  assign mismatch = |(read_data ^ {WIDTH{expected}});
 
   always_ff @(posedge clk) begin
     if (!bist_mode || clear_compare) begin

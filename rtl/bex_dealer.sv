@@ -118,12 +118,24 @@ module bex_dealer
     end
   end
 
+  // The extent fields are held a second time beside the products, so
+  // the decode register's wide fan-out stays off the multiplier inputs.
+  array_ref_t           word_reference;
+  logic [11:0]          extent_columns;
+  coord_t               extent_pitch;
+  coord_t               extent_origin;
+
+  assign word_reference = array_ref_t'(word_data[REF_W-5:0]);
+
   always_ff @(posedge clk) begin
     if (word_ready && word_valid) begin
-      held_opcode  <= word_data[REF_W-1:REF_W-4];
-      held_payload <= word_data[REF_W-5:0];
-      held_word    <= word_data[REF_W-1:REF_W-4] inside {OP_DEF_LOAD, OP_ARRAY_REF, OP_BAND_END};
-      held_swath   <= (word_data[REF_W-1:REF_W-4] == OP_SWATH_START);
+      held_opcode    <= word_data[REF_W-1:REF_W-4];
+      held_payload   <= word_data[REF_W-5:0];
+      held_word      <= word_data[REF_W-1:REF_W-4] inside {OP_DEF_LOAD, OP_ARRAY_REF, OP_BAND_END};
+      held_swath     <= (word_data[REF_W-1:REF_W-4] == OP_SWATH_START);
+      extent_columns <= word_reference.columns;
+      extent_pitch   <= word_reference.column_pitch;
+      extent_origin  <= word_reference.origin_x;
     end
   end
 
@@ -138,24 +150,26 @@ module bex_dealer
   // ==================================================================
   // Reference extent
   // ==================================================================
-  // The last column lies at origin + (columns - 1) x pitch. The 12 x 20
-  // product is split into two 6 x 20 halves in the first stage and
-  // summed with the origin, less one pitch, in the second.
+  // The last column lies at origin + (columns - 1) x pitch. The first
+  // stage forms the 12 x 20 product as three 4 x 20 parts and, beside
+  // them, the origin less one pitch. The second stage sums the four.
+  // Each stage thus holds one carry chain.
   array_ref_t           held_reference;
   logic                 pass_valid  [2];
   logic [REF_W-1:0]     pass_word   [2];
   logic                 pass_array  [2];
   logic                 pass_empty;
-  logic [25:0]          product_low;
-  logic [25:0]          product_high;
-  array_ref_t           pass_reference [2];
+  logic [23:0]          product_low;
+  logic [23:0]          product_mid;
+  logic [23:0]          product_high;
+  logic [COORD_W:0]     base_x;
+  array_ref_t           pass_reference;
   logic [32:0]          last_sum;
   logic                 last_beyond;
   coord_t               last_x;
 
   assign held_reference    = array_ref_t'(held_payload);
-  assign pass_reference[0] = array_ref_t'(pass_word[0][REF_W-5:0]);
-  assign pass_reference[1] = array_ref_t'(pass_word[1][REF_W-5:0]);
+  assign pass_reference    = array_ref_t'(pass_word[1][REF_W-5:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,13 +187,15 @@ module bex_dealer
       pass_array[0] <= (held_opcode == OP_ARRAY_REF);
       pass_empty    <= (held_reference.columns == 12'd0) | (held_reference.rows == 12'd0)
                      | (held_reference.cell_count == 9'd0);
-      product_low   <= 26'(held_reference.columns[5:0]) * 26'(held_reference.column_pitch);
-      product_high  <= 26'(held_reference.columns[11:6]) * 26'(held_reference.column_pitch);
+      product_low   <= 24'(extent_columns[3:0]) * 24'(extent_pitch);
+      product_mid   <= 24'(extent_columns[7:4]) * 24'(extent_pitch);
+      product_high  <= 24'(extent_columns[11:8]) * 24'(extent_pitch);
+      base_x        <= {1'b0, extent_origin} - {1'b0, extent_pitch};
 
       pass_word[1]  <= pass_word[0];
       pass_array[1] <= pass_array[0] & !pass_empty;
-      last_sum      <= 33'(pass_reference[0].origin_x) + 33'(product_low)
-                     + {1'b0, product_high, 6'd0} - 33'(pass_reference[0].column_pitch);
+      last_sum      <= {{(32-COORD_W){base_x[COORD_W]}}, base_x} + 33'(product_low)
+                     + 33'({product_mid, 4'd0}) + {1'b0, product_high, 8'd0};
     end
   end
 
@@ -202,7 +218,7 @@ module bex_dealer
   logic [3:0]           pass_opcode;
 
   assign pass_opcode = pass_word[1][REF_W-1:REF_W-4];
-  assign pass_origin = pass_reference[1].origin_x;
+  assign pass_origin = pass_reference.origin_x;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -43,6 +43,8 @@ module bex_in_buffer
   assign in_ready = ready_q & rst_pin_n & !bist_mode;
   assign accept   = in_valid & in_ready;
 
+  // The handshake goes only into the pin registers. The occupancy counts
+  // the pin word one cycle later, so in_valid meets no adder.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
@@ -52,7 +54,7 @@ module bex_in_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (ready_q) begin
       pin_data <= {in_data[WORD_W-1:WORD_W-4], in_data[REF_W-5:0]};
     end
   end
@@ -110,6 +112,9 @@ module bex_in_buffer
     end
   end
 
+  // Ready is decided before the word of this cycle is seen, so it keeps
+  // room for one more word whenever ready_q is high. A word that does not
+  // come costs at most one cycle of ready when the banks are nearly full.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -121,8 +126,8 @@ module bex_in_buffer
       write_ptr <= write_ptr + 9'(write_count);
       read_ptr  <= read_ptr + 9'(read_issue);
       stored    <= stored + 10'(write_count) - 10'(read_issue);
-      occupancy <= occupancy + 10'(accept) - 10'(read_issue);
-      ready_q   <= enable & (occupancy + 10'(accept) - 10'(read_issue) < 10'(DEPTH));
+      occupancy <= occupancy + 10'(pin_valid) - 10'(read_issue);
+      ready_q   <= enable & (occupancy + 10'(pin_valid) + 10'(ready_q) - 10'(read_issue) < 10'(DEPTH));
     end
   end
 
@@ -229,19 +234,21 @@ module bex_in_buffer
   // ==================================================================
   // BIST done
   // ==================================================================
-  // The end command is followed by the collar's read and compare, so
-  // done waits six cycles after it.
-  logic [5:0] end_seen;
+  // The end command is followed by the collar's read, read data
+  // register and compare, so done waits seven cycles after it.
+  localparam int DONE_DELAY = 7;
+
+  logic [DONE_DELAY-1:0] end_seen;
 
   // The clear command that opens every run drops done, as at the lanes
   always_ff @(posedge clk) begin
     if (!bist_mode || (bist_cmd_valid && bist_cmd[BC_END:BC_READ] == 3'b000)) begin
       end_seen <= '0;
     end else begin
-      end_seen <= {end_seen[4:0], end_seen[0] | (bist_cmd_valid & bist_cmd[BC_END])};
+      end_seen <= {end_seen[DONE_DELAY-2:0], end_seen[0] | (bist_cmd_valid & bist_cmd[BC_END])};
     end
   end
 
-  assign bist_done = end_seen[5];
+  assign bist_done = end_seen[DONE_DELAY-1];
 
 endmodule

@@ -44,21 +44,19 @@ module bex_lane
 
   // Collar compare latency that bist_done allows after the end
   // command has left the lane's command pipeline.
-  localparam int BIST_DRAIN = 8;
+  localparam int BIST_DRAIN = 9;
 
   // ==================================================================
   // Reset and mode
   // ==================================================================
-  // The reset is registered at the pin like every other port. In test
-  // mode the register is bypassed, so that scan controls reset directly.
-  logic reset_pin_q;
+  // The reset pin drives this one register alone, and every lane
+  // register resets from its output. It is an ordinary scan flop, so
+  // in test mode the chains load it and no bypass is needed.
   logic lane_rst_n;
 
   always_ff @(posedge clk_core) begin
-    reset_pin_q <= rst_n;
+    lane_rst_n <= rst_n;
   end
-
-  assign lane_rst_n = scan_test_mode ? rst_n : reset_pin_q;
 
   logic bist_mode_q;
   logic accept;

@@ -74,7 +74,11 @@ module bex_mbist_ctrl
   logic        element_done;
   logic        op_read;
   logic        op_background;
-  logic [4:0]  settle;
+  logic [5:0]  settle;
+
+  // Least wait from the end command to done, which covers the longest
+  // collar pipeline with its read data register
+  localparam int END_WAIT = 32;
 
   always_comb begin
     descending   = (element == 3'd3) | (element == 3'd4);
@@ -153,8 +157,8 @@ module bex_mbist_ctrl
             cmd            <= '0;
             cmd[BC_END]    <= 1'b1;
           end
-          if (settle != '1) begin
-            settle <= settle + 5'd1;
+          if (settle != 6'(END_WAIT)) begin
+            settle <= settle + 6'd1;
           end else if (&lane_done && buffer_done) begin
             done  <= 1'b1;
             state <= IDLE;

@@ -221,20 +221,24 @@ queue, as listed below.
    Stage      Work
    ========== ==============================================================
    decode     opcode, a swath start waits for ``CFG_VALID`` and takes the
-              edges
-   extent 1   ``columns`` x ``column_pitch`` as two 6 x 20 products
-   extent 2   ``origin_x`` plus both products less one pitch, clamped to
-              ``20'hFFFFF`` when it leaves the coordinate range
+              edges, a second copy of ``columns``, ``column_pitch`` and
+              ``origin_x`` for the extent
+   extent 1   ``columns`` x ``column_pitch`` as three 4 x 20 products, and
+              ``origin_x`` less one pitch
+   extent 2   the sum of the four, clamped to ``20'hFFFFF`` when it leaves
+              the coordinate range
    filter     lane mask against the edges, write into the broadcast queue
    ========== ==============================================================
 
-The clamp keeps the filter a superset of the columns that a lane's walk can
-reach, even for a stream whose columns wrap. Each queue entry keeps its lane
-mask, and a lane passes an entry that is not its own in one cycle without
-offering it. The three stages move together on the registered full flag of
-the queue. A swath start that waits for its configuration stays in the decode
-register and sends bubbles down, so the words ahead of it still reach the
-lanes.
+Each stage holds one carry chain. The copy of the extent fields drives the
+products and the difference alone, so the decode register's other loads add
+no wire to the product stage. The clamp keeps the filter a superset of the
+columns that a lane's walk can reach, even for a stream whose columns wrap.
+Each queue entry keeps its lane mask, and a lane passes an entry that is not
+its own in one cycle without offering it. The three stages move together on
+the registered full flag of the queue. A swath start that waits for its
+configuration stays in the decode register and sends bubbles down, so the
+words ahead of it still reach the lanes.
 
 A destination starts to fill band b+1 when band b-1 has drained, and band
 b+1 must be complete when band b has drained, 2 n\ :sub:`b` cycles later,
@@ -290,10 +294,16 @@ The dealer was synthesized alone at the slow corner with LVT, RVT and SLVT
 cells, a 714 ps clock with 21.5 ps of setup uncertainty, the 5% late derate
 and 100 ps at every port. It came to 14,101 cells against 10,899 without the
 filter, with 203 ps of slack, and its slowest stage in the estimate of the
-layout is the 6 x 20 product (391 ps). The input ready decodes the opcode
+layout was the 6 x 20 product (391 ps). The input ready decodes the opcode
 class as the word is taken, so its path stays at 143 ps in that estimate
-(136 ps without the filter). These figures leave out wires and the clock
-tree, so they are estimates.
+(136 ps without the filter). In the first placement of the top the product
+stage missed the clock by 73 ps, about 170 ps of it wire from the decode
+register, whose fields also feed the next word register. With three 4 x 20
+parts taken from their own copy of the fields, the same synthesis came to
+14,557 cells and a slowest path of 365 ps (filter edges to the queue's full
+flag), with every product at 364 ps or less, against 437 ps for the two 6 x
+20 products in a run of the earlier form. These figures leave out wires and
+the clock tree, so they are estimates.
 
 8 Hazards
 =========
@@ -343,20 +353,22 @@ ports use ``bex_skid``, so their ready and valid outputs come from flops.
    ``xin_open_band``, ``stat_``     one register each; ``xin_open_band`` resets to 1
    ``bist_mode``, ``bist_cmd*``     port register, then one register to the collars
    ``bist_fail``, ``bist_done``     one register each
-   ``rst_n``                        one register, bypassed while ``scan_test_mode`` is high
+   ``rst_n``                        one register beside the pin, the only load of ``rst_n``
    ``scan_in``, ``scan_out``        one ``bex_lockup`` per chain on ``clk_core``
    ================================ =================================================================
 
-Every lane register resets synchronously from the registered ``rst_n``. In
-test mode the reset register is bypassed, so that scan controls the reset
-directly. ``scan_en`` drives the test enable of the sorter's clock gates.
+Every lane register resets synchronously from the registered ``rst_n``,
+through a buffer tree. The reset register is an ordinary scan flop, so in
+test mode the chains load it like any other and no bypass is needed. The
+pin therefore sees one flop's setup time, and ``scan_test_mode`` has no
+load in the lane. ``scan_en`` drives the test enable of the sorter's clock gates.
 ``ref_ready`` and ``xin_ready`` rise two cycles after ``rst_n`` rises and
 fall one cycle after ``bist_mode`` rises.
 
 The BIST command passes two registers on its way to the collars. Counting
 the clock edge that takes a command at the pins as edge 0, a compared read
-sets its collar's fail bit at edge 4 and ``bist_fail`` at edge 5. An end
-command raises ``bist_done`` at edge 10, through a delay line of 8
+sets its collar's fail bit at edge 5 and ``bist_fail`` at edge 6. An end
+command raises ``bist_done`` at edge 11, through a delay line of 9
 registers, and ``bist_done`` stays high while ``bist_mode`` is high.
 ``bist_fail[0]`` is the definition cache and ``bist_fail[16:1]`` the
 sorter's.
@@ -385,8 +397,14 @@ of the expander is listed below.
 The paths from ``ref_valid`` and ``xout_ready`` into their port registers
 have 87 ps and 75 ps of slack. The stepper's word queue and its take at the
 end of a walk came after this run. The stepper synthesized alone, under the
-dealer's settings of section 7, went from 1,773 to 5,616 cells and kept
-307 ps of slack. The lane has not been synthesized again since. These figures leave out wires and the clock
+dealer's settings of section 7, went from 1,773 to 5,616 cells and kept 307
+ps of slack. The lane was then synthesized again under the same constraints,
+with the word queue, the reset register without its bypass and the collars'
+read data registers. It came to 66,235 cells (14,835 registers) and a period
+of 620 ps by the estimate of the layout, whose slowest path runs from a
+level 7 register file's read data to the write data of its pair. ``rst_n``
+now reaches the reset register alone and needs 17 ps of setup there, plus
+the 21.5 ps of uncertainty. These figures leave out wires and the clock
 tree, so they are estimates.
 
 11 Verification
@@ -420,7 +438,8 @@ with stalls of up to 300 cycles.
 ``tb_lane_ports`` checks that no port is ready or valid in reset, a word in
 the first cycle after the release, a reset in mid-traffic, a piece and four
 markers through the sorter to the strip output, the BIST port with a clean
-run and with one cache word spoiled, and the lockup latches.
+run and with one cache word spoiled, a reset in test mode that closes the
+ports on the second edge, and the lockup latches.
 
 With seeds 1, 2 and 3 all 64 runs pass, and the same benches pass in
 four-state simulation. Five deliberate faults were each caught by at least

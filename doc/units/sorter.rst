@@ -162,12 +162,15 @@ keep ``rd_out`` unchanged during a write.
 Every macro sits behind ``bex_sram_sp`` or ``bex_sram_rf``, each with a
 ``bex_bist_collar``. The collar registers a command whose address is below
 its macro's depth, drives the macro from that register in the next cycle,
-and compares the read data with the background in the cycle after the read
-edge. A mismatch in any bit sets the sticky ``bist_fail``, which is visible
-three edges after the command was presented. Every collar register is held
-clear while ``bist_mode`` is low, which also serves as its reset. A command
-with both read and write set only writes on a single-port macro, and on a
-register file it reads the old word and writes the new one.
+registers the read data on the edge after the read edge, and compares that
+register with the background in the cycle that follows. The register keeps
+the macro's clock to output apart from the wide compare. A mismatch in any
+bit sets the sticky ``bist_fail``, which is visible four edges after the
+command was presented. Every collar control register is held clear while
+``bist_mode`` is low, which also serves as its reset. The read data register
+is loaded only for a compared read and needs no clear. A command with both
+read and write set only writes on a single-port macro, and on a register
+file it reads the old word and writes the new one.
 
 ``bex_sram_sp`` multiplexes the macro inputs with ``bist_mode``.
 ``bex_sram_rf`` does the same by default. With ``MERGE_BIST`` set it passes
@@ -255,5 +258,5 @@ The figures below are exact.
    ``in_ready`` after reset release        high after the 129th rising edge
    issue to ``out_valid``                  2 cycles
    ``open_band`` after reset               1 with two heaps, 0 with one
-   BIST command to ``bist_fail``           3 edges
+   BIST command to ``bist_fail``           4 edges
    ======================================= =================================================

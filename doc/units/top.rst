@@ -61,11 +61,17 @@ valid at the unit's output, with no back-pressure.
 
 The buffer holds up to 516 words: 512 in the two ``fakeram7_256x256`` banks
 (even words in ``u_bank_even``, odd words in ``u_bank_odd``) and 4 in the
-output queue. ``in_ready`` comes from a register, and it is high when at most
-511 words have been accepted and not yet read from the banks. A read is
-issued when a word is stored and the output queue, counting the read in
-flight, has room. The queue then never refuses read data, so the read side
-does not depend on the dealer's ready in the same cycle.
+output queue. ``in_valid`` and ``in_data`` go only into the pin registers,
+and the occupancy counts a word in the cycle after it was taken, so no adder
+follows the input delay. ``in_ready`` comes from a register, which must
+therefore keep room for the word that may arrive while it is high. It is
+high in the next cycle when the words accepted before this cycle and not yet
+read from the banks, plus one if that register is high in this cycle, come
+to at most 511. A steady stream thus still fills the banks to 512 words, and
+an idle input near the top costs at most every second cycle of ``in_ready``.
+A read is issued when a word is stored and the output queue, counting the
+read in flight, has room. The queue then never refuses read data, so the
+read side does not depend on the dealer's ready in the same cycle.
 
 A write and a read meet on one bank when the banks hold an even number of
 words. The read takes the bank, and the write waits one cycle in the holding
@@ -244,17 +250,17 @@ C- over addresses 0 to 255 with solid backgrounds, and then the end command.
    ======== ============ =============== ==========
 
 Collars of macros with fewer than 256 words ignore the higher addresses, so
-each macro sees March C- over its own depth. The input buffer reports its two
-collars done six cycles after the end command, which covers the collar's
-command register, the macro read and the compare. The controller sets done
-31 cycles after the end command at the earliest, once every lane's
-``bist_done`` and the buffer's done are high. Done and the fail bits stay
-until BIST mode falls or the next run starts.
+each macro sees March C- over its own depth. The input buffer reports its
+two collars done seven cycles after the end command, which covers the
+collar's command register, the macro read, the read data register and the
+compare. The controller sets done 32 cycles after the end command at the
+earliest, once every lane's ``bist_done`` and the buffer's done are high.
+Done and the fail bits stay until BIST mode falls or the next run starts.
 
 The clear command (bits [11:9] zero) takes the place of the idle cycle
-between the start and the first write, so a run still takes 2,595 cycles
-from the start level to done. Each collar carries the clear down its own
-compare pipeline and clears its fail bit three edges after the command, in
+between the start and the first write, so a run takes 2,596 cycles from
+the start level to done. Each collar carries the clear down its own
+compare pipeline and clears its fail bit four edges after the command, in
 command order, so a compare of an earlier read can never set the bit again
 after the clear. The lane drops its ``bist_done`` and empties its done delay
 line when the clear reaches its collars, and the input buffer drops its
@@ -307,7 +313,8 @@ and unused data bits).
    ================== ================================================================== ======
    ``tb_in_buffer``   full rate with dealer stalls of 1 to 5 cycles (no lost cycle, a    pass
                       held write in every cycle after stalls of 3 and 4), capacity of
-                      516 words, 3,000 cycles of random traffic, raw reset
+                      516 words, refill to 516 words with gaps in the input, 3,000
+                      cycles of random traffic, raw reset
    ``tb_dealer``      broadcast under random back-pressure, ignored opcodes, swath start pass
                       waiting for ``CFG_VALID``, fabric reset cutting a request off with
                       a swath start queued, core reset with a valid configuration
@@ -327,7 +334,7 @@ and unused data bits).
                       the first edge after trst_n, instruction and modes unchanged at
                       the rising edge into Update-IR and updated at the falling edge,
                       IDCODE, BYPASS, BIST_RUN, BIST_STATUS
-   ``tb_mbist``       exact command sequence (2,562 commands), done 2,595 cycles after   pass
+   ``tb_mbist``       exact command sequence (2,562 commands), done 2,596 cycles after   pass
                       the start level, fault injected in the odd bank, then a clean run
                       and a run with a fault in the even bank, both in BIST mode, no
                       restart after a core reset with the start level held high, and a

@@ -6,7 +6,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../../.."
-out=build/unit-lane
+out=${UNIT_OUT:-build/unit-lane}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 seeds=("$@")
 if [ ${#seeds[@]} -eq 0 ]; then

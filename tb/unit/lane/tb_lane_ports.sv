@@ -323,6 +323,37 @@ module tb_lane_ports;
     bist_mode = 1'b0;
     repeat (4) @(negedge clk);
 
+    // reset in test mode: the pin reaches the lane through its register
+    // alone, so the ports fall on the second edge and reopen after the
+    // clear as in functional mode
+    scan_test_mode = 1'b1;
+    repeat (200) @(negedge clk);
+    #1;
+    if (!ref_ready) begin
+      fail("ref_ready low before the reset in test mode");
+    end
+    rst_n = 1'b0;
+    @(negedge clk);
+    #1;
+    if (!ref_ready) begin
+      fail("test mode reset reached a port without the reset register");
+    end
+    @(negedge clk);
+    #1;
+    if (ref_ready || xin_ready || xout_valid || trap_valid) begin
+      fail("port active on the second edge of a test mode reset");
+    end
+    rst_n = 1'b1;
+    wait_cycles = 0;
+    while (!xin_ready && wait_cycles < 300) begin
+      @(negedge clk);
+      #1;
+      wait_cycles++;
+    end
+    if (!ref_ready || !xin_ready) begin
+      fail("ports closed after a test mode reset");
+    end
+
     // scan ports pass through the lockup latches while the clock is low
     scan_test_mode = 1'b1;
     scan_en        = 1'b1;

@@ -6,7 +6,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../../.."
-out=build/unit-top
+out=${UNIT_OUT:-build/unit-top}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then

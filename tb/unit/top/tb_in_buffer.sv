@@ -161,8 +161,23 @@ module tb_in_buffer;
       errors++;
     end
 
-    // Random traffic on both sides
+    // Refill with gaps: in_ready is decided before in_valid is seen, so
+    // every word offered while it is high must still fit
     random_in = 1'b1;
+    for (int round = 0; round < 20; round++) begin
+      @(negedge clk) out_ready = 1'b1;
+      repeat (1 + round % 3) @(negedge clk);
+      out_ready = 1'b0;
+      step(12);
+    end
+    step(40);
+    $display("refilled with gaps: %0d words", sent - received);
+    if (in_ready || sent - received != 512 + 4) begin
+      $display("ERROR capacity %0d after refill with gaps, in_ready %b", sent - received, in_ready);
+      errors++;
+    end
+
+    // Random traffic on both sides
     for (int i = 0; i < 3000; i++) begin
       @(negedge clk) out_ready = ($urandom_range(0, 2) != 0);
     end
