@@ -1,0 +1,2 @@
+tb/bex_tb_strip.sv
+tb/bex_tb.sv

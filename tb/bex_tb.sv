@@ -1,0 +1,1798 @@
+`timescale 1ns/1ps
+// ----------------------------------------------------------------------
+// bex_tb.sv                 Top-level self-checking testbench
+// ----------------------------------------------------------------------
+
+module bex_tb;
+
+  import bex_pkg::*;
+
+  // ==================================================================
+  // Sizes, registers and codes
+  // ==================================================================
+  localparam int  MAX_WORDS     = 1 << 17;
+  localparam int  MAX_SWATHS    = 64;
+  localparam int  STALL_CYCLES  = 40000;
+  localparam real FABRIC_HALF   = 0.625;
+  localparam real TCK_HALF      = 10.0;
+
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CTRL       = 12'h004;
+  localparam logic [11:0] REG_EDGE1      = 12'h008;
+  localparam logic [11:0] REG_EDGE2      = 12'h00C;
+  localparam logic [11:0] REG_EDGE3      = 12'h010;
+  localparam logic [11:0] REG_STATUS     = 12'h014;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h018;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h01C;
+  localparam logic [11:0] REG_OVERFLOW0  = 12'h020;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4245_5801;
+  localparam logic [31:0] IDCODE_VALUE = 32'h10BE_0001;
+
+  localparam logic [3:0] IR_IDCODE      = 4'b0001;
+  localparam logic [3:0] IR_SCAN_MODE   = 4'b0010;
+  localparam logic [3:0] IR_BIST_RUN    = 4'b0011;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b0100;
+  localparam logic [3:0] IR_BYPASS      = 4'b1111;
+
+  // ==================================================================
+  // Clocks
+  // ==================================================================
+  real  core_period = 0.714;
+  logic clk_core    = 1'b0;
+  logic clk_fabric  = 1'b0;
+  logic tck         = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  // Started off the core's edges so that the two stay unrelated
+  initial begin
+    #0.173;
+    forever #(FABRIC_HALF) clk_fabric = ~clk_fabric;
+  end
+
+  longint core_edges   = 0;
+  longint fabric_edges = 0;
+
+  always @(posedge clk_core)
+    core_edges++;
+
+  always @(posedge clk_fabric)
+    fabric_edges++;
+
+  // ==================================================================
+  // Design
+  // ==================================================================
+  // Reset pins start high, so that every reset begins with a falling edge
+  logic         rst_core_n   = 1'b1;
+  logic         rst_fabric_n = 1'b1;
+  logic         trst_n       = 1'b1;
+  logic         tms          = 1'b1;
+  logic         tdi          = 1'b0;
+  wire          tdo;
+
+  logic         in_valid = 1'b0;
+  wire          in_ready;
+  logic [255:0] in_data  = '0;
+
+  wire  [3:0]   out_valid;
+  wire  [3:0]   out_ready;
+  wire  [3:0]   out_last;
+  wire  [127:0] out_data [4];
+
+  logic         ahb_hsel     = 1'b0;
+  logic [11:0]  ahb_haddr    = '0;
+  logic [1:0]   ahb_htrans   = 2'b00;
+  logic         ahb_hwrite   = 1'b0;
+  logic [2:0]   ahb_hsize    = 3'd2;
+  logic [2:0]   ahb_hburst   = 3'd0;
+  logic [3:0]   ahb_hprot    = 4'b0011;
+  logic [31:0]  ahb_hwdata   = '0;
+  logic         hready_force = 1'b0;
+  wire          ahb_hready;
+  wire          ahb_hreadyout;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hresp;
+  wire          irq;
+
+  logic         scan_en = 1'b0;
+  logic [59:0]  scan_in = '0;
+  wire  [59:0]  scan_out;
+
+  // A single slave, so the bus ready is the slave's own
+  assign ahb_hready = hready_force | ahb_hreadyout;
+
+  bex_top dut (
+    .clk_core      (clk_core),
+    .clk_fabric    (clk_fabric),
+    .rst_core_n    (rst_core_n),
+    .rst_fabric_n  (rst_fabric_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .out0_valid    (out_valid[0]),
+    .out0_ready    (out_ready[0]),
+    .out0_last     (out_last[0]),
+    .out0_data     (out_data[0]),
+    .out1_valid    (out_valid[1]),
+    .out1_ready    (out_ready[1]),
+    .out1_last     (out_last[1]),
+    .out1_data     (out_data[1]),
+    .out2_valid    (out_valid[2]),
+    .out2_ready    (out_ready[2]),
+    .out2_last     (out_last[2]),
+    .out2_data     (out_data[2]),
+    .out3_valid    (out_valid[3]),
+    .out3_ready    (out_ready[3]),
+    .out3_last     (out_last[3]),
+    .out3_data     (out_data[3]),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==================================================================
+  // Strip monitors
+  // ==================================================================
+  wire out_quiet;
+
+  bex_tb_strip #(.STRIP(0)) u_strip0 (
+    .clk(clk_core), .valid(out_valid[0]), .ready(out_ready[0]), .last(out_last[0]), .data(out_data[0]), .quiet(out_quiet));
+  bex_tb_strip #(.STRIP(1)) u_strip1 (
+    .clk(clk_core), .valid(out_valid[1]), .ready(out_ready[1]), .last(out_last[1]), .data(out_data[1]), .quiet(out_quiet));
+  bex_tb_strip #(.STRIP(2)) u_strip2 (
+    .clk(clk_core), .valid(out_valid[2]), .ready(out_ready[2]), .last(out_last[2]), .data(out_data[2]), .quiet(out_quiet));
+  bex_tb_strip #(.STRIP(3)) u_strip3 (
+    .clk(clk_core), .valid(out_valid[3]), .ready(out_ready[3]), .last(out_last[3]), .data(out_data[3]), .quiet(out_quiet));
+
+  // ==================================================================
+  // Traces
+  // ==================================================================
+  // Control outputs now and then, for four-state runs
+  initial
+    if ($test$plusargs("trace_ports"))
+      forever begin
+        #100.0;
+        $display("%0.1f ns: rst_core_n %b in_ready %b valids %b last %b hreadyout %b hresp %b irq %b tdo %b",
+                 $realtime, rst_core_n, in_ready, out_valid, out_last, ahb_hreadyout, ahb_hresp, irq, tdo);
+      end
+
+  logic in_ready_seen = 1'b0;
+  always @(negedge clk_core)
+    if (in_ready !== in_ready_seen) begin
+      in_ready_seen = in_ready;
+      if ($test$plusargs("trace_ports"))
+        $display("in_ready %b at core cycle %0d, %0d cycles after rst_core_n rose", in_ready, core_edges,
+                 core_edges - core_release_edge);
+    end
+
+  logic irq_seen = 1'b0;
+  always @(negedge clk_fabric)
+    if (irq !== irq_seen) begin
+      irq_seen = irq;
+      if ($test$plusargs("trace_irq"))
+        $display("irq %0d at %0.3f ns", irq, $realtime);
+    end
+
+  // ==================================================================
+  // Verdict
+  // ==================================================================
+  string test_name = "workload";
+  int    errors    = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR %0.3f ns, core cycle %0d: %s", $realtime, core_edges, text);
+  endfunction
+
+  function automatic int strip_errors();
+    return u_strip0.errors + u_strip1.errors + u_strip2.errors + u_strip3.errors;
+  endfunction
+
+  task automatic finish_bench();
+    int total;
+    total = errors + strip_errors();
+    $display("test %s: %0d errors at %0.1f ns", test_name, total, $realtime);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", total, test_name);
+    $finish;
+  endtask
+
+  // ==================================================================
+  // Reset and BIST windows
+  // ==================================================================
+  // From the fall of rst_core_n until in_ready rises again, and while BIST
+  // mode is high, no input word may be taken and no strip may be valid.
+  bit     core_resetting     = 1'b1;
+  bit     bist_quiet         = 1'b0;
+  longint core_release_edge  = 0;
+
+  assign out_quiet = core_resetting | bist_quiet;
+
+  always @(negedge clk_core) begin
+    if (core_resetting && in_ready) begin
+      if (!rst_core_n)
+        fail("in_ready high while rst_core_n is low");
+      else if (core_edges - core_release_edge < 130)
+        fail($sformatf("in_ready rose %0d cycles after rst_core_n, before the heaps can be cleared",
+                       core_edges - core_release_edge));
+      core_resetting = 1'b0;
+    end
+    if (bist_quiet && in_ready)
+      fail("in_ready high in BIST mode");
+  end
+
+  // ==================================================================
+  // Progress watchdog
+  // ==================================================================
+  bit     traffic        = 1'b0;
+  bit     abort_traffic  = 1'b0;
+  longint words_taken    = 0;
+  longint progress_mark  = 0;
+  longint progress_edge  = 0;
+
+  always @(negedge clk_core) begin
+    longint now;
+    now = words_taken + longint'(u_strip0.records + u_strip1.records + u_strip2.records + u_strip3.records);
+    if (!traffic || now != progress_mark) begin
+      progress_mark = now;
+      progress_edge = core_edges;
+    end
+    else if (core_edges - progress_edge > longint'(STALL_CYCLES)) begin
+      fail($sformatf("no word taken and no record sent for %0d cycles (strip bands done %0d %0d %0d %0d)",
+                     STALL_CYCLES, u_strip0.band_now, u_strip1.band_now, u_strip2.band_now, u_strip3.band_now));
+      finish_bench();
+    end
+  end
+
+  initial begin
+    longint limit_us;
+    limit_us = 200;
+    void'($value$plusargs("limit_us=%d", limit_us));
+    #(real'(limit_us) * 1000.0);
+    fail($sformatf("watchdog: no verdict after %0d us", limit_us));
+    finish_bench();
+  end
+
+  // ==================================================================
+  // Case data
+  // ==================================================================
+  logic [255:0] words [0:MAX_WORDS];
+  int           word_count  = 0;
+  logic [59:0]  edge_lines [0:MAX_SWATHS];
+  int           swath_count = 0;
+  int           swath_word [MAX_SWATHS];
+  logic [31:0]  overflow_lines [0:3];
+  logic [31:0]  overflow_since_reset [4] = '{0, 0, 0, 0};
+  bit           irq_expected = 1'b0;
+  bit           case_overflows = 1'b0;
+
+  function automatic bit readable(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    string root;
+    root = "tests/cases";
+    void'($value$plusargs("cases=%s", root));
+    folder = {root, "/", name};
+    word_count = 0;
+    swath_count = 0;
+    if (!readable({folder, "/words.hex"}) || !readable({folder, "/edges.hex"}) ||
+        !readable({folder, "/overflow.hex"})) begin
+      finish_bench();
+    end
+
+    words[0] = '0;
+    $readmemh({folder, "/words.hex"}, words);
+    word_count = int'(words[0]);
+    edge_lines[0] = '0;
+    $readmemh({folder, "/edges.hex"}, edge_lines);
+    swath_count = int'(edge_lines[0]);
+    $readmemh({folder, "/overflow.hex"}, overflow_lines);
+    if (word_count <= 0 || word_count > MAX_WORDS || swath_count > MAX_SWATHS) begin
+      fail($sformatf("case %s: %0d words, %0d swaths", name, word_count, swath_count));
+      finish_bench();
+    end
+
+    begin
+      int swath;
+      swath = 0;
+      for (int i = 1; i <= word_count; i++)
+        if (words[i][255:252] == OP_SWATH_START && swath < MAX_SWATHS) begin
+          swath_word[swath] = i;
+          swath++;
+        end
+      if (swath != swath_count)
+        fail($sformatf("case %s: %0d swath starts against %0d edge lines", name, swath, swath_count));
+    end
+
+    u_strip0.load({folder, "/strip0.hex"});
+    u_strip1.load({folder, "/strip1.hex"});
+    u_strip2.load({folder, "/strip2.hex"});
+    u_strip3.load({folder, "/strip3.hex"});
+    case_overflows = 1'b0;
+    for (int k = 0; k < 4; k++)
+      case_overflows |= overflow_lines[k] != 0;
+    for (int k = 0; k < 4; k++)
+      overflow_since_reset[k] = (overflow_since_reset[k] + overflow_lines[k] > 65535) ?
+                                65535 : overflow_since_reset[k] + overflow_lines[k];
+    $display("case %s: %0d words, %0d swaths, bands per strip %0d", name, word_count, swath_count,
+             u_strip0.band_total);
+  endtask
+
+  function automatic bit strips_done();
+    return u_strip0.done() && u_strip1.done() && u_strip2.done() && u_strip3.done();
+  endfunction
+
+  task automatic set_ready(input int percent);
+    u_strip0.ready_percent = percent;
+    u_strip1.ready_percent = percent;
+    u_strip2.ready_percent = percent;
+    u_strip3.ready_percent = percent;
+  endtask
+
+  function automatic int min_bands_done();
+    int least;
+    least = u_strip0.band_now;
+    if (u_strip1.band_now < least) least = u_strip1.band_now;
+    if (u_strip2.band_now < least) least = u_strip2.band_now;
+    if (u_strip3.band_now < least) least = u_strip3.band_now;
+    return least;
+  endfunction
+
+  // ==================================================================
+  // Input word driver
+  // ==================================================================
+  // Bits [251:136] of every word and the reserved bits of a reference are
+  // ignored, so all runs but the workload fill them with noise
+  bit scramble_ignored = 1'b0;
+
+  function automatic logic [255:0] scrambled(input logic [255:0] word);
+    logic [255:0] noisy;
+    noisy = word;
+    for (int i = 136; i < 252; i += 29)
+      noisy[i +: 29] = 29'($urandom);
+    if (word[255:252] == OP_ARRAY_REF)
+      noisy[135:124] = 12'($urandom);
+    return noisy;
+  endfunction
+
+  // Words are offered mid-cycle. in_ready comes from a register, so the
+  // value seen here holds at the next rising edge, where the word moves.
+  task automatic drive_words(input int first, input int stop, input int gap_percent);
+    int  index;
+    bit  moves;
+    index = first;
+    @(negedge clk_core);
+    while (index < stop && !abort_traffic) begin
+      if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
+        in_valid = 1'b0;
+      end
+      else begin
+        in_valid = 1'b1;
+        in_data = words[index];
+        if (scramble_ignored)
+          in_data = scrambled(in_data);
+      end
+      moves = in_valid && in_ready;
+      @(negedge clk_core);
+      if (moves) begin
+        index++;
+        words_taken++;
+      end
+    end
+    in_valid = 1'b0;
+    in_data = '0;
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic wait_fabric(input int cycles);
+    repeat (cycles) @(negedge clk_fabric);
+  endtask
+
+  // ==================================================================
+  // AHB-Lite master
+  // ==================================================================
+  // One transfer at a time, driven mid-cycle on the fabric clock
+  bit     ahb_check_waits    = 1'b1;
+  longint ahb_accept_edge    = 0;
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                              output int waits);
+    bit accepted;
+    bit error_first;
+
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    forever begin
+      accepted = ahb_hready;
+      @(negedge clk_fabric);
+      if (accepted)
+        break;
+    end
+    ahb_accept_edge = fabric_edges;
+
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? wdata : 32'h0;
+    waits = 0;
+    error_first = 1'b0;
+    forever begin
+      if (ahb_hreadyout) begin
+        rdata = ahb_hrdata;
+        error = ahb_hresp;
+        break;
+      end
+      error_first = ahb_hresp;
+      waits++;
+      if (waits > 100000) begin
+        fail("AHB data phase never ends");
+        error = 1'b1;
+        break;
+      end
+      @(negedge clk_fabric);
+    end
+    if (error && !error_first)
+      fail($sformatf("ERROR response at %03h without its first cycle", address));
+    if ($test$plusargs("trace_ahb"))
+      $display("ahb %s %03h %08h size %0d error %0d waits %0d at %0.3f ns", write ? "write" : "read ",
+               address, write ? wdata : rdata, size, error, waits, $realtime);
+    @(negedge clk_fabric);
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    ahb_transfer(1'b1, address, data, 3'd2, unused, error, waits);
+    if (error)
+      fail($sformatf("write of %08h to %03h got ERROR", data, address));
+    if (ahb_check_waits && waits != 0)
+      fail($sformatf("write to %03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    ahb_transfer(1'b0, address, 32'h0, 3'd2, data, error, waits);
+    if (error)
+      fail($sformatf("read of %03h got ERROR", address));
+    if (ahb_check_waits && waits != 0)
+      fail($sformatf("read of %03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data, value, mask));
+  endtask
+
+  // A write that must be refused with the two-cycle ERROR response
+  task automatic ahb_write_refused(input logic [11:0] address, input logic [31:0] data, input logic [2:0] size);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    ahb_transfer(1'b1, address, data, size, unused, error, waits);
+    if (!error)
+      fail($sformatf("write to %03h with size %0d was not refused", address, size));
+    else if (waits != 1)
+      fail($sformatf("ERROR response at %03h took %0d cycles, not 2", address, waits + 1));
+  endtask
+
+  // Back-to-back transfers, each address phase in the data phase of the one
+  // before, as a pipelined master issues them
+  bit          burst_write   [16];
+  logic [11:0] burst_address [16];
+  logic [31:0] burst_wdata   [16];
+  logic [31:0] burst_rdata   [16];
+  bit          burst_error   [16];
+  logic [1:0]  burst_trans   [16] = '{default: 2'b10};
+
+  task automatic ahb_burst(input int count);
+    int issued;
+    int pending;
+    bit ready_now;
+    issued = 0;
+    pending = -1;
+    @(negedge clk_fabric);
+    forever begin
+      if (issued < count) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = burst_trans[issued];
+        ahb_haddr = burst_address[issued];
+        ahb_hwrite = burst_write[issued];
+        ahb_hsize = 3'd2;
+      end
+      else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      if (pending >= 0)
+        ahb_hwdata = burst_write[pending] ? burst_wdata[pending] : 32'h0;
+      ready_now = ahb_hready;
+      if (ready_now && pending >= 0) begin
+        burst_rdata[pending] = ahb_hrdata;
+        burst_error[pending] = ahb_hresp;
+      end
+      @(negedge clk_fabric);
+      if (ready_now) begin
+        if (pending >= 0 && issued >= count)
+          break;
+        pending = issued;
+        issued++;
+      end
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  task automatic write_edges(input logic [59:0] line);
+    ahb_write(REG_EDGE1, {12'h0, line[19:0]});
+    ahb_write(REG_EDGE2, {12'h0, line[39:20]});
+    ahb_write(REG_EDGE3, {12'h0, line[59:40]});
+  endtask
+
+  task automatic set_cfg_valid();
+    ahb_write(REG_CTRL, 32'h1);
+  endtask
+
+  // Edges and CFG_VALID ahead of every swath start, from swath first on
+  task automatic configure_swaths(input int first, input int stop);
+    logic [31:0] value;
+    for (int s = first; s < stop && !abort_traffic; s++) begin
+      forever begin
+        ahb_read(REG_CTRL, value);
+        if (!value[0] || abort_traffic)
+          break;
+        wait_fabric(16);
+      end
+      if (abort_traffic)
+        break;
+      write_edges(edge_lines[s+1]);
+      set_cfg_valid();
+    end
+  endtask
+
+  task automatic wait_cfg_taken();
+    logic [31:0] value;
+    forever begin
+      ahb_read(REG_CTRL, value);
+      if (!value[0])
+        break;
+      wait_fabric(2);
+    end
+  endtask
+
+  // Overflow counts, drop flags and interrupt against the cases since reset
+  task automatic check_status();
+    logic [31:0] value;
+    $display("records checked per strip: %0d %0d %0d %0d, bands %0d %0d %0d %0d at %0.1f ns",
+             u_strip0.records, u_strip1.records, u_strip2.records, u_strip3.records,
+             u_strip0.band_now, u_strip1.band_now, u_strip2.band_now, u_strip3.band_now, $realtime);
+    wait_core(120);
+    wait_fabric(16);
+    for (int k = 0; k < 4; k++)
+      ahb_expect(REG_OVERFLOW0 + 12'(4 * k), 32'h0000_FFFF, overflow_since_reset[k]);
+    ahb_read(REG_STATUS, value);
+    for (int k = 0; k < 4; k++)
+      if (value[k] != (overflow_since_reset[k] != 0))
+        fail($sformatf("STATUS[%0d] is %0d with %0d pieces dropped", k, value[k], overflow_since_reset[k]));
+    if (value[8])
+      fail("STATUS[8] set with the core out of reset");
+    irq_expected |= case_overflows;
+    case_overflows = 1'b0;
+    ahb_expect(REG_IRQ_STATUS, 32'h1, {31'h0, irq_expected});
+  endtask
+
+  // ==================================================================
+  // Stream replay
+  // ==================================================================
+  task automatic wait_strips();
+    while (!strips_done() && !abort_traffic)
+      @(negedge clk_core);
+  endtask
+
+  task automatic replay(input string name, input int gap_percent, input int ready_percent);
+    void'($value$plusargs("gaps=%d", gap_percent));
+    void'($value$plusargs("ready=%d", ready_percent));
+    load_case(name);
+    set_ready(ready_percent);
+    traffic = 1'b1;
+    fork
+      configure_swaths(0, swath_count);
+      drive_words(1, word_count + 1, gap_percent);
+      wait_strips();
+    join
+    wait_core(200);
+    traffic = 1'b0;
+    set_ready(100);
+    check_status();
+  endtask
+
+  // ==================================================================
+  // TAP master
+  // ==================================================================
+  // TMS and TDI change with TCK low and TDO is taken just before the rise
+  task automatic tap_step(input bit mode, input bit data, output bit out);
+    tms = mode;
+    tdi = data;
+    #(TCK_HALF);
+    out = tdo;
+    tck = 1'b1;
+    #(TCK_HALF - 1.0);
+    if (tdo !== out && trst_n)
+      fail("TDO changed on a rising edge of TCK");
+    #1.0;
+    tck = 1'b0;
+  endtask
+
+  task automatic tap_steps(input bit mode, input int count);
+    bit unused;
+    repeat (count) tap_step(mode, 1'b0, unused);
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit out;
+    tap_steps(1'b1, 2);
+    tap_steps(1'b0, 2);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], out);
+      captured[i] = out;
+    end
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 1);
+  endtask
+
+  task automatic tap_dr(input int bits, input logic [127:0] data_in, output logic [127:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 2);
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == bits - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 1);
+  endtask
+
+  // The same with a stop in Pause-DR after the first split bits
+  task automatic tap_dr_paused(input int bits, input int split, input logic [127:0] data_in,
+                               output logic [127:0] data_out);
+    bit out;
+    data_out = '0;
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 2);
+    for (int i = 0; i < split; i++) begin
+      tap_step(i == split - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    tap_steps(1'b0, 3);
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 1);
+    for (int i = split; i < bits; i++) begin
+      tap_step(i == bits - 1, data_in[i], out);
+      data_out[i] = out;
+    end
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 1);
+  endtask
+
+  // The controller's less used arcs: Select-IR to Test-Logic-Reset, an
+  // instruction shifted in two halves around Pause-IR, Update-IR straight to
+  // Select-DR, Capture-DR to Exit1-DR, and Exit2-DR to Update-DR
+  task automatic tap_tour(input logic [3:0] code);
+    logic [3:0] captured;
+    bit out;
+    tap_steps(1'b1, 3);
+    tap_steps(1'b0, 1);
+    tap_steps(1'b1, 2);
+    tap_steps(1'b0, 2);
+    for (int i = 0; i < 2; i++) begin
+      tap_step(i == 1, code[i], out);
+      captured[i] = out;
+    end
+    tap_steps(1'b0, 2);
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 1);
+    for (int i = 2; i < 4; i++) begin
+      tap_step(i == 3, code[i], out);
+      captured[i] = out;
+    end
+    tap_steps(1'b1, 2);
+    tap_steps(1'b0, 1);
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 1);
+    tap_steps(1'b1, 2);
+    tap_steps(1'b0, 1);
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captured %04b around Pause-IR", captured));
+  endtask
+
+  task automatic tap_load(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+    if (captured != 4'b0001)
+      fail($sformatf("instruction register captured %04b, not 0001", captured));
+  endtask
+
+  task automatic tap_expect_idcode(input string where);
+    logic [127:0] out;
+    tap_dr(32, 128'h0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE reads %08h", where, out[31:0]));
+  endtask
+
+  // A one-bit register: a 0 captured, then TDI one shift late
+  task automatic tap_expect_bypass(input string where);
+    logic [127:0] pattern;
+    logic [127:0] out;
+    pattern = 128'h0000_0000_0000_0000_0000_0000_B5C3_9A6D;
+    tap_dr(33, pattern, out);
+    if (out[0] != 1'b0 || out[32:1] != pattern[31:0])
+      fail($sformatf("%s: bypass shifted %09h for %08h", where, out[32:0], pattern[31:0]));
+  endtask
+
+  // ==================================================================
+  // Resets
+  // ==================================================================
+  // Pins change a quarter period after a rising edge, between the edges
+  task automatic core_reset_assert();
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    $display("core reset asserted at %0.3f ns with in_ready %b and strip valids %b", $realtime, in_ready, out_valid);
+    rst_core_n = 1'b0;
+    core_resetting = 1'b1;
+    for (int k = 0; k < 4; k++)
+      overflow_since_reset[k] = 0;
+    #0.02;
+    if (in_ready)
+      fail("in_ready still high after rst_core_n fell");
+    if (out_valid != 4'b0)
+      fail($sformatf("strip valids %04b still high after rst_core_n fell", out_valid));
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    rst_core_n = 1'b1;
+    core_release_edge = core_edges;
+  endtask
+
+  task automatic wait_in_ready();
+    int cycles;
+    cycles = 0;
+    while (core_resetting) begin
+      @(negedge clk_core);
+      cycles++;
+      if (cycles > 2000) begin
+        fail($sformatf("in_ready never rose after the core reset (in_ready %b, strip valids %b)", in_ready, out_valid));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic fabric_reset_assert();
+    @(posedge clk_fabric);
+    #(FABRIC_HALF / 2.0);
+    rst_fabric_n = 1'b0;
+    fabric_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    irq_expected = 1'b0;
+    #0.02;
+    if (ahb_hreadyout)
+      fail("ahb_hreadyout still high after rst_fabric_n fell");
+    if (irq)
+      fail("irq high after rst_fabric_n fell");
+  endtask
+
+  // Returns the rising edge at which the slave is released
+  task automatic fabric_reset_release(output longint release_edge);
+    @(posedge clk_fabric);
+    #(FABRIC_HALF / 2.0);
+    rst_fabric_n = 1'b1;
+    release_edge = fabric_edges + 2;
+    fabric_release_edge = release_edge;
+  endtask
+
+  // TCK stands still while trst_n pulses
+  task automatic tap_reset_pin();
+    tck = 1'b0;
+    #3.1;
+    trst_n = 1'b0;
+    #27.0;
+    trst_n = 1'b1;
+    #3.0;
+  endtask
+
+  task automatic power_on();
+    longint release_edge;
+    in_valid = 1'b0;
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    trst_n = 1'b0;
+    core_resetting = 1'b1;
+    #27.0;
+    trst_n = 1'b1;
+    #20.0;
+    fabric_reset_release(release_edge);
+    wait_fabric(12);
+    ahb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_0100);
+    core_reset_release();
+    wait_in_ready();
+    wait_fabric(4);
+  endtask
+
+  // ==================================================================
+  // Tests
+  // ==================================================================
+  task automatic test_workload();
+    real worst;
+    real figure;
+    int  steady;
+    replay("workload", 0, 100);
+    worst = 0.0;
+    figure = u_strip0.steady_cycles_per_record(steady);
+    $display("strip 0: %0.3f cycles per trapezoid over %0d steady records", figure, steady);
+    if (figure > worst) worst = figure;
+    figure = u_strip1.steady_cycles_per_record(steady);
+    $display("strip 1: %0.3f cycles per trapezoid over %0d steady records", figure, steady);
+    if (figure > worst) worst = figure;
+    figure = u_strip2.steady_cycles_per_record(steady);
+    $display("strip 2: %0.3f cycles per trapezoid over %0d steady records", figure, steady);
+    if (figure > worst) worst = figure;
+    figure = u_strip3.steady_cycles_per_record(steady);
+    $display("strip 3: %0.3f cycles per trapezoid over %0d steady records", figure, steady);
+    if (figure > worst) worst = figure;
+    // Band by band, for the record
+    for (int b = 1; b < u_strip0.band_now; b++)
+      $display("band %0d: %0d %0d %0d %0d records, %0d %0d %0d %0d cycles", b,
+               u_strip0.band_received[b], u_strip1.band_received[b], u_strip2.band_received[b],
+               u_strip3.band_received[b],
+               u_strip0.band_end_cycle[b] - u_strip0.band_end_cycle[b-1],
+               u_strip1.band_end_cycle[b] - u_strip1.band_end_cycle[b-1],
+               u_strip2.band_end_cycle[b] - u_strip2.band_end_cycle[b-1],
+               u_strip3.band_end_cycle[b] - u_strip3.band_end_cycle[b-1]);
+
+    // Bands drain in step across the strips, so a strip can only go as fast
+    // as the largest band of its step allows
+    begin
+      int largest;
+      int sum_largest;
+      int sum_own [4];
+      sum_largest = 0;
+      sum_own = '{0, 0, 0, 0};
+      for (int b = 1; b < u_strip0.band_now - 1; b++) begin
+        largest = u_strip0.band_received[b];
+        if (u_strip1.band_received[b] > largest) largest = u_strip1.band_received[b];
+        if (u_strip2.band_received[b] > largest) largest = u_strip2.band_received[b];
+        if (u_strip3.band_received[b] > largest) largest = u_strip3.band_received[b];
+        sum_largest += largest;
+        sum_own[0] += u_strip0.band_received[b];
+        sum_own[1] += u_strip1.band_received[b];
+        sum_own[2] += u_strip2.band_received[b];
+        sum_own[3] += u_strip3.band_received[b];
+      end
+      for (int k = 0; k < 4; k++)
+        if (sum_own[k] != 0)
+          $display("strip %0d: %0.3f cycles per trapezoid with every band step at two cycles per record of its largest band",
+                   k, 2.0 * real'(sum_largest) / real'(sum_own[k]));
+    end
+    $display("FIGURE cycles_per_trapezoid %0.3f", worst);
+    if (worst == 0.0)
+      fail("the workload has no steady state to measure");
+    if (worst > 2.0)
+      fail($sformatf("%0.3f cycles per trapezoid, above 2.0", worst));
+  endtask
+
+  task automatic test_overflow();
+    longint release_edge;
+    ahb_write(REG_IRQ_ENABLE, 32'h1);
+    if (irq)
+      fail("irq high before any overflow");
+    replay("overflow", 0, 100);
+    if (!irq_expected)
+      fail("the overflow case drops no piece");
+    wait_fabric(2);
+    if (irq !== irq_expected)
+      fail($sformatf("irq is %0d with IRQ_STATUS expected %0d", irq, irq_expected));
+
+    // Masked, then cleared
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    wait_fabric(2);
+    if (irq)
+      fail("irq high with IRQ_ENABLE clear");
+    ahb_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
+    ahb_write(REG_IRQ_STATUS, 32'h1);
+    irq_expected = 1'b0;
+    ahb_expect(REG_IRQ_STATUS, 32'h1, 32'h0);
+    ahb_write(REG_IRQ_ENABLE, 32'h1);
+    wait_fabric(2);
+    if (irq)
+      fail("irq high after IRQ_STATUS was cleared");
+    ahb_expect(REG_IRQ_ENABLE, 32'h1, 32'h1);
+
+    // The counts grow again and the interrupt comes back
+    replay("overflow", 5, 80);
+    wait_fabric(2);
+    if (!irq)
+      fail("irq low after the counts grew again");
+    ahb_write(REG_IRQ_STATUS, 32'h1);
+    irq_expected = 1'b0;
+    wait_fabric(2);
+    if (irq)
+      fail("irq high after IRQ_STATUS was cleared");
+
+    // A fabric reset takes the counts as its baseline and raises no interrupt
+    fabric_reset_assert();
+    wait_fabric(6);
+    fabric_reset_release(release_edge);
+    wait_fabric(3);
+    wait_core(120);
+    wait_fabric(16);
+    ahb_expect(REG_IRQ_STATUS, 32'h1, 32'h0);
+    ahb_expect(REG_IRQ_ENABLE, 32'h1, 32'h0);
+    ahb_write(REG_IRQ_ENABLE, 32'h1);
+    wait_fabric(2);
+    if (irq)
+      fail("irq raised by the first snapshot after a fabric reset");
+    ahb_write(REG_IRQ_STATUS, 32'h1);
+
+    // Counts stay until a core reset, then read zero
+    check_status();
+    core_reset_assert();
+    wait_core(20);
+    core_reset_release();
+    wait_core(20);
+    ahb_expect(REG_STATUS, 32'h100, 32'h100);
+    wait_in_ready();
+    wait_core(120);
+    wait_fabric(16);
+    for (int k = 0; k < 4; k++)
+      ahb_expect(REG_OVERFLOW0 + 12'(4 * k), 32'h0000_FFFF, 32'h0);
+    ahb_expect(REG_STATUS, 32'h10F, 32'h0);
+    ahb_expect(REG_IRQ_STATUS, 32'h1, 32'h0);
+    if (irq)
+      fail("irq raised by the counts returning to zero");
+
+    // Before the first swath start after a core reset all three edges are 0,
+    // so strips 0 to 2 have no width and a placed rectangle goes to strip 3
+    words[1] = {OP_DEF_LOAD, 116'h0, 8'd7, 8'h5A, 20'h00010, 20'h00020, 20'h00000, 20'h00040,
+                20'h00000, 20'h00040};
+    words[2] = {OP_ARRAY_REF, 116'h0, 12'h0, 20'h0, 20'h0, 12'd1, 12'd1, 20'h02000, 20'h01000,
+                ORIENT_R0, 9'd1, 8'd7};
+    words[3] = {OP_BAND_END, 252'h0};
+    u_strip0.load_empty(1);
+    u_strip1.load_empty(1);
+    u_strip2.load_empty(1);
+    u_strip3.load_single({8'h5A, 20'h02010, 20'h02020, 20'h01000, 20'h01040, 20'h01000, 20'h01040});
+    traffic = 1'b1;
+    drive_words(1, 4, 0);
+    wait_strips();
+    traffic = 1'b0;
+  endtask
+
+  // Random back-pressure, then one strip held for a long time. The others
+  // may go on for at most two bands, the input then stops, and nothing is
+  // lost when the strip is released.
+  task automatic test_backpressure();
+    replay("random", 25, 40);
+
+    // No-operation words behind the case fill the input buffer
+    load_case("random");
+    for (int i = word_count + 1; i <= word_count + 600; i++)
+      words[i] = {OP_NOP, 252'h0};
+    set_ready(100);
+    u_strip2.ready_percent = 0;
+    traffic = 1'b1;
+    fork
+      configure_swaths(0, swath_count);
+      drive_words(1, word_count + 601, 0);
+      begin
+        int blocked;
+        blocked = 0;
+        repeat (8000) begin
+          @(negedge clk_core);
+          blocked = (in_valid && !in_ready) ? blocked + 1 : 0;
+        end
+        if (u_strip2.records != 0)
+          fail("strip 2 sent a record while held");
+        if (u_strip0.band_now == 0 || u_strip1.band_now == 0 || u_strip3.band_now == 0)
+          fail($sformatf("strips 0, 1 and 3 stopped at once with strip 2 held (bands done %0d %0d %0d)",
+                         u_strip0.band_now, u_strip1.band_now, u_strip3.band_now));
+        if (u_strip0.band_now > 2 || u_strip1.band_now > 2 || u_strip3.band_now > 2)
+          fail($sformatf("strips 0, 1 and 3 ran more than two bands ahead of held strip 2 (bands done %0d %0d %0d)",
+                         u_strip0.band_now, u_strip1.band_now, u_strip3.band_now));
+        if (blocked < 1000)
+          fail("in_ready did not stay low with strip 2 held");
+        $display("strip 2 held: bands done %0d %0d %0d, in_ready low for %0d cycles",
+                 u_strip0.band_now, u_strip1.band_now, u_strip3.band_now, blocked);
+        u_strip2.ready_percent = 100;
+      end
+      wait_strips();
+    join
+    wait_core(200);
+    traffic = 1'b0;
+    check_status();
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] value;
+    longint      start;
+
+    // Reset values
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    ahb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0);
+    ahb_expect(REG_EDGE1, 32'h000F_FFFF, 32'h0);
+    ahb_expect(REG_EDGE2, 32'h000F_FFFF, 32'h0);
+    ahb_expect(REG_EDGE3, 32'h000F_FFFF, 32'h0);
+    ahb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0);
+    ahb_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0);
+    ahb_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0);
+    for (int k = 0; k < 4; k++)
+      ahb_expect(REG_OVERFLOW0 + 12'(4 * k), 32'hFFFF_FFFF, 32'h0);
+    ahb_expect(12'h030, 32'hFFFF_FFFF, 32'h0);
+    ahb_expect(12'hFFC, 32'hFFFF_FFFF, 32'h0);
+
+    // Read-write and read-only fields
+    ahb_write(12'h030, 32'hFFFF_FFFF);
+    ahb_expect(12'h030, 32'hFFFF_FFFF, 32'h0);
+    ahb_write(REG_ID, 32'h0);
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    ahb_write(REG_OVERFLOW0, 32'hFFFF);
+    ahb_expect(REG_OVERFLOW0, 32'h0000_FFFF, 32'h0);
+    ahb_write(REG_EDGE1, 32'h0000_5A5A);
+    ahb_write(REG_EDGE2, 32'h0005_A5A5);
+    ahb_write(REG_EDGE3, 32'h000F_FFFF);
+    ahb_expect(REG_EDGE1, 32'h000F_FFFF, 32'h0000_5A5A);
+    ahb_expect(REG_EDGE2, 32'h000F_FFFF, 32'h0005_A5A5);
+    ahb_expect(REG_EDGE3, 32'h000F_FFFF, 32'h000F_FFFF);
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_expect(REG_CTRL, 32'h1, 32'h0);
+    ahb_write(REG_IRQ_ENABLE, 32'h1);
+    ahb_expect(REG_IRQ_ENABLE, 32'h1, 32'h1);
+    wait_fabric(2);
+    if (irq)
+      fail("irq high with IRQ_STATUS clear");
+    ahb_write(REG_IRQ_STATUS, 32'h1);
+    ahb_expect(REG_IRQ_STATUS, 32'h1, 32'h0);
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    ahb_expect(REG_IRQ_ENABLE, 32'h1, 32'h0);
+
+    // Pipelined transfers, reads straight after writes to the same register
+    burst_write   = '{1, 0, 1, 1, 0, 0, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0};
+    burst_address = '{REG_EDGE1, REG_EDGE1, REG_EDGE2, REG_EDGE3, REG_EDGE2, REG_EDGE3, REG_ID,
+                      REG_IRQ_ENABLE, REG_IRQ_ENABLE, REG_IRQ_ENABLE, REG_IRQ_ENABLE, REG_EDGE1,
+                      12'h0, 12'h0, 12'h0, 12'h0};
+    burst_wdata   = '{32'h0001_0100, 0, 32'h0002_0200, 32'h0003_0300, 0, 0, 0, 32'h1, 0, 32'h0, 0, 0,
+                      0, 0, 0, 0};
+    ahb_burst(12);
+    begin
+      logic [31:0] wanted [12];
+      wanted = '{0, 32'h0001_0100, 0, 0, 32'h0002_0200, 32'h0003_0300, ID_VALUE, 0, 32'h1, 0, 32'h0,
+                 32'h0001_0100};
+      for (int i = 0; i < 12; i++) begin
+        if (burst_error[i])
+          fail($sformatf("pipelined transfer %0d to %03h got ERROR", i, burst_address[i]));
+        else if (!burst_write[i] && burst_rdata[i] != wanted[i])
+          fail($sformatf("pipelined read %0d of %03h gave %08h, expected %08h", i, burst_address[i],
+                         burst_rdata[i], wanted[i]));
+      end
+    end
+    // An incrementing burst, SEQ after the first beat
+    ahb_hburst = 3'd1;
+    burst_write   = '{1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    burst_trans   = '{0: 2'b10, 1: 2'b11, 2: 2'b11, 3: 2'b10, 4: 2'b11, 5: 2'b11, default: 2'b10};
+    burst_address = '{0: REG_EDGE1, 1: REG_EDGE2, 2: REG_EDGE3, 3: REG_EDGE1, 4: REG_EDGE2, 5: REG_EDGE3,
+                      default: 12'h0};
+    burst_wdata   = '{0: 32'h0000_5A5A, 1: 32'h0005_A5A5, 2: 32'h000F_FFFF, default: 32'h0};
+    ahb_burst(6);
+    ahb_hburst = 3'd0;
+    burst_trans = '{default: 2'b10};
+    if (burst_error[0] || burst_error[1] || burst_error[2] || burst_error[3] || burst_error[4] ||
+        burst_error[5])
+      fail("burst beat got ERROR");
+    if (burst_rdata[3][19:0] != 20'h05A5A || burst_rdata[4][19:0] != 20'h5A5A5 ||
+        burst_rdata[5][19:0] != 20'hFFFFF)
+      fail($sformatf("burst read back %08h %08h %08h", burst_rdata[3], burst_rdata[4], burst_rdata[5]));
+
+    // A selected IDLE cycle is no transfer
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b00;
+    ahb_haddr = REG_EDGE1;
+    ahb_hwrite = 1'b1;
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b0;
+    ahb_hwdata = 32'h0000_0DEA;
+    if (!ahb_hreadyout || ahb_hresp)
+      fail("IDLE transfer answered with a wait or ERROR");
+    @(negedge clk_fabric);
+    ahb_expect(REG_EDGE1, 32'h000F_FFFF, 32'h0000_5A5A);
+
+    // Other sizes and misaligned addresses are refused and change nothing
+    ahb_write_refused(REG_EDGE1, 32'h0000_0011, 3'd0);
+    ahb_write_refused(REG_EDGE2, 32'h0000_2222, 3'd1);
+    ahb_write_refused(REG_CTRL, 32'h0000_0001, 3'd0);
+    ahb_write_refused(REG_IRQ_ENABLE, 32'h0000_0001, 3'd3);
+    begin
+      bit error;
+      int waits;
+      ahb_transfer(1'b0, REG_ID, 32'h0, 3'd1, value, error, waits);
+      if (!error)
+        fail("halfword read was not refused");
+    end
+    ahb_write_refused(REG_EDGE1 + 12'h2, 32'h0000_0033, 3'd2);
+    ahb_write_refused(REG_CTRL + 12'h1, 32'h0000_0001, 3'd2);
+    begin
+      bit error;
+      int waits;
+      ahb_transfer(1'b0, REG_ID + 12'h2, 32'h0, 3'd2, value, error, waits);
+      if (!error)
+        fail("misaligned read was not refused");
+    end
+    ahb_expect(REG_EDGE1, 32'h000F_FFFF, 32'h0000_5A5A);
+    ahb_expect(REG_EDGE2, 32'h000F_FFFF, 32'h0005_A5A5);
+    ahb_expect(REG_CTRL, 32'h1, 32'h0);
+    ahb_expect(REG_IRQ_ENABLE, 32'h1, 32'h0);
+
+    // Bursts are single transfers
+    ahb_hburst = 3'd1;
+    ahb_write(REG_EDGE3, 32'h000C_0000);
+    ahb_expect(REG_EDGE3, 32'h000F_FFFF, 32'h000C_0000);
+    ahb_hburst = 3'd0;
+
+    // Edges are locked while CFG_VALID is set, also for an edge write whose
+    // address phase meets the data phase of the CTRL write
+    burst_write   = '{0: 1'b1, 1: 1'b1, 2: 1'b0, 3: 1'b0, default: 1'b0};
+    burst_address = '{0: REG_CTRL, 1: REG_EDGE2, 2: REG_EDGE2, 3: REG_CTRL, default: 12'h0};
+    burst_wdata   = '{0: 32'h1, 1: 32'h0000_0077, default: 32'h0};
+    ahb_burst(4);
+    if (burst_error[0])
+      fail("CTRL write in a burst got ERROR");
+    if (!burst_error[1])
+      fail("edge write pipelined behind the CFG_VALID write was not refused");
+    if (burst_rdata[2][19:0] != 20'h5A5A5 || !burst_rdata[3][0])
+      fail($sformatf("after the locked edge write EDGE2 reads %08h and CTRL %08h", burst_rdata[2],
+                     burst_rdata[3]));
+    ahb_write(REG_CTRL, 32'h1);
+    ahb_expect(REG_CTRL, 32'h1, 32'h1);
+    ahb_write_refused(REG_EDGE1, 32'h0000_0001, 3'd2);
+    ahb_write_refused(REG_EDGE2, 32'h0000_0002, 3'd2);
+    ahb_write_refused(REG_EDGE3, 32'h0000_0003, 3'd2);
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_expect(REG_CTRL, 32'h1, 32'h1);
+    ahb_expect(REG_EDGE1, 32'h000F_FFFF, 32'h0000_5A5A);
+    ahb_expect(REG_EDGE2, 32'h000F_FFFF, 32'h0005_A5A5);
+    ahb_expect(REG_EDGE3, 32'h000F_FFFF, 32'h000C_0000);
+
+    // A swath start takes CFG_VALID and two band ends give two empty bands
+    // on every strip. A second swath start then waits for the next
+    // CFG_VALID, and the words behind it wait too.
+    words[1] = {OP_NOP, 252'h0};
+    words[2] = {OP_SWATH_START, 252'h0};
+    words[3] = {OP_BAND_END, 252'h0};
+    words[4] = {4'hB, 252'h0};
+    words[5] = {OP_BAND_END, 252'h0};
+    words[6] = {OP_SWATH_START, 252'h0};
+    words[7] = {OP_BAND_END, 252'h0};
+    for (int i = 8; i < 1208; i++)
+      words[i] = {OP_NOP, 252'h0};
+    words[1208] = {OP_BAND_END, 252'h0};
+    u_strip0.load_empty(4);
+    u_strip1.load_empty(4);
+    u_strip2.load_empty(4);
+    u_strip3.load_empty(4);
+    traffic = 1'b1;
+    drive_words(1, 3, 0);
+    start = fabric_edges;
+    wait_cfg_taken();
+    if (fabric_edges - start > 200)
+      fail($sformatf("CFG_VALID cleared %0d fabric cycles after the swath start", fabric_edges - start));
+    ahb_write(REG_EDGE1, 32'h0000_1000);
+    ahb_expect(REG_EDGE1, 32'h000F_FFFF, 32'h0000_1000);
+    drive_words(3, 6, 0);
+    while (min_bands_done() < 2)
+      @(negedge clk_core);
+
+    fork
+      drive_words(6, 1209, 0);
+      begin
+        int held;
+        held = 0;
+        while (held < 200 && words_taken < 1200) begin
+          @(negedge clk_core);
+          held = (in_valid && !in_ready) ? held + 1 : 0;
+        end
+        if (held < 200)
+          fail("all words behind a waiting swath start were taken");
+        if (min_bands_done() != 2 || u_strip0.band_now != 2)
+          fail("the band behind a waiting swath start left");
+        ahb_expect(REG_CTRL, 32'h1, 32'h0);
+        set_cfg_valid();
+        start = fabric_edges;
+        wait_cfg_taken();
+        if (fabric_edges - start > 40)
+          fail($sformatf("CFG_VALID taken by a waiting swath start only after %0d fabric cycles",
+                         fabric_edges - start));
+      end
+    join
+    wait_strips();
+    traffic = 1'b0;
+    check_status();
+  endtask
+
+  // March C- takes ten operations on each of 256 words at one command a
+  // cycle, so a run cannot be done 2,300 cycles after its start, and it must
+  // be done 3,000 cycles after it
+  task automatic expect_bist(input longint start, input string which);
+    logic [127:0] out;
+    tap_load(IR_BIST_STATUS);
+    tap_dr(71, 128'h0, out);
+    if (out[0])
+      fail($sformatf("%s: BIST done %0d core cycles after its start", which, core_edges - start));
+    while (core_edges - start < 2300)
+      @(negedge clk_core);
+    tap_dr(1, 128'h0, out);
+    if (out[0])
+      fail($sformatf("%s: BIST done %0d core cycles after its start, before 2,560 commands", which,
+                     core_edges - start));
+    while (core_edges - start < 3000)
+      @(negedge clk_core);
+    tap_dr(71, 128'h0, out);
+    if (!out[0])
+      fail($sformatf("%s: BIST not done within 3000 core cycles", which));
+    for (int bit_index = 1; bit_index <= 70; bit_index++)
+      if (out[bit_index])
+        fail($sformatf("%s: BIST_STATUS bit %0d failed", which, bit_index));
+    $display("%s: BIST_STATUS %018h", which, out[70:0]);
+    tap_dr(71, 128'h0, out);
+    if (!out[0] || out[70:1] != 70'h0)
+      fail($sformatf("%s: BIST_STATUS read again gives %018h", which, out[70:0]));
+  endtask
+
+  task automatic test_tap_bist();
+    logic [127:0] out;
+    longint       start;
+
+    // Instructions
+    tap_steps(1'b1, 5);
+    tap_steps(1'b0, 1);
+    tap_expect_idcode("after reset");
+    tap_dr_paused(32, 13, 128'h0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE read with a pause gives %08h", out[31:0]));
+    tap_load(IR_BYPASS);
+    tap_expect_bypass("BYPASS");
+    tap_load(4'b0101);
+    tap_expect_bypass("unlisted code");
+    tap_load(IR_IDCODE);
+    tap_tour(IR_BYPASS);
+    tap_expect_bypass("BYPASS loaded around Pause-IR");
+    tap_load(IR_IDCODE);
+    tap_expect_idcode("IDCODE");
+    tap_load(IR_SCAN_MODE);
+    tap_expect_bypass("SCAN_MODE");
+    tap_load(IR_IDCODE);
+    tap_expect_idcode("after SCAN_MODE");
+
+    // One BIST run, with the functional ports idle
+    tap_load(IR_BIST_RUN);
+    start = core_edges;
+    wait_core(8);
+    bist_quiet = 1'b1;
+    in_valid = 1'b1;
+    in_data = {OP_NOP, 252'h0};
+    expect_bist(start, "first run");
+
+    // A second run loaded while BIST mode is still high starts clean
+    tap_load(IR_BIST_RUN);
+    start = core_edges;
+    expect_bist(start, "second run");
+
+    // A core reset ends a run with done low
+    tap_load(IR_BIST_RUN);
+    start = core_edges;
+    wait_core(500);
+    core_reset_assert();
+    wait_core(16);
+    core_reset_release();
+    while (core_edges - start < 3200)
+      @(negedge clk_core);
+    tap_load(IR_BIST_STATUS);
+    tap_dr(71, 128'h0, out);
+    if (out[0])
+      fail("BIST done after a core reset cut its run");
+    in_valid = 1'b0;
+    bist_quiet = 1'b0;
+    tap_load(IR_IDCODE);
+    tap_expect_idcode("after BIST");
+
+    // After BIST the core is reset and sorts again
+    core_reset_assert();
+    wait_core(16);
+    replay_after_reset("stale/part2");
+  endtask
+
+  // Words of a stream up to its second swath start, where its second part begins
+  function automatic int first_part_end();
+    return (swath_count >= 2) ? swath_word[1] : word_count + 1;
+  endfunction
+
+  // No-operation words until the traffic is cut off
+  task automatic drive_idle_words();
+    words[0] = {OP_NOP, 252'h0};
+    while (!abort_traffic)
+      drive_words(0, 1, 10);
+  endtask
+
+  // Second part of a stream after a core reset, its first word waiting at
+  // the input through the release
+  task automatic replay_after_reset(input string name);
+    load_case(name);
+    set_ready(100);
+    traffic = 1'b1;
+    fork
+      configure_swaths(0, swath_count);
+      drive_words(1, word_count + 1, 0);
+      begin
+        wait_core(16);
+        core_reset_release();
+      end
+      wait_strips();
+    join
+    wait_core(200);
+    traffic = 1'b0;
+    check_status();
+  endtask
+
+  task automatic disarm_strips();
+    u_strip0.disarm();
+    u_strip1.disarm();
+    u_strip2.disarm();
+    u_strip3.disarm();
+  endtask
+
+  // Core reset in mid-traffic, with words offered and records leaving
+  task automatic core_reset_in_traffic();
+    bit hit;
+    bit configured;
+    int waited;
+
+    load_case("reset");
+    set_ready(70);
+    traffic = 1'b1;
+    abort_traffic = 1'b0;
+    hit = 1'b0;
+    configured = 1'b0;
+    fork
+      begin
+        configure_swaths(0, 1);
+        configured = 1'b1;
+      end
+      begin
+        drive_words(1, first_part_end(), 10);
+        drive_idle_words();
+      end
+      begin
+        wait (configured);
+        wait_cfg_taken();
+        waited = 0;
+        while (!hit && waited < STALL_CYCLES) begin
+          @(negedge clk_core);
+          waited++;
+          if (in_valid && in_ready && out_valid != 4'b0 &&
+              (u_strip0.records + u_strip1.records + u_strip2.records + u_strip3.records) > 8)
+            hit = 1'b1;
+        end
+        if (!hit)
+          fail("bench: the reset case never had input and output moving together");
+        core_reset_assert();
+        abort_traffic = 1'b1;
+      end
+    join
+    abort_traffic = 1'b0;
+    disarm_strips();
+
+    // Status during the reset, after its crossing
+    wait_fabric(8);
+    ahb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_0100);
+    for (int k = 0; k < 4; k++)
+      ahb_expect(REG_OVERFLOW0 + 12'(4 * k), 32'hFFFF_FFFF, 32'h0);
+    ahb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+
+    replay_after_reset("reset/part2");
+  endtask
+
+  // A band held in a heap by back-pressure when the core is reset, then a
+  // smaller band that a stale valid bit would spoil
+  task automatic core_reset_stale();
+    load_case("stale");
+    set_ready(0);
+    traffic = 1'b1;
+    fork
+      configure_swaths(0, 1);
+      drive_words(1, first_part_end(), 0);
+    join
+    wait_cfg_taken();
+    while (out_valid == 4'b0)
+      @(negedge clk_core);
+    wait_core(100);
+    if (u_strip0.records + u_strip1.records + u_strip2.records + u_strip3.records != 0)
+      fail("a record left while every strip was held");
+    core_reset_assert();
+    disarm_strips();
+    wait_core(20);
+    replay_after_reset("stale/part2");
+  endtask
+
+  // A data phase held through a fabric reset ends with the two-cycle ERROR in
+  // the first two cycles after the release
+  longint fabric_release_edge = 0;
+
+  task automatic expect_reset_error();
+    while (!rst_fabric_n || fabric_edges < fabric_release_edge) begin
+      if (!rst_fabric_n && (ahb_hreadyout || ahb_hresp))
+        fail($sformatf("hreadyout %b hresp %b during the fabric reset", ahb_hreadyout, ahb_hresp));
+      @(negedge clk_fabric);
+    end
+    if (ahb_hreadyout || !ahb_hresp)
+      fail($sformatf("first cycle after the fabric reset: hreadyout %b hresp %b, not the first ERROR cycle",
+                     ahb_hreadyout, ahb_hresp));
+    @(negedge clk_fabric);
+    if (!ahb_hreadyout || !ahb_hresp)
+      fail($sformatf("second cycle after the fabric reset: hreadyout %b hresp %b, not the last ERROR cycle",
+                     ahb_hreadyout, ahb_hresp));
+    @(negedge clk_fabric);
+  endtask
+
+  // Fabric reset in mid-traffic, with the second swath start fed during it
+  task automatic fabric_reset_in_traffic();
+    longint release_edge;
+    int     second;
+    int     first_bands;
+    bit     first_part_fed;
+    bit     fabric_down;
+
+    load_case("swaths");
+    if (swath_count < 2) begin
+      fail("the swaths case needs two swaths");
+      return;
+    end
+    second = swath_word[1];
+    set_ready(100);
+    traffic = 1'b1;
+    first_part_fed = 1'b0;
+    fabric_down = 1'b0;
+
+    first_bands = 0;
+    for (int i = swath_word[0]; i < second; i++)
+      if (words[i][255:252] == OP_BAND_END)
+        first_bands++;
+
+    fork
+      begin
+        drive_words(1, second, 0);
+        first_part_fed = 1'b1;
+        wait (fabric_down);
+        drive_words(second, word_count + 1, 0);
+      end
+      begin
+        // The second swath's edges are valid before the reset
+        configure_swaths(0, 1);
+        wait_cfg_taken();
+        write_edges(edge_lines[2]);
+        set_cfg_valid();
+        wait (first_part_fed);
+        while (u_strip0.records + u_strip1.records + u_strip2.records + u_strip3.records == 0)
+          @(negedge clk_fabric);
+        if (min_bands_done() >= first_bands)
+          fail("bench: the first swath ended before the fabric reset");
+
+        // Reset, and a write to CTRL accepted in its address phase during it
+        fabric_reset_assert();
+        fabric_down = 1'b1;
+        wait_fabric(3);
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = REG_CTRL;
+        ahb_hwrite = 1'b1;
+        ahb_hsize = 3'd2;
+        hready_force = 1'b1;
+        @(negedge clk_fabric);
+        hready_force = 1'b0;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwdata = 32'h1;
+        fork
+          begin
+            wait_fabric(12);
+            fabric_reset_release(release_edge);
+          end
+          expect_reset_error();
+        join
+        ahb_expect(REG_CTRL, 32'h1, 32'h0);
+        ahb_expect(REG_EDGE1, 32'h000F_FFFF, 32'h0);
+        ahb_expect(REG_EDGE2, 32'h000F_FFFF, 32'h0);
+        ahb_expect(REG_EDGE3, 32'h000F_FFFF, 32'h0);
+
+        // The first swath drains, and the second must wait for CFG_VALID
+        while (min_bands_done() < first_bands)
+          @(negedge clk_core);
+        wait_core(3000);
+        if (u_strip0.band_now > first_bands || u_strip1.band_now > first_bands ||
+            u_strip2.band_now > first_bands || u_strip3.band_now > first_bands ||
+            u_strip0.received.size() + u_strip1.received.size() + u_strip2.received.size() +
+            u_strip3.received.size() != 0)
+          fail("the second swath started without CFG_VALID");
+        ahb_expect(REG_CTRL, 32'h1, 32'h0);
+        write_edges(edge_lines[2]);
+        set_cfg_valid();
+      end
+      wait_strips();
+    join
+    wait_core(200);
+    traffic = 1'b0;
+    check_status();
+  endtask
+
+  // Fabric reset on an idle bus, with a read waiting for the release
+  task automatic fabric_reset_first_cycle();
+    logic [31:0] value;
+    longint      release_edge;
+    bit          error;
+    int          waits;
+
+    ahb_write(REG_EDGE1, 32'h0000_0123);
+    fabric_reset_assert();
+    fork
+      begin
+        wait_fabric(10);
+        fabric_reset_release(release_edge);
+      end
+      begin
+        wait_fabric(1);
+        ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, value, error, waits);
+      end
+    join
+    if (error || value != ID_VALUE)
+      fail($sformatf("first read after the fabric reset gave %08h, error %0d", value, error));
+    if (ahb_accept_edge != release_edge + 1)
+      fail($sformatf("first address phase taken at fabric edge %0d, the release edge is %0d",
+                     ahb_accept_edge, release_edge));
+    ahb_expect(REG_EDGE1, 32'h000F_FFFF, 32'h0);
+    ahb_write(REG_EDGE1, 32'h0000_0123);
+
+    // A write whose data phase is cut by the reset changes nothing
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_EDGE1;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    if (!ahb_hready)
+      fail("bus not ready before the cut write");
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h0000_0789;
+    #(FABRIC_HALF / 2.0);
+    rst_fabric_n = 1'b0;
+    fabric_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    @(negedge clk_fabric);
+    fork
+      begin
+        wait_fabric(6);
+        fabric_reset_release(release_edge);
+      end
+      expect_reset_error();
+    join
+    ahb_expect(REG_EDGE1, 32'h000F_FFFF, 32'h0);
+
+    // An address phase sampled on the releasing edge is refused too
+    fabric_reset_assert();
+    wait_fabric(4);
+    fabric_reset_release(release_edge);
+    while (fabric_edges < release_edge - 1)
+      @(negedge clk_fabric);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_CTRL;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    hready_force = 1'b1;
+    @(negedge clk_fabric);
+    hready_force = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h1;
+    expect_reset_error();
+    ahb_expect(REG_CTRL, 32'h1, 32'h0);
+    ahb_write(REG_EDGE1, 32'h0000_0456);
+    ahb_expect(REG_EDGE1, 32'h000F_FFFF, 32'h0000_0456);
+  endtask
+
+  // Fabric reset at eight phases around the handover of CFG_VALID to a
+  // waiting swath start. The swath must run on the written edges, either
+  // at once or after CFG_VALID is set again.
+  task automatic fabric_reset_handover();
+    longint release_edge;
+    bit     taken;
+    for (int phase = 0; phase < 8; phase++) begin
+      load_case("fence");
+      set_ready(100);
+      traffic = 1'b1;
+      wait_cfg_taken();
+      fork
+        drive_words(1, word_count + 1, 0);
+        begin
+          write_edges(edge_lines[1]);
+          while (words_taken == 0 || u_strip0.records != 0)
+            @(negedge clk_core);
+          wait_core(40);
+          set_cfg_valid();
+          #(real'(phase) * 0.55 + 0.05);
+          rst_fabric_n = 1'b0;
+          fabric_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+          wait_fabric(8);
+          fabric_reset_release(release_edge);
+          wait_fabric(3);
+          taken = 1'b0;
+          for (int cycle = 0; cycle < 1500 && !taken; cycle++) begin
+            @(negedge clk_core);
+            taken = (u_strip0.records + u_strip1.records + u_strip2.records + u_strip3.records) != 0;
+          end
+          if (!taken) begin
+            ahb_expect(REG_CTRL, 32'h1, 32'h0);
+            write_edges(edge_lines[1]);
+            set_cfg_valid();
+          end
+          if (taken)
+            $display("fabric reset %0.2f ns after CFG_VALID: swath already running", real'(phase) * 0.55 + 0.05);
+          else
+            $display("fabric reset %0.2f ns after CFG_VALID: swath waited for CFG_VALID again",
+                     real'(phase) * 0.55 + 0.05);
+        end
+        wait_strips();
+      join
+      traffic = 1'b0;
+    end
+    check_status();
+  endtask
+
+  // TAP reset with TCK stopped, and an instruction from the first TCK edge
+  task automatic tap_reset_alone();
+    bit unused;
+
+    // Leave the TAP in Shift-DR under SCAN_MODE, then reset it
+    tap_steps(1'b1, 5);
+    tap_steps(1'b0, 1);
+    tap_load(IR_SCAN_MODE);
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 2);
+    tap_reset_pin();
+    tap_steps(1'b0, 1);
+    tap_expect_idcode("after trst_n with TCK stopped");
+
+    // TCK runs while trst_n is low: nothing is loaded
+    tap_steps(1'b0, 1);
+    trst_n = 1'b0;
+    #7.0;
+    tap_steps(1'b1, 2);
+    tap_steps(1'b0, 2);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, 1'b1, unused);
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 1);
+    trst_n = 1'b1;
+    #3.0;
+    tap_steps(1'b0, 1);
+    tap_expect_idcode("after TCK ran in trst_n");
+
+    // Instruction load starting on the first edge after trst_n rises
+    tap_step(1'b1, 1'b0, unused);
+    tck = 1'b0;
+    #5.0;
+    trst_n = 1'b0;
+    #11.0;
+    trst_n = 1'b1;
+    #4.0;
+    tap_steps(1'b0, 1);
+    tap_load(IR_BYPASS);
+    tap_expect_bypass("BYPASS loaded from the first TCK edge");
+    tap_load(IR_IDCODE);
+  endtask
+
+  task automatic test_resets();
+    $display("TAP reset with TCK stopped");
+    tap_reset_alone();
+    $display("core reset in mid-traffic");
+    core_reset_in_traffic();
+    $display("core reset with a held band");
+    core_reset_stale();
+    $display("fabric reset in mid-traffic");
+    fabric_reset_in_traffic();
+    $display("fabric reset on an idle bus");
+    fabric_reset_first_cycle();
+    $display("fabric reset around the CFG_VALID handover");
+    fabric_reset_handover();
+  endtask
+
+  // ==================================================================
+  // Main
+  // ==================================================================
+  initial begin
+    int unsigned seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+
+    power_on();
+    scramble_ignored = test_name != "workload";
+    case (test_name)
+      "workload":     test_workload();
+      "random":       begin
+                        replay("heap", 0, 100);
+                        replay("random", 0, 100);
+                      end
+      "orient":       replay("orient", 0, 100);
+      "crossing":     replay("crossing", 0, 100);
+      "swaths":       replay("swaths", 0, 100);
+      "longref":      replay("longref", 0, 100);
+      "overflow":     test_overflow();
+      "backpressure": test_backpressure();
+      "fence":        replay("fence", 10, 50);
+      "resets":       test_resets();
+      "ahb":          test_ahb();
+      "tap_bist":     test_tap_bist();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
