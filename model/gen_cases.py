@@ -735,10 +735,53 @@ def case_heap(root):
 
 
 # ======================================================================
+# Full-range keys and unaligned edges
+# ======================================================================
+EDGES_ODD = (0x3A5C7, 0x7B3D5, 0xC1E6E)
+
+
+def case_keys(root):
+    rng = random.Random(1212)
+    stream = Stream()
+    stream.swath(EDGES_ODD)
+    inside = [stream.cell([random_shape(rng, 256, 512)]) for _ in range(6)]
+    slants = [stream.cell([shape(0, 0, 192, 96, 1, 1)]),
+              stream.cell([shape(0, 0, 192, 96, -1, -1)]),
+              stream.cell([shape(0, 0, 160, 0, -1, 1)]),
+              stream.cell([shape(0, 0, 128, 320, 1, -1)])]
+
+    for band in range(3):
+        totals = [0] * bm.LANES
+        while min(totals) < 300:
+            y = rng.randint(0x100, 0xFF000)
+            if rng.random() < 0.2:
+                # A slanted side or a corner within a few units of an edge
+                cell = rng.choice(slants)
+                edge = rng.choice(EDGES_ODD)
+                x = edge + rng.randint(-200, 8)
+            else:
+                cell = rng.choice(inside)
+                low, high = strip_range(EDGES_ODD, rng.randrange(bm.LANES))
+                x = rng.randint(low + 0x800, high - 0x800)
+            counts = stream.preview(cell, 0, x, y)
+            if any(totals[k] + counts[k] > 480 for k in range(bm.LANES)):
+                continue
+            stream.ref(cell, 0, x, y)
+            totals = [totals[k] + counts[k] for k in range(bm.LANES)]
+        stream.band_end()
+
+    write_case(root, "keys", stream, [
+        "Three bands of 300 to 480 pieces a strip, one placement per reference in random",
+        "order, with y_bottom spread over the whole coordinate range, so the top key bit",
+        "takes both values in every heap level. The edges have low bits set, and one piece",
+        "in five has a slanted side or a corner within a few units of an edge."])
+
+
+# ======================================================================
 # Main
 # ======================================================================
 CASES = ["workload", "random", "orient", "crossing", "swaths", "longref", "overflow",
-         "fence", "reset", "stale", "heap"]
+         "fence", "reset", "stale", "heap", "keys"]
 
 
 def write_readme(root):
@@ -771,7 +814,7 @@ def main():
         "workload": case_workload, "random": case_random, "orient": case_orient,
         "crossing": case_crossing, "swaths": case_swaths, "longref": case_longref,
         "overflow": case_overflow, "fence": case_fence, "reset": case_reset,
-        "stale": case_stale, "heap": case_heap,
+        "stale": case_stale, "heap": case_heap, "keys": case_keys,
     }
     for name in args.cases or CASES:
         builders[name](root)

@@ -247,6 +247,22 @@ module bex_tb;
   end
 
   // ==================================================================
+  // Scan outputs
+  // ==================================================================
+  // Every scan_out leaves a lockup latch that is open while clk_core is
+  // low, so a scan_out may change only then, however the chains are
+  // stitched
+  bit scan_watch = 1'b0;
+  int scan_changes = 0;
+
+  always @(scan_out)
+    if (scan_watch) begin
+      scan_changes++;
+      if (clk_core !== 1'b0)
+        fail($sformatf("scan_out changed to %015h while clk_core is high", scan_out));
+    end
+
+  // ==================================================================
   // Progress watchdog
   // ==================================================================
   bit     traffic        = 1'b0;
@@ -750,6 +766,24 @@ module bex_tb;
     tap_steps(1'b0, 1);
     if (captured != 4'b0001)
       fail($sformatf("instruction register captured %04b around Pause-IR", captured));
+  endtask
+
+  // Capture-DR to Exit1-DR and on to Update-DR with no shift, which
+  // leaves the selected register as it was
+  task automatic tap_skip_dr();
+    tap_steps(1'b1, 1);
+    tap_steps(1'b0, 1);
+    tap_steps(1'b1, 2);
+    tap_steps(1'b0, 1);
+  endtask
+
+  // Capture-IR to Exit1-IR and on to Update-IR with no shift, which
+  // loads the captured 0001, so IDCODE
+  task automatic tap_skip_ir();
+    tap_steps(1'b1, 2);
+    tap_steps(1'b0, 1);
+    tap_steps(1'b1, 2);
+    tap_steps(1'b0, 1);
   endtask
 
   task automatic tap_load(input logic [3:0] code);
@@ -1294,6 +1328,27 @@ module bex_tb;
       fail($sformatf("%s: BIST_STATUS read again gives %018h", which, out[70:0]));
   endtask
 
+  // Scan shift with new scan_in bits in both halves of every cycle
+  task automatic scan_shift_check();
+    scan_en = 1'b1;
+    scan_changes = 0;
+    @(negedge clk_core);
+    scan_watch = 1'b1;
+    repeat (64) begin
+      @(posedge clk_core);
+      #(core_period / 4.0);
+      scan_in = {28'($urandom), 32'($urandom)};
+      @(negedge clk_core);
+      #(core_period / 4.0);
+      scan_in = {28'($urandom), 32'($urandom)};
+    end
+    @(negedge clk_core);
+    scan_watch = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    $display("scan shift: scan_out changed %0d times, each with clk_core low", scan_changes);
+  endtask
+
   task automatic test_tap_bist();
     logic [127:0] out;
     longint       start;
@@ -1318,6 +1373,15 @@ module bex_tb;
     tap_expect_bypass("SCAN_MODE");
     tap_load(IR_IDCODE);
     tap_expect_idcode("after SCAN_MODE");
+    tap_skip_dr();
+    tap_load(IR_BYPASS);
+    tap_expect_bypass("BYPASS after Capture-DR, Exit1-DR and Update-DR");
+    tap_load(IR_IDCODE);
+    tap_skip_dr();
+    tap_expect_idcode("IDCODE after Capture-DR, Exit1-DR and Update-DR");
+    tap_load(IR_BYPASS);
+    tap_skip_ir();
+    tap_expect_idcode("after Capture-IR, Exit1-IR and Update-IR");
 
     // One BIST run, with the functional ports idle
     tap_load(IR_BIST_RUN);
@@ -1332,6 +1396,23 @@ module bex_tb;
     tap_load(IR_BIST_RUN);
     start = core_edges;
     expect_bist(start, "second run");
+
+    // Leaving BIST mode clears done, and BIST_STATUS alone starts no run
+    in_valid = 1'b0;
+    bist_quiet = 1'b0;
+    tap_load(IR_IDCODE);
+    wait_core(40);
+    tap_load(IR_BIST_STATUS);
+    start = core_edges;
+    wait_core(8);
+    bist_quiet = 1'b1;
+    in_valid = 1'b1;
+    while (core_edges - start < 3000)
+      @(negedge clk_core);
+    tap_dr(71, 128'h0, out);
+    if (out[70:0] != 71'h0)
+      fail($sformatf("BIST_STATUS %018h after BIST mode was left and entered again without a run",
+                     out[70:0]));
 
     // A core reset ends a run with done low
     tap_load(IR_BIST_RUN);
@@ -1350,6 +1431,11 @@ module bex_tb;
     bist_quiet = 1'b0;
     tap_load(IR_IDCODE);
     tap_expect_idcode("after BIST");
+
+    // Scan shift on every chain, then back to functional mode
+    tap_load(IR_SCAN_MODE);
+    scan_shift_check();
+    tap_load(IR_IDCODE);
 
     // After BIST the core is reset and sorts again
     core_reset_assert();
@@ -1746,6 +1832,15 @@ module bex_tb;
     tap_load(IR_IDCODE);
   endtask
 
+  // A reset pin low across one rising edge alone. The input must stay
+  // closed through the release and the clearing, then the case must pass.
+  task automatic core_reset_short();
+    core_reset_assert();
+    core_reset_release();
+    wait_in_ready();
+    replay("fence", 0, 100);
+  endtask
+
   task automatic test_resets();
     $display("TAP reset with TCK stopped");
     tap_reset_alone();
@@ -1759,6 +1854,8 @@ module bex_tb;
     fabric_reset_first_cycle();
     $display("fabric reset around the CFG_VALID handover");
     fabric_reset_handover();
+    $display("core reset across a single clock edge");
+    core_reset_short();
   endtask
 
   // ==================================================================
@@ -1781,7 +1878,10 @@ module bex_tb;
                         replay("random", 0, 100);
                       end
       "orient":       replay("orient", 0, 100);
-      "crossing":     replay("crossing", 0, 100);
+      "crossing":     begin
+                        replay("crossing", 0, 100);
+                        replay("keys", 0, 100);
+                      end
       "swaths":       replay("swaths", 0, 100);
       "longref":      replay("longref", 0, 100);
       "overflow":     test_overflow();

@@ -64,6 +64,11 @@ are checked on every strip in every run.
    nothing extra          no record arrives outside a case or after its last band
    ====================== ==========================================================
 
+While SCAN_MODE is selected and ``scan_en`` is high, every ``scan_out`` bit
+may change only while ``clk_core`` is low, because each chain ends in a
+lockup latch that is open in that phase. The check holds however the chains
+are stitched.
+
 After every case the bench reads ``OVERFLOW0`` to ``OVERFLOW3``, ``STATUS``
 and ``IRQ_STATUS`` and compares them with the overflow counts of the cases
 run since the last core reset. ``in_ready`` must stay low while
@@ -92,26 +97,28 @@ checks beyond the rules of section 2, and its processor time in Verilator
    ============== ========================================================== ======
    Run            Content                                                    Time
    ============== ========================================================== ======
-   workload       ``workload`` case, outputs always ready, prints the        0.16 s
+   workload       ``workload`` case, outputs always ready, prints the        0.35 s
                   ``cycles_per_trapezoid`` figure (section 4)
-   random         ``heap`` case (directed key sequences), then ``random``    0.30 s
+   random         ``heap`` case (directed key sequences), then ``random``    0.36 s
                   (bands of 2 to 511 pieces a strip)
-   orient         ``orient`` case, all eight orientations                    0.02 s
-   crossing       ``crossing`` case, cuts at edges and an empty strip        0.06 s
-   swaths         ``swaths`` case, two swaths with different edges           0.03 s
-   longref        ``longref`` case, long last reference and two empty bands  0.07 s
-   overflow       ``overflow`` case with counts, ``STATUS`` and ``irq``, the 0.25 s
+   orient         ``orient`` case, all eight orientations                    0.05 s
+   crossing       ``crossing`` case, cuts at edges and an empty strip, then  0.30 s
+                  ``keys`` (keys over the whole range, edges with low bits
+                  set, sides crossing within a few units of an edge)
+   swaths         ``swaths`` case, two swaths with different edges           0.06 s
+   longref        ``longref`` case, long last reference and two empty bands  0.12 s
+   overflow       ``overflow`` case with counts, ``STATUS`` and ``irq``, the 0.37 s
                   case again with the interrupt cleared, no interrupt from
                   the first snapshot after a fabric reset, ``STATUS[8]`` set
                   until the heaps are cleared, counts cleared by a core
                   reset, then a reference before any swath start, which must
                   go to strip 3 with all edges at 0
-   backpressure   ``random`` with 40% ready and 25% input gaps, then         0.76 s
+   backpressure   ``random`` with 40% ready and 25% input gaps, then         0.92 s
                   ``random`` with strip 2 held for 8,000 cycles: the other
                   strips must finish one or two bands and no more, and
                   ``in_ready`` must then stay low
-   resets         TAP, core and fabric resets alone (section 5)              0.44 s
-   ahb            reset values, register map, pipelined transfers with a     0.06 s
+   resets         TAP, core and fabric resets alone (section 5)              1.52 s
+   ahb            reset values, register map, pipelined transfers with a     0.14 s
                   read straight after a write, an INCR burst, a selected
                   IDLE cycle, size and alignment errors, the edge lock
                   under ``CFG_VALID`` (also for an edge write pipelined
@@ -119,20 +126,28 @@ checks beyond the rules of section 2, and its processor time in Verilator
                   swath start, with the words behind a waiting swath start
                   held at the input, and that swath start taking the next
                   ``CFG_VALID`` within 40 fabric cycles
-   tap_bist       IDCODE with and without a stop in Pause-DR, BYPASS, an     0.84 s
+   tap_bist       IDCODE with and without a stop in Pause-DR, BYPASS, an     2.1 s
                   unlisted code, an instruction shifted around Pause-IR and
-                  the controller's less used arcs, SCAN_MODE, two BIST runs
-                  (not done 2,300 cycles after the start, done 3,000 cycles
-                  after it, no fail bit, the second loaded with BIST mode
-                  still high), a run cut by a core reset, then a core reset
-                  and ``stale/part2``
-   fence          ``fence`` case with 50% ready and 10% input gaps           0.02 s
+                  the controller's less used arcs, Capture-DR through
+                  Exit1-DR to Update-DR with no shift, Capture-IR through
+                  Exit1-IR to Update-IR, which must select IDCODE, the
+                  captured code, SCAN_MODE, two BIST
+                  runs (not done 2,300 cycles after the start, done 3,000
+                  cycles after it, no fail bit, the second loaded with BIST
+                  mode still high), BIST_STATUS loaded again after BIST mode
+                  was left (all 71 bits 0 for 3,000 cycles, as no run
+                  starts), a run cut by a core reset, a scan shift of 64
+                  cycles on all 60 chains with ``scan_in`` changing in both
+                  clock phases, then a core reset and ``stale/part2``
+   fence          ``fence`` case with 50% ready and 10% input gaps           0.03 s
    ============== ========================================================== ======
 
-The twelve runs take 3.0 s together. On the current RTL all twelve pass in
-Verilator and in the four-state simulator, and they pass again with seeds 2
-and 3 from all-ones and random register starts (``+verilator+rand+reset+1``
-and ``+2``). ``tb/run_bench.sh`` builds the bench
+The twelve runs take 6.3 s together, measured four at a time on a shared
+machine. On the current RTL all twelve pass in
+Verilator, and they pass again with seeds 2 and 3 from all-ones and random
+register starts (``+verilator+rand+reset+1`` and ``+2``). The four-state
+simulator was last run before the ``keys`` case, the scan check, the
+BIST_STATUS reload and the short core reset were added. ``tb/run_bench.sh`` builds the bench
 and runs them the way the sign-off bench check does, and
 ``tb/run_bench.sh four-state`` runs them in the four-state simulator.
 ``+seed=N`` changes the random ready and gap patterns, ``+ready=P`` and
@@ -208,4 +223,8 @@ running.
    handover     waiting for ``CFG_VALID``, and the fabric is reset 0.05 to 3.9 ns
                 after the ``CFG_VALID`` write. The swath must run on the written
                 edges, at once or after ``CFG_VALID`` is set again.
+   core, short  ``rst_core_n`` is low across one rising edge of ``clk_core`` alone,
+                with the input idle and open. ``in_ready`` must stay low from the
+                fall of the pin until the heaps are cleared, and ``fence`` must then
+                pass.
    ============ =====================================================================

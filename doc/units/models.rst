@@ -137,6 +137,9 @@ their sizes.
    stale      54     370     300 pieces on strip 1, then 64 pieces after a core reset
    heap       314    300     key sequences from the design review (R1) and from the heap
                              pipeline model's counterexamples
+   keys       3,229  4,234   3 bands of 300 to 480 pieces a strip with y_bottom over the whole
+                             coordinate range, edges with low bits set, slanted sides and
+                             corners within a few units of an edge
    ========== ====== ======= ===================================================================
 
 The reset and stale cases are also written as ``part2/``, which holds the
