@@ -9,6 +9,7 @@ BUILD         := build
 
 include tools/tools.mk
 include flow/lane.mk
+include tools/equiv.mk
 include flow/top.mk
 
 .PHONY: all FORCE

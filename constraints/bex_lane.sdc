@@ -63,6 +63,10 @@ switch $lane_mode {
   flow {
     # layout, test mode off: its reset bypass runs only at the scan clock
     set_case_analysis 0 [get_ports scan_test_mode]
+    # layout, scan enable switches only at the 5 ns scan clock, so its
+    # paths get seven core periods for setup and keep their hold check
+    set_multicycle_path -setup 7 -from [get_ports scan_en]
+    set_multicycle_path -hold  6 -from [get_ports scan_en]
   }
   func - synth {
     # functional use, test mode off

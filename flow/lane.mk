@@ -20,6 +20,15 @@ LANE_PLACED    := $(LANE)/place/$(LANE_TOP).odb
 LANE_PLACED_DEF:= $(LANE)/place/$(LANE_TOP).def
 LANE_VIEW_LEF  := $(LANE)/views/$(LANE_TOP).lef
 LANE_PICTURE   := $(LANE)/place/$(LANE_TOP).png
+LANE_CTS       := $(LANE)/cts/$(LANE_TOP).odb
+LANE_GROUTE    := $(LANE)/groute/$(LANE_TOP).odb
+LANE_ROUTED    := $(LANE)/route/$(LANE_TOP).odb
+LANE_ECO       := $(LANE)/eco/$(LANE_TOP).odb
+LANE_FINAL     := $(LANE)/final/$(LANE_TOP).odb
+LANE_FINAL_DEF := $(LANE)/final/$(LANE_TOP).def
+LANE_FINAL_NETLIST := $(LANE)/final/$(LANE_TOP).v
+LANE_GDS       := $(LANE)/final/$(LANE_TOP).gds
+LANE_ROUTED_PICTURE := $(LANE)/$(LANE_TOP).png
 
 # Inputs of every layout session
 export LAYOUT_LEFS      = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(LANE_MACRO_LEF)
@@ -40,18 +49,26 @@ content_stamp = mkdir -p $(dir $(1)) && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 LANE_COMMON_TCL := $(sort $(wildcard flow/common/*.tcl)) flow/lane/config.tcl
+LANE_CLOSING_TCL := flow/lane/config.tcl flow/lane/route_config.tcl flow/lane/session.tcl
 
 # ======================================================================
 # Stages
 # ======================================================================
-.PHONY: lane lane-synth lane-counts lane-floorplan lane-place lane-timing lane-views lane-picture lane-check lane-early
+.PHONY: lane lane-synth lane-counts lane-floorplan lane-place lane-timing lane-views lane-picture lane-check lane-early \
+        lane-cts lane-groute lane-route lane-eco lane-final lane-gds lane-slack
 
-lane: lane-place lane-timing lane-views lane-check
+lane: lane-place lane-timing lane-check lane-final lane-gds lane-views lane-picture
 lane-synth: $(LANE_NETLIST)
 lane-floorplan: $(LANE_FLOORPLAN)
 lane-place: $(LANE_PLACED)
 lane-views: $(LANE_VIEW_LEF)
-lane-picture: $(LANE_PICTURE)
+lane-picture: $(LANE_PICTURE) $(LANE_ROUTED_PICTURE)
+lane-cts: $(LANE_CTS)
+lane-groute: $(LANE_GROUTE)
+lane-route: $(LANE_ROUTED)
+lane-eco: $(LANE_ECO)
+lane-final: $(LANE_FINAL)
+lane-gds: $(LANE_GDS)
 
 $(LANE)/stamps/synth: FORCE
 	@$(call content_stamp,$@,$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_GOAL) $(SYNTH_DONT_USE))
@@ -88,18 +105,91 @@ lane-timing: $(foreach mode,$(LANE_MODES),$(LANE)/place/timing_$(mode).txt)
 $(LANE)/place/timing_%.txt: $(LANE_PLACED) flow/lane/report.tcl
 	REPORT_MODE=$* $(call pnr_stage,flow/lane/report.tcl,$(LANE)/place/timing_$*.log)
 
-# Abstract and timing views of the latest stage, one corner a session
-LANE_VIEW_STAGE ?= place
+# The same behind the tree and after routing, setup at SS and hold at FF
+LANE_REPORT_STAGES := cts groute eco
+
+.PHONY: lane-reports
+lane-reports: $(foreach stage,$(LANE_REPORT_STAGES),$(foreach mode,$(LANE_MODES),$(LANE)/$(stage)/timing_$(mode).txt))
+
+define stage_timing
+$(LANE)/$(1)/timing_%.txt: $(LANE)/$(1)/$(LANE_TOP).odb flow/lane/report.tcl
+	REPORT_STAGE=$(1) REPORT_MODE=$$* $$(call pnr_stage,flow/lane/report.tcl,$(LANE)/$(1)/timing_$$*.log)
+endef
+$(foreach stage,$(LANE_REPORT_STAGES),$(eval $(call stage_timing,$(stage))))
+
+# Clock tree, global route and detailed route, each from the last
+$(LANE)/stamps/cts: $(LANE_PLACED) FORCE
+	@$(call content_stamp,$@,$(LANE_PLACED) $(LANE_SDC) $(LANE_CLOSING_TCL) flow/common/scan.tcl flow/lane/cts.tcl,$(LAYOUT_LIBS_SS) $(LAYOUT_LIBS_FF))
+
+$(LANE_CTS): $(LANE)/stamps/cts
+	mkdir -p $(@D)
+	$(call pnr_stage,flow/lane/cts.tcl,$(@D)/cts.log)
+
+$(LANE)/stamps/groute: $(LANE_CTS) FORCE
+	@$(call content_stamp,$@,$(LANE_CTS) $(LANE_SDC) $(LANE_CLOSING_TCL) flow/lane/global_route.tcl,$(LAYOUT_LIBS_SS) $(LAYOUT_LIBS_FF))
+
+$(LANE_GROUTE): $(LANE)/stamps/groute
+	mkdir -p $(@D)
+	$(call pnr_stage,flow/lane/global_route.tcl,$(@D)/global_route.log)
+
+# Detailed routing starts only from a global route without overflow.
+$(LANE)/stamps/route: $(LANE_GROUTE) FORCE
+	@$(call content_stamp,$@,$(LANE_GROUTE) $(LANE_SDC) $(LANE_CLOSING_TCL) flow/lane/routing.tcl flow/lane/route.tcl,$(LAYOUT_LIBS_SS) $(LAYOUT_LIBS_FF))
+
+$(LANE_ROUTED): $(LANE)/stamps/route
+	mkdir -p $(@D)
+	python3 scripts/route_overflow.py $(LANE)/groute/global_route.log
+	$(call pnr_stage,flow/lane/route.tcl,$(@D)/route.log)
+
+# Timing is repaired again on the extracted wires, and the changes routed,
+# in three rounds: hold buffers on the routed inputs cost setup, which the
+# later rounds take back.
+define eco_round
+$(LANE)/stamps/$(2): $(LANE)/$(1)/$(LANE_TOP).odb FORCE
+	@$$(call content_stamp,$$@,$(LANE)/$(1)/$(LANE_TOP).odb $(LANE_SDC) $(LANE_CLOSING_TCL) flow/lane/routing.tcl flow/lane/eco.tcl,$(LAYOUT_LIBS_SS) $(LAYOUT_LIBS_FF))
+
+$(LANE)/$(2)/$(LANE_TOP).odb: $(LANE)/stamps/$(2)
+	mkdir -p $$(@D)
+	ECO_FROM=$(1) ECO_TO=$(2) $$(call pnr_stage,flow/lane/eco.tcl,$$(@D)/eco.log)
+endef
+$(eval $(call eco_round,route,eco1))
+$(eval $(call eco_round,eco1,eco2))
+$(eval $(call eco_round,eco2,eco))
+
+$(LANE_FINAL): $(LANE_ECO) flow/lane/final.tcl
+	mkdir -p $(@D)
+	$(call pnr_stage,flow/lane/final.tcl,$(@D)/final.log)
+
+$(LANE_FINAL_DEF) $(LANE_FINAL_NETLIST): $(LANE_FINAL)
+
+# Stream: kit cells from their GDS, the macros as black boxes, because
+# the kit ships no layout for them.
+LANE_PYTHON   := $(or $(PYTHON_EXE),python3)
+empty         :=
+space         := $(empty) $(empty)
+LANE_CELL_GDS := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(LANE_GDS): $(LANE_FINAL) flow/lane/gds.py
+	$(PINNED) $(LANE_PYTHON) flow/lane/gds.py --def $(LANE_FINAL_DEF) --top $(LANE_TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(LAYOUT_LEFS) --gds $(LANE_CELL_GDS) \
+	  --abstract '$(subst $(space),|,$(LANE_MACROS))' --out $@ > $(@D)/gds.log 2>&1
+
+# Abstract and timing views of the routed lane, one corner a session
+LANE_VIEW_STAGE ?= final
 LANE_VIEW_LIBS  := $(foreach corner,SS TT FF,$(LANE)/views/$(LANE_TOP)_$(corner).lib)
 
 $(LANE_VIEW_LEF): $(LANE_VIEW_LIBS)
 
-$(LANE)/views/$(LANE_TOP)_%.lib: $(LANE_PLACED) flow/lane/views.tcl
+$(LANE)/views/$(LANE_TOP)_%.lib: $(LANE)/$(LANE_VIEW_STAGE)/$(LANE_TOP).odb flow/lane/views.tcl
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_STAGE=$(LANE_VIEW_STAGE) $(call pnr_stage,flow/lane/views.tcl,$(@D)/views_$*.log)
 
 $(LANE_PICTURE): $(LANE_PLACED) flow/lane/picture.tcl
 	LANE_DEF=$(LANE_PLACED_DEF) LANE_PICTURE=$@ $(call picture,flow/lane/picture.tcl,$(LANE)/place/picture.log)
+
+$(LANE_ROUTED_PICTURE): $(LANE_FINAL) flow/lane/picture.tcl
+	LANE_DEF=$(LANE_FINAL_DEF) LANE_PICTURE=$@ LANE_PICTURE_SCALE=0.5 LANE_PICTURE_ROUTED=1 \
+	  $(call picture,flow/lane/picture.tcl,$(LANE)/final/picture.log)
 
 # ======================================================================
 # Checks
@@ -110,3 +200,7 @@ lane-check: $(LANE_PLACED)
 
 lane-early: $(LANE_PLACED)
 	$(call signoff_early,signoff/bex_lane.toml,$(LANE_PLACED_DEF))
+
+# Slack and electrical rules of the routed lane, between layouts
+lane-slack: $(LANE_FINAL) $(LANE_GDS)
+	$(PINNED) $(SIGNOFF) run signoff/bex_lane.toml --only slack,electrical -j $(SIGNOFF_J) --out $(LANE)/so-slack

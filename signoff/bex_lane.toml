@@ -137,6 +137,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops are swapped in and stitched by location in the layout"
 
+[[retimed]]
+registers = ["u_sorter.g_heap*.g_present.u_heap.*"]
+reason    = "synthesis restructures the heap's level pipeline (insert_depth of levels 4 to 6, insert_go and pop_go of level 8), so the register comparison finds no partners there; eqcheck proves the final netlist equal to the RTL"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_test_mode"]
+reason = "the lane's reset register is a scan flop, so test mode has no use inside the lane; the port stays for the top's wiring"
+
 [[allow]]
 what   = "latch"
 names  = ["g_chain*u_lockup*"]

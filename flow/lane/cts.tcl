@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------
+# cts.tcl                   Lane clock tree and its timing repair
+# ----------------------------------------------------------------------
+
+source flow/common/scan.tcl
+source flow/lane/config.tcl
+source flow/lane/route_config.tcl
+source flow/lane/session.tcl
+
+set stage $::env(LANE_OUT)/cts
+file mkdir $stage
+
+read_lane_corners {SS FF}
+read_db $::env(LANE_OUT)/place/bex_lane.odb
+read_sdc $::env(LANE_SDC)
+source $::env(KIT_RC_TCL)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_min_layer-$max_routing_layer
+
+# The tree runs on M5 and above, not at the platform's mean clock wire.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# ======================================================================
+# Macro clock pins
+# ======================================================================
+# The tree builder would put the macros on a tree of their own, clocked
+# well ahead of the registers around them. Their clock pins leave the
+# net for the build and join the register tree's nearest leaf after it.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "clock: [llength $macro_clocks] macro clock pins held out of the tree"
+
+# ======================================================================
+# Tree
+# ======================================================================
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span \
+  -max_skew $clock_max_skew
+
+# A leaf serves a macro if it reaches the clock port through buffers and
+# inverters alone, not through a clock gate.
+proc ungated_leaf {net} {
+  set block [ord::get_db_block]
+  while {1} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} { return 0 }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq ""} { return 0 }
+    set net $input
+  }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+  if {[ungated_leaf $net]} {
+    set driver [[net_driver $net] getInst]
+    dict set leaves [$net getName] [list $net [inst_centre $driver]]
+  }
+}
+
+# Each macro clock pin joins the leaf whose buffer stands nearest to it.
+foreach entry $macro_clocks {
+  lassign $entry iterm original
+  lassign [$iterm getAvgXY] found x0 y0
+  set best ""
+  set best_distance 1e18
+  dict for {name leaf} $leaves {
+    lassign $leaf net centre
+    lassign $centre x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "clock: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# ======================================================================
+# Timing repair
+# ======================================================================
+# The constraints are read again with the tree built, so that the port
+# budgets count from the registers' mean clock.
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+detailed_placement
+check_placement -verbose
+
+# ======================================================================
+# Save
+# ======================================================================
+write_db  $stage/bex_lane.odb
+write_def $stage/bex_lane.def
+
+# ======================================================================
+# Reports
+# ======================================================================
+estimate_parasitics -placement
+report_clock_skew -digits 1
+lane_figures cts $stage/figures.txt
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {slew cap fanout} -digits 1 > $stage/setup_paths.txt
+report_checks -path_delay min -corner FF -group_path_count 5 -fields {slew cap fanout} -digits 1 > $stage/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/electrical.txt
+
