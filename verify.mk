@@ -50,8 +50,17 @@ function: bench-lane bench-top
 # ======================================================================
 # Both levels at full size as far as the flow goes, each held to its
 # constraints (early sign-off), its floorplan and scan targets, and the
-# lane's last netlist proved equal to its RTL.
-ci: rtl-lint cases function lane lane-check lane-early top top-early
+# lane's last netlist proved equal to its RTL. The bench and mutants run
+# beside the layout, which keeps to its own pinned cores.
+.PHONY: ci-function ci-layout
+ci:
+	$(MAKE) -j2 -k ci-function ci-layout
+
+ci-function:
+	$(MAKE) -j1 rtl-lint cases function
+
+ci-layout:
+	$(MAKE) -j1 lane lane-equiv lane-early top top-early
 
 # ======================================================================
 # Sign-off, outside CI
