@@ -39,6 +39,10 @@ set core_period   $core
 set fabric_period $fabric
 set tck_period    20000
 
+# The scan clock of shift and capture, which also bounds the scan pins in
+# the other modes
+set scan_period [lindex $mode_table [expr {[lsearch -exact $mode_table shift] + 1}]]
+
 # ======================================================================
 # Clocks
 # ======================================================================
@@ -154,14 +158,34 @@ if {$scan_timed} {
     set_output_delay -clock clk_core -min 0.0        $scan_outs
 } else {
     # Scan enable is held low, so scan_in reaches only deselected scan
-    # inputs. It is bounded to one core period, with no hold requirement.
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports {scan_in[*]}]
-    set_false_path -hold -from [get_ports {scan_in[*]}]
+    # inputs. It is bounded by the half scan period that shift gives it,
+    # with no hold requirement. The flow mode keeps the hold of shift,
+    # counted from the pin, so that the layout repairs the chains' first
+    # hops; at the fast corner that takes more delay than a core period
+    # leaves at the slow one.
+    set_max_delay -ignore_clock_latency [expr {$scan_period / 2.0}] -from [get_ports {scan_in[*]}]
+    if {$mode eq "flow"} {
+        set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
+    } else {
+        set_false_path -hold -from [get_ports {scan_in[*]}]
+    }
 
     # Each scan_out follows a functional register that no one outside
     # samples in this mode. It is bounded to one core period as well.
     set_max_delay -ignore_clock_latency $core_period -to $scan_outs
     set_false_path -hold -to $scan_outs
+
+    # A chain crosses each lane port through a lockup latch that opens on
+    # the falling edge, and the lane's own constraints give its chain ports
+    # half a period, which holds at the scan clock alone. With scan_en held
+    # low these crossings reach only deselected scan inputs. The way into a
+    # lane is bounded to one core period. The way out, from the lane's own
+    # latch to a tail that may stand 300 um away, has no setup requirement
+    # here, and shift mode times it. Hold stays timed both ways.
+    set lane_chain_inputs  [get_pins u_lane*/scan_in*]
+    set lane_chain_outputs [get_pins u_lane*/scan_out*]
+    set_max_delay -ignore_clock_latency $core_period -to $lane_chain_inputs
+    set_false_path -setup -through $lane_chain_outputs
 }
 
 # ======================================================================
@@ -207,18 +231,23 @@ set_false_path -hold -from [get_ports trst_n]
 # handshakes, and the TAP's BIST start and done through two-flop
 # synchronizers. Each crossing must arrive within the faster clock's period
 # and has no hold requirement between unrelated clocks.
-proc bound_crossing {from to} {
+proc bound_crossing {from to {hold false}} {
     # Bounded by the faster clock, with no hold check between them
     set bound [expr {min([get_property [get_clocks $from] period], [get_property [get_clocks $to] period])}]
     set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]
-    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    if {$hold eq "false"} {
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
 }
 
 # In shift and capture both system clocks come from the tester at one
 # frequency and phase, so paths between them are timed as synchronous.
+# The flow mode keeps their hold for the same reason, so that the layout
+# repairs it.
 if {$mode ni {shift capture}} {
-    bound_crossing clk_fabric clk_core
-    bound_crossing clk_core   clk_fabric
+    set crossing_hold [expr {$mode eq "flow" ? "timed" : "false"}]
+    bound_crossing clk_fabric clk_core $crossing_hold
+    bound_crossing clk_core   clk_fabric $crossing_hold
 }
 bound_crossing tck      clk_core
 bound_crossing clk_core tck

@@ -14,6 +14,7 @@ TOP_RTL    ?= rtl/bex_pkg.sv $(filter-out rtl/bex_pkg.sv,$(sort $(wildcard rtl/*
 TOP_LANE_VIEWS ?= $(TOP)/lane_views
 TOP_LANE_LEF   ?= $(TOP_LANE_VIEWS)/bex_lane.lef
 TOP_LANE_LIB   ?= $(TOP_LANE_VIEWS)/bex_lane_SS.lib
+TOP_LANE_CHAINS ?= $(TOP_LANE_VIEWS)/scan_chains.txt
 TOP_MACRO_LIB = $(KIT_LIB_DIR)/fakeram7_256x256.lib $(TOP_LANE_LIB)
 
 TOP_NETLIST   := $(TOP)/synth/$(TOP_NAME).v
@@ -21,6 +22,11 @@ TOP_FLOORPLAN := $(TOP)/floorplan/2_floorplan.odb
 TOP_PLACED    := $(TOP)/place/3_place.odb
 TOP_PLACED_DEF:= $(TOP)/place/3_place.def
 TOP_ROUTED_GR := $(TOP)/route/4_global_route.odb
+TOP_CTS       := $(TOP)/cts/4_cts.odb
+TOP_FINAL     := $(TOP)/final/6_final.odb
+TOP_FINAL_DEF := $(TOP)/final/6_final.def
+TOP_GDS       := $(TOP)/final/6_final.gds
+TOP_FINAL_PNG := $(TOP)/final/$(TOP_NAME).png
 TOP_PICTURE   := $(TOP)/place/$(TOP_NAME).png
 TOP_NORTH_PINS:= flow/top/north_pins.txt
 TOP_CONFIG    := signoff/bex_top.toml
@@ -35,7 +41,7 @@ top-%: THREADS := $(TOP_THREADS)
 
 # Inputs of every top layout session
 top_layout_env = TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_DONT_USE="$(TOP_DONT_USE)" \
-                 LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB) \
+                 LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB) LANE_CHAINS=$(TOP_LANE_CHAINS) \
                  NUM_THREADS=$(TOP_THREADS) TOP_RESULTS=$(1)
 
 TOP_LAYOUT_TCL := flow/top/setup.tcl flow/top/config.tcl
@@ -43,24 +49,49 @@ TOP_LAYOUT_TCL := flow/top/setup.tcl flow/top/config.tcl
 # ======================================================================
 # Stages
 # ======================================================================
-.PHONY: top-lane-views top top-synth top-floorplan top-place top-report top-route-check top-picture top-early top-pins top-bumps
+.PHONY: top-lane-views top-lane-stage-views top top-synth top-floorplan top-place top-report top-route-check top-picture top-early top-pins top-bumps \
+        top-cts top-route top-gds top-final-picture top-check top-signoff-slack top-signoff-layout top-signoff
 
-top: top-place top-picture
+top: top-route top-gds top-final-picture top-check
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACED)
 top-route-check: $(TOP_ROUTED_GR)
 top-picture: $(TOP_PICTURE)
+top-cts: $(TOP_CTS)
+top-route: $(TOP_FINAL)
+top-gds: $(TOP_GDS)
+top-final-picture: $(TOP_FINAL_PNG)
 
 TOP_LANE_FILES := bex_lane.lef bex_lane_SS.lib bex_lane_TT.lib bex_lane_FF.lib
 
 top-lane-views:
 	mkdir -p $(TOP_LANE_VIEWS)
 	cp $(addprefix $(LANE)/views/,$(TOP_LANE_FILES)) $(TOP_LANE_VIEWS)/
+	cp $(LANE)/place/scan_chains.txt $(TOP_LANE_CHAINS)
 
 $(addprefix $(TOP_LANE_VIEWS)/,$(TOP_LANE_FILES)):
 	mkdir -p $(@D)
 	cp $(LANE)/views/$(@F) $@
+
+$(TOP_LANE_CHAINS):
+	mkdir -p $(@D)
+	cp $(LANE)/place/scan_chains.txt $@
+
+# Until the lane back end writes views of its latest stage, the top can
+# take views made by the lane's own view script from a copy of that
+# stage's database (cts or final), one corner a session.
+TOP_LANE_COPY  ?= $(TOP)/lane_copy
+TOP_LANE_STAGE ?= final
+top-lane-stage-views:
+	mkdir -p $(TOP_LANE_COPY)/$(TOP_LANE_STAGE) $(TOP_LANE_VIEWS)
+	cp $(LANE)/$(TOP_LANE_STAGE)/bex_lane.odb $(TOP_LANE_COPY)/$(TOP_LANE_STAGE)/
+	for corner in SS TT FF; do \
+	  LANE_OUT=$(TOP_LANE_COPY) VIEW_CORNER=$$corner VIEW_STAGE=$(TOP_LANE_STAGE) \
+	    $(call pnr_stage,flow/lane/views.tcl,$(TOP_LANE_COPY)/views_$$corner.log); \
+	done
+	cp $(addprefix $(TOP_LANE_COPY)/views/,$(TOP_LANE_FILES)) $(TOP_LANE_VIEWS)/
+	cp $(LANE)/place/scan_chains.txt $(TOP_LANE_CHAINS)
 
 # The pin order is generated, and committed with its generator
 top-pins: scripts/north_pin_order.py
@@ -85,8 +116,9 @@ $(TOP_FLOORPLAN): $(TOP)/stamps/floorplan
 	mkdir -p $(@D)
 	$(call top_layout_env,$(@D)) $(call pnr_stage,flow/top/floorplan.tcl,$(@D)/floorplan.log)
 
-$(TOP)/stamps/place: $(TOP_FLOORPLAN) FORCE
-	@$(call content_stamp,$@,$(TOP_FLOORPLAN) $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/place.tcl,)
+$(TOP)/stamps/place: $(TOP_FLOORPLAN) $(TOP_LANE_CHAINS) FORCE
+	@$(call content_stamp,$@,$(TOP_FLOORPLAN) $(TOP_SDC) $(TOP_LAYOUT_TCL) $(TOP_LANE_CHAINS) \
+	  flow/top/place.tcl flow/top/scan.tcl flow/top/scan_plan.py flow/common/scan.tcl,)
 
 $(TOP_PLACED): $(TOP)/stamps/place
 	mkdir -p $(@D)
@@ -100,6 +132,37 @@ top-report: $(TOP_PLACED) flow/top/report.tcl
 	  SDC_MODE=$$mode $(call top_layout_env,$(TOP)/place) TOP_PLACED=$(TOP_PLACED) \
 	    $(call pnr_stage,flow/top/report.tcl,$(TOP)/place/report_$$mode.log); \
 	done
+
+# Clock trees and repair, then routing, at the slow and fast corners
+$(TOP)/stamps/cts: $(TOP_PLACED) FORCE
+	@$(call content_stamp,$@,$(TOP_PLACED) $(TOP_SDC) $(TOP_LAYOUT_TCL) $(TOP_LANE_VIEWS)/bex_lane_FF.lib flow/top/cts.tcl,)
+
+$(TOP_CTS): $(TOP)/stamps/cts
+	mkdir -p $(@D)
+	CORNERS="SS FF" $(call top_layout_env,$(@D)) TOP_PLACED=$(TOP_PLACED) \
+	  $(call pnr_stage,flow/top/cts.tcl,$(@D)/cts.log)
+
+$(TOP)/stamps/route: $(TOP_CTS) FORCE
+	@$(call content_stamp,$@,$(TOP_CTS) $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/route.tcl,)
+
+$(TOP_FINAL): $(TOP)/stamps/route
+	mkdir -p $(@D)
+	CORNERS="SS FF" $(call top_layout_env,$(@D)) TOP_CTS=$(TOP_CTS) \
+	  $(call pnr_stage,flow/top/route.tcl,$(@D)/route.log)
+
+# The lanes' layout comes from their own GDS, once the lane back end has
+# written it; until then the merge stops with the missing file. KLayout
+# takes relative paths from the DEF's folder, so all are given whole.
+TOP_LANE_GDS ?= $(LANE)/final/bex_lane.gds
+TOP_KLAYOUT  ?= klayout -zz
+$(TOP_GDS): $(TOP_FINAL) flow/top/gds.py
+	$(PINNED) $(TOP_KLAYOUT) -rd def=$(abspath $(TOP_FINAL_DEF)) -rd out=$(abspath $@) \
+	  -rd lane_lef=$(abspath $(TOP_LANE_LEF)) -rd lane_gds=$(abspath $(TOP_LANE_GDS)) \
+	  -r flow/top/gds.py > $(TOP)/final/gds.log 2>&1
+
+$(TOP_FINAL_PNG): $(TOP_FINAL) flow/top/image.tcl
+	LANE_LEF=$(TOP_LANE_LEF) IMAGE_DEF=$(TOP_FINAL_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=1200 IMAGE_WIRES=1 \
+	  $(call picture,flow/top/image.tcl,$(TOP)/final/picture.log)
 
 $(TOP_ROUTED_GR): $(TOP_PLACED) flow/top/route_check.tcl
 	mkdir -p $(@D)
@@ -116,6 +179,27 @@ $(TOP_PICTURE): $(TOP_PLACED) flow/top/image.tcl
 # Bump feed points follow the M9 straps of the placed grid
 top-bumps: $(TOP_PLACED)
 	python3 scripts/bump_sources.py $(TOP_PLACED_DEF) $(TOP_CONFIG)
+
+# Placed top against the floorplan and scan targets
+top-check: $(TOP_PLACED)
+	python3 scripts/check_top_floorplan.py --def $(TOP_PLACED_DEF) --config flow/top/config.tcl \
+	  --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_LEF_DIR)/fakeram7_256x256.lef $(TOP_LANE_LEF) \
+	  --north-pins $(TOP_NORTH_PINS) --chains $(TOP)/place/scan_chains.txt \
+	  --report $(TOP)/place/check_floorplan.txt
+
+# Sign-off of the routed top: slack and electrical, or the layout checks,
+# between layouts, and all checks at the end, one whole run on the
+# machine at a time
+top-signoff-slack: $(TOP_FINAL)
+	$(PINNED) $(SIGNOFF) run $(TOP_CONFIG) -j $(TOP_THREADS) --only slack,electrical \
+	  -D lane_views=$(TOP_LANE_VIEWS) --out $(TOP)/so-slack
+
+top-signoff-layout: $(TOP_FINAL)
+	$(PINNED) $(SIGNOFF) run $(TOP_CONFIG) -j $(TOP_THREADS) --only placement,macros,grid,routing,antenna \
+	  -D lane_views=$(TOP_LANE_VIEWS) --out $(TOP)/so-layout
+
+top-signoff: $(TOP_FINAL) $(TOP_GDS)
+	$(PINNED) $(SIGNOFF) run $(TOP_CONFIG) -j $(TOP_THREADS) -D lane_views=$(TOP_LANE_VIEWS) --out $(TOP)/so-full
 
 top-early: $(TOP_PLACED)
 	$(call signoff_early,$(TOP_CONFIG),$(TOP_PLACED_DEF)) -D lane_views=$(TOP_LANE_VIEWS) --out $(TOP)/early

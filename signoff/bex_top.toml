@@ -95,9 +95,67 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 # ======================================================================
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches where a chain crosses a lane port or changes clock, transparent while the launching clock is low"
+
+# ======================================================================
+# Unused inputs
+# ======================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave takes every burst as single transfers and ignores protection, as the interface specification states; htrans[1] alone tells a transfer from an idle or busy cycle"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+    "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "no register of the slave is wider than 20 bits, so the upper write data bits are never stored"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "in_data[136]", "in_data[137]", "in_data[138]", "in_data[139]", "in_data[140]", "in_data[141]",
+    "in_data[142]", "in_data[143]", "in_data[144]", "in_data[145]", "in_data[146]", "in_data[147]",
+    "in_data[148]", "in_data[149]", "in_data[150]", "in_data[151]", "in_data[152]", "in_data[153]",
+    "in_data[154]", "in_data[155]", "in_data[156]", "in_data[157]", "in_data[158]", "in_data[159]",
+    "in_data[160]", "in_data[161]", "in_data[162]", "in_data[163]", "in_data[164]", "in_data[165]",
+    "in_data[166]", "in_data[167]", "in_data[168]", "in_data[169]", "in_data[170]", "in_data[171]",
+    "in_data[172]", "in_data[173]", "in_data[174]", "in_data[175]", "in_data[176]", "in_data[177]",
+    "in_data[178]", "in_data[179]", "in_data[180]", "in_data[181]", "in_data[182]", "in_data[183]",
+    "in_data[184]", "in_data[185]", "in_data[186]", "in_data[187]", "in_data[188]", "in_data[189]",
+    "in_data[190]", "in_data[191]", "in_data[192]", "in_data[193]", "in_data[194]", "in_data[195]",
+    "in_data[196]", "in_data[197]", "in_data[198]", "in_data[199]", "in_data[200]", "in_data[201]",
+    "in_data[202]", "in_data[203]", "in_data[204]", "in_data[205]", "in_data[206]", "in_data[207]",
+    "in_data[208]", "in_data[209]", "in_data[210]", "in_data[211]", "in_data[212]", "in_data[213]",
+    "in_data[214]", "in_data[215]", "in_data[216]", "in_data[217]", "in_data[218]", "in_data[219]",
+    "in_data[220]", "in_data[221]", "in_data[222]", "in_data[223]", "in_data[224]", "in_data[225]",
+    "in_data[226]", "in_data[227]", "in_data[228]", "in_data[229]", "in_data[230]", "in_data[231]",
+    "in_data[232]", "in_data[233]", "in_data[234]", "in_data[235]", "in_data[236]", "in_data[237]",
+    "in_data[238]", "in_data[239]", "in_data[240]", "in_data[241]", "in_data[242]", "in_data[243]",
+    "in_data[244]", "in_data[245]", "in_data[246]", "in_data[247]", "in_data[248]", "in_data[249]",
+    "in_data[250]", "in_data[251]",
+]
+reason = "input word bits 251 to 136 are ignored, as the interface specification, section 4, states"
+
+# ======================================================================
+# Constant outputs
+# ======================================================================
+[[allow]]
+what   = "constant_output"
+names  = [
+    "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[26]",
+    "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]",
+]
+reason = "read data bits above the 20-bit registers, zero in every register and in the identification word"
 
 # ======================================================================
 # Crossings
@@ -118,6 +176,37 @@ reason = "in test mode the synchronizer is bypassed, so scan controls the reset 
 scheme = "other"
 from   = ["trst_n"]
 reason = "IEEE 1149.1 clears the TAP controller, instruction and mode registers directly, whether TCK runs or not"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["lanes_ready", "u_ahb_regs.cfg_request", "u_ahb_regs.status_acknowledge", "u_dealer.cfg_acknowledge",
+          "u_status_snap.status_request", "u_tap.bist_run", "u_mbist_ctrl.done"]
+reason = "handshake requests and acknowledges, core status in reset, BIST start and done, each through a two-flop bex_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.edges"]
+to     = ["u_dealer.edge_shadow"]
+reason = "strip edges, held while CFG_VALID is set and taken into the core's shadow registers under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_snap.status_counts"]
+to     = ["u_ahb_regs.counts", "u_ahb_regs.irq_status"]
+reason = "overflow counts, held in the core's snapshot and taken into the fabric registers under the synchronized request and acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_in_buffer.u_bank_even.u_collar.bist_fail", "u_in_buffer.u_bank_odd.u_collar.bist_fail", "u_lane*.bist_fail"]
+to     = ["u_tap.dr_shift"]
+reason = "sticky fail bits, static once the BIST run is done, when BIST_STATUS shifts them out on TCK"
+
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_ahb_regs.edges", "u_ahb_regs.counts", "u_ahb_regs.irq"]
+to     = ["scan_out"]
+reason = "fabric registers at the ends of chains drive scan_out, which the tester samples in shift alone"
 
 # ======================================================================
 # Power

@@ -29,6 +29,7 @@ set min_routing_layer   M2
 set max_routing_layer   M7
 set pin_layer_vertical  M5
 set supply_pin_layer    M9
+set route_adjustment    0.05
 
 # ======================================================================
 # Pins
@@ -42,6 +43,7 @@ set north_pin_order     flow/top/north_pins.txt
 # ======================================================================
 set tap_distance        25.0
 set place_density       0.60
+set max_fanout          24
 
 # ======================================================================
 # Scan

@@ -46,10 +46,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # ======================================================================
 # Lanes
 # ======================================================================
-# Four copies in R0, 135 um apart, leaving 10 um channels between them
+# Four copies in R0, 135 um apart, leaving 10 um channels between them.
+# Each is let onto the nearest place that puts its pins on the routing
+# tracks; 135 um is not a whole number of M5 tracks.
 for {set lane 0} {$lane < 4} {incr lane} {
     place_macro -macro_name u_lane$lane -orientation R0 \
-        -location [list [expr {$lane_x0 + $lane * $lane_pitch}] $lane_y] -exact
+        -location [list [expr {$lane_x0 + $lane * $lane_pitch}] $lane_y]
 }
 
 # ======================================================================
@@ -74,7 +76,7 @@ foreach name [lsort -decreasing $banks] {
     set height [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]
     set y [expr {$y - $height}]
     set y [expr {$core_margin + floor(($y - $core_margin) / $row_height) * $row_height}]
-    place_macro -macro_name $name -location [list $core_margin $y] -orientation MY -exact
+    place_macro -macro_name $name -location [list $core_margin $y] -orientation MY
     set y [expr {$y - $bank_gap}]
 }
 

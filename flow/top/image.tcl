@@ -11,9 +11,14 @@ read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $::env(LANE_LEF)
 read_def $::env(IMAGE_DEF)
 
-# Cells, macros and pins, with the supply grid and the taps hidden
+# Cells, macros and pins, with the supply grid hidden. Routed layouts
+# show their signal and clock wires too.
 set options {}
-foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
+set hidden {Nets/Power Nets/Ground}
+if {![info exists ::env(IMAGE_WIRES)]} {
+    lappend hidden Nets/Signal Nets/Clock
+}
+foreach control $hidden {
     lappend options -display_option [list $control false]
 }
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 4000}]

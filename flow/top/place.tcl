@@ -4,8 +4,17 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 read_db $::env(TOP_FLOORPLAN)
 read_top_constraints
+
+# Clock nets are estimated on M5, where the trunk and trees will run
+set_wire_rc -clock -layer M5
+
+# ======================================================================
+# Scan flops
+# ======================================================================
+top_scan_swap scan_en
 
 # ======================================================================
 # Global placement
@@ -17,8 +26,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # ======================================================================
+# Scan chains
+# ======================================================================
+# Global placement leaves some cells over the lanes, so the chains are
+# stitched from legal places. They are planned to 90% of the hop limit,
+# which leaves room for the moves of repair and legalizing.
+detailed_placement
+top_scan_stitch $scan_chains $::env(LANE_CHAINS) [expr {0.9 * $scan_max_hop}] $results $results/scan_chains.txt
+
+# ======================================================================
 # Port buffers and electrical repair
 # ======================================================================
+# The fan-out limit gives scan_en and the resets their buffer trees
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design

@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------
+# route.tcl                 Global and detailed route, fill, final views
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] config.tcl]
+read_db $::env(TOP_CTS)
+set ::clock_tree_built 1
+read_top_constraints
+exclude_untimed_lanes
+set_wire_rc -clock -layer M5
+
+set reports $results/reports
+file mkdir $reports
+
+# ======================================================================
+# Global route
+# ======================================================================
+# Signals and clocks stay on M2 to M7. M8 and M9 carry the supply alone.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# ======================================================================
+# Repair on routed parasitics
+# ======================================================================
+# Routed parasitics from sign-off's extraction differ from the global
+# route's by some picoseconds either way, so setup keeps a margin too.
+set setup_margin 15.0
+set hold_margin  5.0
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# Setup repair may take out the buffer of an input port; each port that
+# drives logic gets one back
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    if {[$term getName] in {clk_core clk_fabric tck}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    puts "route: [$term getName] buffered again"
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+        -buffer_name input_again -net_name input_again
+}
+detailed_placement
+check_placement -verbose
+
+# The repaired netlist is routed afresh, which leaves less overflow than an
+# incremental route around the changed nets
+global_route -congestion_report_file $reports/congestion_repair.rpt -verbose
+
+estimate_parasitics -global_routing
+set summary [open $reports/global_route.txt w]
+foreach view_corner $corners {
+    foreach side {max min} {
+        puts $summary [format "%s %s worst slack %.1f ps, total negative %.1f ps" $view_corner $side \
+            [worst_slack -corner $view_corner -$side] [total_negative_slack -corner $view_corner -$side]]
+    }
+}
+close $summary
+
+# ======================================================================
+# Detailed route
+# ======================================================================
+set_thread_count $::env(NUM_THREADS)
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+
+# ======================================================================
+# Fill
+# ======================================================================
+# Every row is filled, decaps first where there is room, each gap with the
+# cells of its neighbours' threshold flavour, since the implant layers must
+# run on unbroken.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ======================================================================
+# Final views
+# ======================================================================
+write_db      $results/6_final.odb
+write_def     $results/6_final.def
+write_verilog $results/6_final.v

@@ -1,0 +1,15 @@
+level,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+lane,lane-02-equiv,11d32f0,place,8.9,0.0,,,,20615
+lane,lane-01-place,d798822,place,6.3,0.0,,0,,20162
+top,top-01-place,f7529da,place,-137.0,-1917,26.8,0,,6884
+lane,lane-03-cts,11d32f0,cts,-1.0,-1.1,8.0,,,20460
+lane,lane-04-route,11d32f0,global route,2.0,0.0,7.7,0,,20497
+top,top-02-scan,0e6e300,place,0.0,0.0,33.1,,,8389
+top,top-03-cts,0e6e300,cts,0.0,0.0,6.0,,,8530
+top,top-04-route,0e6e300,route,-83.5,-2608,8.9,1,0,9151
+lane,lane-04-route,11d32f0,detailed route,6.1,0.0,3.0,0,0,20497
+lane,lane-04-route,11d32f0,repair rounds,2.0,0.0,8.5,0,0,20581
+top,top-05-signoff,0e6e300,signoff slack,-3.0,-3.0,8.5,0,0,9318
+top,top-05-signoff,0e6e300,signoff slack,0.0,0.0,8.1,0,0,9345
+lane,lane-05-signoff,11d32f0,sign-off,4.7,0.0,8.3,0,0,20581
+top,top-06-checks,0e6e300,sign-off checks,0.0,0.0,8.1,0,0,9345
