@@ -76,9 +76,10 @@ the ports in the interface specification.
        after its release two TMS bits are lost.                ``tck``.                                       (instruction load on the first ``tck``
                                                                                                               edge after ``trst_n`` rises)
 
-   R8  The heap path budget leaves out the bypass mux serious  Bypass entry compared in parallel and picked   STA of the placed and then the routed    +13.8 ps placed at SS, an estimate
-       and OCV, which leaves about 336 ps against              by a registered match, 374 ps budget with OCV, lane at SS with 5% OCV and the macro     on typical-only macro views (run
-       about 405 ps of LVT logic.                              SLVT on the path.                              views derated 10%, level 5 to 8 paths    lane-01-place). Open until routed
+   R8  The heap path budget leaves out the bypass mux serious  Bypass entry compared in parallel and picked   STA of the placed and then the routed    pass, an estimate: sign-off setup
+       and OCV, which leaves about 336 ps against              by a registered match, 374 ps budget with OCV, lane at SS with 5% OCV and the macro     +4.7 ps on the routed lane at SS
+       about 405 ps of LVT logic.                              SLVT on the path.                              views derated 10%, level 5 to 8 paths    with typical-only macro views (run
+                                                                                                                                                       lane-05-signoff)
 
    R9  With VDD and VSS alternating on one bump grid  serious  Each rail on its own 50 um grid, offset by 25  IR drop of the first routed top with     open until the top is routed
        fed at single points, the top alone drops 3.7           um, fed as points on the M9 straps. Drop split sources at the bump sites
@@ -199,10 +200,12 @@ models passed as given in the unit design notes, and every wrong variant of a
 model gave its counterexample. Layout runs are named by their run records. A
 test that has not been run is shown as not run.
 
-R8 rests on a placed lane whose macro paths are timed from typical-only views
-with a 10% derate, so its slack is an estimate and stays to be confirmed after
-routing. R9 stays open until the top is routed and its drop is analysed with
-sources at the bump sites. C4 and C5 have no fix in the design. Their limits
+R8 rests on the routed lane's sign-off slack, whose macro paths are timed
+from typical-only views with a 10% derate, so its slack is an estimate. R9
+stays open: the top is routed (run top-05-signoff), but its drop has not yet
+been analysed with sources at the bump sites. The lane's own drop, 4.91% on
+VDD against its 0.4% share (run lane-05-signoff), sits at the register files,
+which the next lane floorplan gives a grid of their own. C4 and C5 have no fix in the design. Their limits
 are stated as conditions and host rules in the interface specification,
 section 6, and the specification, section 11.2, and C5 has not been measured.
 
