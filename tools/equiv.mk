@@ -42,6 +42,6 @@ lane-equiv: $(LANE_EQUIV_NETLIST) $(LANE_NETLIST)
 	  echo "report_json: report.json"; \
 	  echo "log_file: equiv.log"; \
 	} > $(LANE_EQUIV)/job.yaml
-	cd $(realpath $(LANE_EQUIV)) && status=0 && \
+	cd "$$(realpath $(LANE_EQUIV))" && status=0 && \
 	  { /usr/bin/time -f 'wall %e s, peak %M kB' $(PINNED) $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; } && \
 	  tail -6 run.log && echo "equivalence exit $$status" && exit $$status
