@@ -444,6 +444,9 @@ There are 60 chains from ``scan_in[i]`` to ``scan_out[i]``. Scan shift runs
 with SCAN_MODE selected and ``scan_en`` high, at up to 200 MHz on both
 ``clk_core`` and ``clk_fabric``. The chains are stitched in the layout, so
 their lengths and order are given in the integration notes of each release.
+A scan shift loads every chained register, so ports and registers are
+undefined during and after it, and every domain is reset before functional
+use.
 
 12 Lane ports
 =============
