@@ -97,7 +97,7 @@ top-lane-stage-views:
 top-pins: scripts/north_pin_order.py
 	python3 scripts/north_pin_order.py -o $(TOP_NORTH_PINS)
 
-$(TOP)/stamps/synth: $(TOP_LANE_LIB) $(TOP_LANE_LEF) FORCE
+$(TOP)/stamps/synth: $(addprefix $(TOP_LANE_VIEWS)/,$(TOP_LANE_FILES)) FORCE
 	@$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_LANE_LIB),$(SYNTH_VT) $(SYNTH_DONT_USE))
 
 # The TAP and the reset synchronizers clear asynchronously, so the top
