@@ -64,6 +64,8 @@ Open (each sign-off miss stands in `signoff/pending` with its figure):
   on the final netlist.
 - Top: the whole sign-off run, its IR drop with sources at the bump sites,
   the BIST-mode reset crossing, and its views of the final routed lane.
+- The top's equivalence with its RTL, which is not in CI yet: a first job
+  found 12,752 unequal points, with its setup not yet right.
 - Scan shift and BIST simulations on the final netlists, a four-state run of
   the control outputs, flat timing across the hierarchy, and the summed drop.
 - The RTL is not frozen yet.
@@ -77,7 +79,7 @@ named in `tools/README.rst`, which also says which tool runs each step.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: RTL lint, cases, bench and mutants at both levels, both levels through routing with early sign-off, the floorplan and scan checks and the lane's equivalence |
+| `make ci` | the test command (about 30 minutes): RTL lint, cases, bench and mutants at both levels, both levels through routing with early sign-off, the floorplan and scan checks and the lane's equivalence |
 | `make lane`, `make top` | one level through its last stage |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | every level from a clean build to sign-off |
