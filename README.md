@@ -79,7 +79,7 @@ named in `tools/README.rst`, which also says which tool runs each step.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command (about 30 minutes): RTL lint, cases, bench and mutants at both levels, both levels through routing with early sign-off, the floorplan and scan checks and the lane's equivalence |
+| `make ci` | the test command (about 40 minutes from a clean clone): RTL lint, cases, bench and mutants at both levels, both levels through routing with early sign-off, the floorplan and scan checks and the lane's equivalence |
 | `make lane`, `make top` | one level through its last stage |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | every level from a clean build to sign-off |
