@@ -39,9 +39,10 @@ module bex_in_buffer
   logic              pin_valid;
   logic [REF_W-1:0]  pin_data;
 
-  // The raw reset pin and BIST mode close the input at once
+  // The raw reset pin and BIST mode close the input at once. The raw pin
+  // stays on the port, since the registers behind it are in reset anyway.
   assign in_ready = ready_q & rst_pin_n & !bist_mode;
-  assign accept   = in_valid & in_ready;
+  assign accept   = in_valid & ready_q & !bist_mode;
 
   // The handshake goes only into the pin registers. The occupancy counts
   // the pin word one cycle later, so in_valid meets no adder.

@@ -293,6 +293,8 @@ module bex_lane
   // ==================================================================
   // Strip output port
   // ==================================================================
+  logic trap_held_last;
+
   bex_skid #(
     .WIDTH (TRAP_W + 1)
   ) u_trap_port (
@@ -303,8 +305,12 @@ module bex_lane
     .in_data   ({sort_out_last, sort_out_data}),
     .out_valid (trap_valid),
     .out_ready (trap_ready),
-    .out_data  ({trap_last, trap_data})
+    .out_data  ({trap_held_last, trap_data})
   );
+
+  // The data register has no reset, so last is qualified to be known
+  // from reset on
+  assign trap_last = trap_held_last & trap_valid;
 
   // ==================================================================
   // Status port

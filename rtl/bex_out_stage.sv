@@ -22,7 +22,8 @@ module bex_out_stage
 );
 
   // The raw reset pin and BIST mode hide a waiting record, and the
-  // record stays in its register until the port is open again.
+  // record stays in its register until the port is open again. Only BIST
+  // mode holds the skid, since the raw pin finds it in reset.
   logic open;
 
   assign open = rst_pin_n & !bist_mode;
@@ -41,7 +42,7 @@ module bex_out_stage
       .in_ready  (trap_ready[k]),
       .in_data   ({trap_last[k], trap_data[k]}),
       .out_valid (held_valid),
-      .out_ready (out_ready[k] & open),
+      .out_ready (out_ready[k] & !bist_mode),
       .out_data  ({held_last, out_data[k]})
     );
 

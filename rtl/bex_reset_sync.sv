@@ -20,7 +20,19 @@ module bex_reset_sync (
     end
   end
 
-  // Scan controls reset directly in test mode
-  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+  // Scan controls reset directly in test mode. The bypass is one kit
+  // AND-OR cell, because synthesis otherwise adds a consensus term that
+  // keeps the raw pin live in functional mode.
+  logic test_mode_n;
+
+  assign test_mode_n = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage[1]),
+    .Y  (rst_out_n)
+  );
 
 endmodule
