@@ -21,3 +21,4 @@ all: lane
 # Verification, continuous integration and sign-off
 # ======================================================================
 include verify.mk
+include mk/xcheck.mk

@@ -46,6 +46,8 @@ how they are resolved, and what verification needs. They are listed below.
                                                                  band protocol and the heap pipeline, counterexamples
    `Top-level testbench <units/bench.rst>`_                      checks, the twelve runs, the throughput figure, reset
                                                                  sequences
+   `Unknown outputs after reset <units/xcheck.rst>`_             four-state runs of the top and the lane, RTL and final
+                                                                 netlists, from an all-unknown start
    ============================================================= ==========================================================
 
 The run records in ``runs/`` keep the layout and equivalence runs that

@@ -474,7 +474,7 @@ below, all on ``clk_core``.
    ``xin_open_band``        out   2      newest band this lane's sorter can take
    ``trap_valid``           out   1      strip output
    ``trap_ready``           in    1
-   ``trap_last``            out   1
+   ``trap_last``            out   1      last record of a band, low while no record waits
    ``trap_data``            out   128
    ``stat_overflow_count``  out   16     pieces dropped since reset, saturating
    ``stat_init_done``       out   1      heaps cleared after reset or BIST
