@@ -22,3 +22,4 @@ all: lane
 # ======================================================================
 include verify.mk
 include mk/xcheck.mk
+include mk/checks.mk

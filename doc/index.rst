@@ -26,6 +26,8 @@ reader needs them.
                                                                  or run, and status
    `Grazingland-BEX integration notes <integration.rst>`_        views handed over, pins, layers, clocks and resets at the
                                                                  boundary, power, scan, TAP, host rules, LVS and estimates
+   `Layout checks <checks.rst>`_                                 the project's own checks of SLVT share, hold buffers,
+                                                                 utilization, channels, pin order, summed drop and routing
    ============================================================= ==========================================================
 
 Each unit has a design note of its own, with its stages, its hazards and

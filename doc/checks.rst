@@ -1,0 +1,267 @@
+..  ---------------------------------------------------------------------
+..  checks.rst                Project layout checks and their figures
+..  ---------------------------------------------------------------------
+
+=============================
+Grazingland-BEX layout checks
+=============================
+
+1 Checks
+========
+
+The checks below hold the final layouts of both levels to the targets of the
+specification that the sign-off command does not judge. Each is a short
+Python script in ``scripts/`` that reads a final DEF, the flow's own reports
+or the sign-off command's output, and prints one line per figure, a ``FAIL``
+line per miss and a verdict. A missing or unreadable input fails the check.
+None of them builds anything, so each runs on whatever the last build left.
+
+.. table:: Layout checks
+
+   ==================== ========================= ================================================= =============================
+   Check                Script                    Limit                                             Source
+   ==================== ========================= ================================================= =============================
+   SLVT share           ``check_slvt.py``         at most 25% of cells, each level and the whole    specification, section 11.3
+                                                  block
+   hold buffer area     ``check_hold_buffers.py`` under 7% of cell area, each level and the whole   specification, section 11.3
+                                                  block
+   lane utilization     ``check_utilization.py``  63% at the start, at most 75% final               specification, section 9.1
+   channels             ``check_channels.py``     at most 12 um beside every lane                   specification, section 9.2
+   north pin order      ``check_pin_order.py``    input first from the west, then the strip         specification, section 7.1
+                                                  outputs interleaved strip by strip
+   summed static drop   ``check_ir_sum.py``       3% per rail at 1.25 times the workload, so 2.4%   specification, section 10
+                                                  at the workload's power, both levels together
+   route gate           ``check_ci_gate.py``      no router DRC violation and no negative setup or  requirements, Verification
+                                                  hold slack that ``signoff/pending`` does not list and sign-off
+   ==================== ========================= ================================================= =============================
+
+The make targets and the inputs that they read by default are listed below.
+Every input is a make variable, so a check can be pointed at another build.
+``make -k checks`` runs all but the route gate, ``make check-gate`` runs the
+gate of both levels, and the reports go to ``build/checks/``.
+
+.. table:: Make targets
+
+   ======================== ===================================================================
+   Target                   Inputs (variable, default)
+   ======================== ===================================================================
+   ``check-slvt``           ``CHECK_TOP_DEF`` (``build/top/final/6_final.def``),
+                            ``CHECK_LANE_DEF`` (``build/lane/final/bex_lane.def``)
+   ``check-hold-buffers``   the same
+   ``check-utilization``    ``CHECK_LANE_DEF``, ``CHECK_LANE_NETLIST``
+                            (``build/lane/synth/bex_lane.v``), ``flow/lane/config.tcl``
+   ``check-channels``       ``CHECK_TOP_DEF``, ``flow/top/config.tcl``
+   ``check-pin-order``      ``CHECK_TOP_DEF``
+   ``check-ir-sum``         ``CHECK_LANE_SIGNOFF`` (``build/lane/so-full``),
+                            ``CHECK_TOP_SIGNOFF`` (``build/top/so-full``)
+   ``check-gate-lane``      ``CHECK_LANE_DRC`` (``build/lane/eco/route_drc.rpt``),
+                            ``CHECK_LANE_TIMING`` (``build/lane/eco/figures.txt``),
+                            ``CHECK_PENDING`` (``signoff/pending``)
+   ``check-gate-top``       ``CHECK_TOP_DRC`` (``build/top/final/reports/route_drc.rpt``),
+                            ``CHECK_TOP_TIMING`` (``build/top/final/reports/global_route.txt``),
+                            ``CHECK_PENDING``
+   ======================== ===================================================================
+
+2 Cells
+=======
+
+A cell is a standard cell that carries logic: every component whose LEF class
+is CORE, apart from CORE SPACER (fill and decap) and CORE WELLTAP (taps).
+Macros and the placed lanes (class BLOCK) are left out. This is the count of
+the sign-off's ``placed_cells`` figure and of the lane flow's own stage
+figures. Fill must be left out because every gap is filled with the threshold
+flavour of its neighbours, and the routed lane holds 16,342 SLVT fill cells.
+A cell's flavour comes from its name (``_SL``, ``_L`` or ``_R``). The whole
+block counts the top's own cells and each lane once for each of its four
+placements.
+
+The hold repair names every buffer that it inserts ``hold`` followed by a
+number, at both levels. The setup repair, the port buffers of the lane and
+the clock tree name theirs otherwise, so the name alone picks the hold
+buffers. A hold buffer that is not a buffer cell fails the check. Areas are
+the LEF sizes, and the cell area is that of the cells counted above.
+
+3 Outline
+=========
+
+The starting utilization is taken as the specification, section 9.1, derives
+the lane outline: the synthesized netlist's cells and macros by their LEF
+sizes, before scan flops, taps and repair, over the core (the outline less
+1.08 um on every side). It must round to the 63% of the flow settings. The
+final utilization is the cells, taps and macros of the final DEF over the
+same core, as the floorplan check and the sign-off's ``utilisation_pct``
+count it, against the layout's limit of 75%.
+
+For each side of each placed lane, the channel check measures the distance
+to the nearest facing lane, macro or core edge. The channels between lanes,
+east of the last lane and south of every lane are judged. The north side of
+every lane faces the north band, and the west side of ``u_lane0`` faces the
+west column with the input buffer macros. Both are regions of the top's own
+logic (specification, section 9.2), so those two distances are reported
+but not judged (``CHECK_REGIONS``).
+
+4 Pin order
+===========
+
+Pin sides are already held by the floorplan checks on the placed design:
+``check_floorplan.py`` holds every lane port to its edge, and
+``check_top_floorplan.py`` holds every top pin to its edge and the north pins
+to the positions and order of ``flow/top/north_pins.txt``. The pin order
+check adds the order itself, as the specification, section 7.1, states it,
+independent of that file, on the final DEF. The input pins must all lie west
+of the first strip output pin, and the 524 strip output pins must run
+``out0_valid`` to ``out3_valid``, the readies, the lasts and then
+``out0_data[0]``, ``out1_data[0]``, ``out2_data[0]``, ``out3_data[0]``,
+``out0_data[1]`` and so on. The specification and the interface specification
+give the lane's port groups an edge but no order along it, so the lane has
+no order to check beyond its sides.
+
+5 Summed static drop
+====================
+
+The sign-off's IR check solves each rail at the power of its own power check.
+That power comes from the workload run (``+test=workload``) on the final
+netlist at the slow corner with extracted parasitics. It is the average over
+the whole run (``workload_ns``), and each macro counts its Liberty power plus
+the specification's fixed figure. The workload's power as the specification
+counts it differs in two ways, so the script scales each level's drop.
+
+a) Macros count 1.5 mW for 256 words and 0.6 mW for fewer, and nothing else.
+   The kit's macro Liberty gives each register file about 7.5 mW and each
+   256x128 RAM about 3.8 mW of internal power at the workload, 111.7 mW of
+   the lane's 155.7 mW. The script counts each macro at its fixed figure and
+   each placed lane at the lane's own workload power.
+
+b) The workload is sustained, but the run's average includes the filling of
+   the first band and the drain of the last, when the cells switch less. The
+   bench prints the steady stretch of every strip in the run's log, and the
+   shortest gives a window of records x cycles per trapezoid x period
+   (1,151 x 2.000 x 0.714 = 1,643.6 ns of 2,860.2 ns). The cells' dynamic
+   power is scaled by the run's length over that window (1.740), as if all
+   of the run's switching fell inside it, which bounds the sustained power
+   from above. Leakage is kept as it is.
+
+Static drop scales with current (specification, section 10), so each level's
+drop at the sign-off's power is multiplied by the workload's power over the
+sign-off's power. The two levels' scaled drops are added per rail and held to
+3 / 1.25 = 2.4%. The figure is an estimate, because the scaling is exact
+only when every instance's power changes by one factor. Here the register
+files fall from 8.3 mW to 0.6 mW while the cells rise, so the figure is
+pessimistic where a macro's own current makes the drop (the lane's worst
+drop lies at a register file) and may be optimistic in the rows. The sign-off
+would give the exact figure with a ``[power]`` window on the steady stretch
+(``from_ns`` and ``to_ns`` in the level's configuration) and macros counted
+at the fixed figures alone. The scale then comes out as 1.
+
+A level whose report, IR logs, instance power or workload log is missing
+fails the check, as does a report whose IR check did not run. The IR log's
+total power must agree with the report's ``power_mw`` within 1%.
+
+6 Route gate
+============
+
+For each level the gate reads the router's DRC report of the last routing
+pass and the flow's timing summary, and forms three items.
+
+.. table:: Route gate items
+
+   ======================= ===================================================== =========================
+   Item                    Figure                                                Fails when
+   ======================= ===================================================== =========================
+   ``LEVEL/route_drc``     ``violation type`` entries in the DRC report          above 0
+   ``LEVEL/setup``         worst setup slack over the corners of the summary     below 0
+   ``LEVEL/hold``          worst hold slack over the corners of the summary      below 0
+   ======================= ===================================================== =========================
+
+A row of ``signoff/pending`` lists an item when its first word matches the
+item's key (``*`` matches any text, as in ``bex_*/hold``). A failing item
+that is listed is printed with its row and does not fail the gate. A listed
+item that does not fail is printed as a note, because its row must then be
+removed. The keys hold no colon, so the sign-off command takes these rows as
+the project's own.
+
+The lane's summary (``figures.txt`` of the last repair round) gives setup at
+the slow corner and hold at the fast one after extraction of the routed
+wires. The top's flow writes its slack only after global routing, with
+estimated parasitics, so the top's gate judges that slack until the routing
+script writes a summary after detailed routing and extraction.
+
+7 Results
+=========
+
+The figures below came from ``make -k checks`` and ``make check-gate`` on
+the routed layouts of runs lane-05-signoff and top-05-signoff and on the
+lane's whole sign-off run. The top's whole sign-off has not been run, so the
+summed drop fails for want of its report.
+
+.. table:: Results on the routed layouts
+
+   ==================== ============================================================ =======
+   Check                Figures                                                      Verdict
+   ==================== ============================================================ =======
+   SLVT share           lane 9,970 of 74,272 cells (13.42%), top 8,105 of 67,040     pass
+                        (12.09%), whole block 13.18%
+   hold buffer area     lane 3,315 buffers, 214.2 of 11,089.7 um2 (1.93%), top       pass
+                        2,778 buffers, 245.1 of 9,344.5 um2 (2.62%), whole block
+                        2.05%
+   lane utilization     start 68.2% (66,218 cells of 9,511.5 um2 and 9,490.9 um2 of  FAIL
+                        macros over 27,865.0 um2), final 74.4%
+   channels             between lanes 9.98 to 10.02 um, east 3.88 um, south 10.92    pass
+                        um; north band 58.92 um and west column 15.69 um reported
+   north pin order      782 north pins, 258 inputs first, 524 strip outputs in       pass
+                        order from x = 189.468 to 440.508 um
+   summed static drop   lane at 64.94 mW against 155.67 mW (scale 0.4172): VDD       FAIL
+                        4.91% to 2.05%, VSS 5.25% to 2.19%; top report missing
+   route gate, lane     0 router violations, setup +2.0 ps (SS), hold +8.5 ps (FF)   pass
+   route gate, top      0 router violations, setup -1.0 ps (SS, global route),       FAIL
+                        hold +7.1 ps (FF)
+   ==================== ============================================================ =======
+
+The lane's starting utilization misses because the outline was derived from
+the first synthesis (55,848 cells, 8,084 um2), and the lane now synthesizes
+to 66,218 cells. Its final utilization stays within the layout's limit.
+
+Both levels were then rebuilt, the lane from a synthesis of 66,164 cells, and
+the same commands gave the figures below. The lane's sign-off was not rerun,
+so the summed drop is unchanged.
+
+.. table:: Results on the rebuilt layouts
+
+   ==================== ============================================================ =======
+   Check                Figures                                                      Verdict
+   ==================== ============================================================ =======
+   SLVT share           lane 11,620 of 74,778 cells (15.54%), top 7,127 of 65,839    pass
+                        (10.82%), whole block 14.69%
+   hold buffer area     lane 3,290 buffers, 204.8 of 11,103.7 um2 (1.84%), top       pass
+                        3,599 buffers, 308.2 of 9,323.4 um2 (3.31%), whole block
+                        2.10%
+   lane utilization     start 68.1%, final 74.5%                                     FAIL
+   channels             as above                                                     pass
+   north pin order      as above                                                     pass
+   route gate, lane     0 router violations, setup -14.9 ps (SS), hold +10.1 ps (FF) FAIL
+   route gate, top      0 router violations, setup -144.6 ps (SS, global route),     FAIL
+                        hold +7.6 ps (FF)
+   ==================== ============================================================ =======
+
+Each check was also fed a doctored copy of its input by ``make checks-bad``,
+which passes only when the check fails on it with the failure named below.
+
+.. table:: Bad inputs
+
+   ============================= ======================================= ============================================
+   Target                        Doctored input                          Failure printed
+   ============================= ======================================= ============================================
+   ``check-slvt-bad``            every lane cell turned SLVT             SLVT 100.00% of cells, over 25%
+   ``check-hold-buffers-bad``    every lane hold buffer a BUFx16f        hold buffers 8.91% of cell area, not under 7%
+   ``check-utilization-bad``     every synthesized lane cell placed      final utilization 92.2% over 75%
+                                 twice
+   ``check-channels-bad``        ``u_lane2`` moved 5 um west             east channel 15.02 um to ``u_lane3``, over
+                                                                         12 um
+   ``check-pin-order-bad``       ``out0_data[0]`` and ``out1_data[0]``   strip output 12 from the west is
+                                 swapped                                 ``out1_data[0]``, not ``out0_data[0]``
+   ``check-ir-sum-bad``          lane and top copies at 0.3% and 1.5%    passes (0.75% summed); without the top, no
+                                 of drop, then no top, then the top at   sign-off report; with the top at 6.0%,
+                                 6.0%                                    summed drop 2.63% over 2.40%
+   ``check-gate-bad``            one router short and hold at -3.0 ps    both items not in ``signoff/pending``; with
+                                                                         two rows added for them, the gate passes
+   ============================= ======================================= ============================================
