@@ -24,6 +24,7 @@ LANE_CTS       := $(LANE)/cts/$(LANE_TOP).odb
 LANE_GROUTE    := $(LANE)/groute/$(LANE_TOP).odb
 LANE_ROUTED    := $(LANE)/route/$(LANE_TOP).odb
 LANE_ECO       := $(LANE)/eco/$(LANE_TOP).odb
+LANE_TRIM      := $(LANE)/trim/$(LANE_TOP).odb
 LANE_FINAL     := $(LANE)/final/$(LANE_TOP).odb
 LANE_FINAL_DEF := $(LANE)/final/$(LANE_TOP).def
 LANE_FINAL_NETLIST := $(LANE)/final/$(LANE_TOP).v
@@ -90,7 +91,7 @@ $(LANE_FLOORPLAN): $(LANE)/stamps/floorplan
 	LANE_NETLIST=$(LANE_NETLIST) $(call pnr_stage,flow/lane/floorplan.tcl,$(@D)/floorplan.log)
 
 $(LANE)/stamps/place: $(LANE_FLOORPLAN) FORCE
-	@$(call content_stamp,$@,$(LANE_FLOORPLAN) $(LANE_SDC) $(LANE_COMMON_TCL) flow/lane/place.tcl flow/lane/repair.tcl,$(LAYOUT_LIBS_SS))
+	@$(call content_stamp,$@,$(LANE_FLOORPLAN) $(LANE_SDC) $(LANE_COMMON_TCL) flow/lane/place.tcl flow/lane/repair.tcl flow/lane/session.tcl,$(LAYOUT_LIBS_SS))
 
 $(LANE_PLACED): $(LANE)/stamps/place
 	mkdir -p $(@D)
@@ -106,7 +107,7 @@ $(LANE)/place/timing_%.txt: $(LANE_PLACED) flow/lane/report.tcl
 	REPORT_MODE=$* $(call pnr_stage,flow/lane/report.tcl,$(LANE)/place/timing_$*.log)
 
 # The same behind the tree and after routing, setup at SS and hold at FF
-LANE_REPORT_STAGES := cts groute eco
+LANE_REPORT_STAGES := cts groute eco trim
 
 .PHONY: lane-reports
 lane-reports: $(foreach stage,$(LANE_REPORT_STAGES),$(foreach mode,$(LANE_MODES),$(LANE)/$(stage)/timing_$(mode).txt))
@@ -156,7 +157,16 @@ $(eval $(call eco_round,route,eco1))
 $(eval $(call eco_round,eco1,eco2))
 $(eval $(call eco_round,eco2,eco))
 
-$(LANE_FINAL): $(LANE_ECO) flow/lane/final.tcl
+# Last, hold buffers on paths still short of setup are trimmed where their
+# own hold slack allows.
+$(LANE)/stamps/trim: $(LANE_ECO) FORCE
+	@$(call content_stamp,$@,$(LANE_ECO) $(LANE_SDC) $(LANE_CLOSING_TCL) flow/common/scan.tcl flow/lane/routing.tcl flow/lane/eco_trim.tcl,$(LAYOUT_LIBS_SS) $(LAYOUT_LIBS_FF))
+
+$(LANE_TRIM): $(LANE)/stamps/trim
+	mkdir -p $(@D)
+	$(call pnr_stage,flow/lane/eco_trim.tcl,$(@D)/eco_trim.log)
+
+$(LANE_FINAL): $(LANE_TRIM) flow/lane/final.tcl
 	mkdir -p $(@D)
 	$(call pnr_stage,flow/lane/final.tcl,$(@D)/final.log)
 

@@ -5,11 +5,11 @@
 # ======================================================================
 # Outline
 # ======================================================================
-# The first synthesis gave 17,575 um2 of cells and macros by their LEF
-# sizes; at 63% of a core 122.8 um wide inside a 1.08 um margin, that is
-# 229 um of height.
+# The frozen RTL synthesizes to 18,970 um2 of cells and macros by their
+# LEF sizes; at 63% of a core 122.84 um wide inside a 1.08 um margin, that
+# is 908 rows and 247.32 um of height.
 set lane_width           125.0
-set lane_height          229.0
+set lane_height          247.32
 set core_margin          1.08
 set target_utilization   63
 set max_utilization      75
@@ -32,8 +32,12 @@ set m5_strap_pitch       4.32
 set m5_strap_offset      1.08
 set m6_strap_width       0.288
 set m6_strap_spacing     0.128
-set m6_strap_pitch       8.64
+set m6_strap_pitch       4.32
 set m6_strap_offset      2.16
+set rf_strap_width       0.408
+set rf_strap_spacing     0.168
+set rf_strap_pitch       1.152
+set rf_strap_offset      0.288
 
 # ======================================================================
 # Macros

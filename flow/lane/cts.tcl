@@ -80,13 +80,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each macro clock pin joins the leaf whose buffer stands nearest to it.
+# Each macro gets a leaf buffer of its own beside its clock pins, fed
+# from the same net as the register leaf whose buffer stands nearest.
+# Hung on that leaf itself, the macro's pins and wire pushed the leaf's
+# slew past the limit.
+set macro_pins_by_inst [dict create]
 foreach entry $macro_clocks {
-  lassign $entry iterm original
-  lassign [$iterm getAvgXY] found x0 y0
+  set iterm [lindex $entry 0]
+  dict lappend macro_pins_by_inst [[$iterm getInst] getName] $iterm
+}
+set core [$block getCoreArea]
+set macro_leaf 0
+dict for {name iterms} $macro_pins_by_inst {
+  set xs 0
+  set ys 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr xs $x
+    incr ys $y
+  }
+  set x0 [expr {$xs / [llength $iterms]}]
+  set y0 [expr {$ys / [llength $iterms]}]
   set best ""
   set best_distance 1e18
-  dict for {name leaf} $leaves {
+  dict for {leaf_name leaf} $leaves {
     lassign $leaf net centre
     lassign $centre x y
     set distance [expr {abs($x - $x0) + abs($y - $y0)}]
@@ -95,9 +112,28 @@ foreach entry $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "clock: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set leaf_driver [[net_driver $best] getInst]
+  set feed ""
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set feed [$iterm getNet] }
+  }
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_macro_$macro_leaf]
+  set net [odb::dbNet_create $block clknet_macro_$macro_leaf]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $feed }
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  set x [expr {min(max($x0, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y0, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts [format "clock: %s on clkbuf_macro_%d, fed from %s, %.1f um from the leaf's buffer" $name $macro_leaf \
+    [$feed getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  incr macro_leaf
 }
 
 # ======================================================================

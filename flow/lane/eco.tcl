@@ -14,6 +14,7 @@ set source $::env(LANE_OUT)/$::env(ECO_FROM)
 set stage  $::env(LANE_OUT)/$::env(ECO_TO)
 file mkdir $stage
 set port_buffer BUFx2_ASAP7_75t_R
+set port_output_buffer BUFx4_ASAP7_75t_R
 
 read_lane_corners {SS FF}
 open_lane_stage $source/bex_lane.odb
@@ -28,34 +29,14 @@ lane_figures "$::env(ECO_FROM), before repair" $stage/figures_first.txt
 remove_fillers
 global_route -start_incremental
 
-# Every switching input meets a buffer first, placed at its pin, so that
-# the top drives one known load. Inputs that already meet only buffers
-# keep them.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-set buffered 0
-foreach term [$block getBTerms] {
-  if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || [$term getName] eq "clk_core"} continue
-  set net [$term getNet]
-  if {$net eq "NULL"} continue
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
-  }
-  if {!$bare} continue
-  set box [$term getBBox]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-  insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
-    -buffer_name port_buffer -net_name port_net
-  incr buffered
-}
-puts "ports: $buffered inputs buffered"
+# Ports that the routed repairs left without a buffer of their own get one
+# again at their pin.
+puts "ports: [buffer_input_ports $port_buffer port_in_$::env(ECO_TO) clk_core] inputs buffered"
+puts "ports: [buffer_output_ports $port_output_buffer port_out_$::env(ECO_TO)] outputs buffered"
 
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_limit
 
 # The hold buffers leave near misses at the port registers, which the
 # full setup repair passes over while their hold is tight. Sizing alone

@@ -10,7 +10,7 @@ set stage $::env(LANE_OUT)/final
 file mkdir $stage
 
 read_lane_corners {SS FF}
-open_lane_stage $::env(LANE_OUT)/eco/bex_lane.odb
+open_lane_stage $::env(LANE_OUT)/trim/bex_lane.odb
 
 check_placement -verbose
 write_db  $stage/bex_lane.odb

@@ -191,11 +191,23 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
-# The M5 straps run on over the macros and drop onto their M4 stripes.
-define_pdn_grid -name lane_macros -macro -voltage_domains CORE \
-  -cells {fakeram_256x128 fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} \
+# The M5 straps run on over the memories and drop onto their M4 stripes.
+define_pdn_grid -name lane_memories -macro -voltage_domains CORE \
+  -cells {fakeram_256x128} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid lane_macros -layers {M4 M5}
+add_pdn_connect -grid lane_memories -layers {M4 M5}
+
+# A register file draws as much as a memory from a sixth of its area. On
+# the core grid alone it met two or three M5 and M6 crossings, whose V5
+# cuts set a drop of 4.9%, so each one gets wide M5 straps of its own
+# that meet every M6 strap over it.
+define_pdn_grid -name lane_regfiles -macro -voltage_domains CORE \
+  -cells {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid lane_regfiles -layer M5 -width $rf_strap_width -spacing $rf_strap_spacing \
+  -pitch $rf_strap_pitch -offset $rf_strap_offset
+add_pdn_connect -grid lane_regfiles -layers {M4 M5}
+add_pdn_connect -grid lane_regfiles -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS

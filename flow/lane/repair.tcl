@@ -8,6 +8,7 @@
 
 source flow/common/kit.tcl
 source flow/lane/config.tcl
+source flow/lane/session.tcl
 
 set reports $::env(LANE_OUT)/place
 
@@ -19,6 +20,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Both sides of every port meet a buffer of their own from here on, so
+# that the repairs of every later stage count with them.
+puts "ports: [buffer_input_ports BUFx2_ASAP7_75t_R port_in clk_core] inputs buffered"
+puts "ports: [buffer_output_ports BUFx4_ASAP7_75t_R port_out] outputs buffered"
 set_opt_config -close_reachable 1
 repair_timing -setup -skip_pin_swap
 detailed_placement

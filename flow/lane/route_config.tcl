@@ -22,6 +22,11 @@ set macro_clock_pins     {clk wclk rclk}
 # covers the step from estimated to extracted wires at the fast corner.
 set setup_margin         5
 set hold_margin          8
+# On extracted wires the margin need only cover flat timing at the top,
+# where hold inside a block reads a few ps worse, and only ends that miss
+# it are padded: padding every narrow end stuffed the input-port paths
+# with 1,269 buffers and cost them 40 ps of setup at SS.
+set eco_hold_margin      5
 set hold_buffer_limit    7.0
 set slvt_limit           25.0
 

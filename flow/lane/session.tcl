@@ -120,3 +120,77 @@ proc lane_figures {stage file} {
   puts [read [set in [open $file]]]
   close $in
 }
+
+# Every output is driven by a buffer of its own at its pin, which drives
+# nothing else, so that the port's load never reaches the logic or the
+# scan lockup latches behind it. Returns the count of buffers added.
+proc buffer_output_ports {master prefix} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set cell  [[ord::get_db] findMaster $master]
+  set count 0
+  foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "OUTPUT" || [$term getSigType] ne "SIGNAL"} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]] &&
+        [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} continue
+    set buffer [odb::dbInst_create $block $cell ${prefix}_buffer_$count]
+    set pin_net [odb::dbNet_create $block ${prefix}_net_$count]
+    $term connect $pin_net
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $net }
+      if {[$iterm isOutputSignal]} { $iterm connect $pin_net }
+    }
+    set box [$term getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$cell getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$cell getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
+# Every switching input meets a buffer first, placed at its pin, so that
+# the top drives one known load. Inputs that already meet only buffers
+# keep them. Returns the count of buffers added.
+proc buffer_input_ports {master prefix skip} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set cell  [[ord::get_db] findMaster $master]
+  set count 0
+  foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || [$term getName] in $skip} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    set bare 0
+    foreach iterm $loads {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set buffer [odb::dbInst_create $block $cell ${prefix}_buffer_$count]
+    set core_net [odb::dbNet_create $block ${prefix}_net_$count]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $core_net
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $net }
+      if {[$iterm isOutputSignal]} { $iterm connect $core_net }
+    }
+    set box [$term getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$cell getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$cell getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}

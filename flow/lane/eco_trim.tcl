@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------
+# eco_trim.tcl              Hold buffers trimmed on setup-failing paths
+# ----------------------------------------------------------------------
+# The repair rounds leave a few input-port paths short of setup at SS.
+# Each runs through hold buffers that the first round placed against the
+# extracted wires of that time, and several keep 40 ps of hold at FF. A
+# buffer on a failing path is swapped for the next shorter one, down to a
+# plain buffer, while its own hold slack still covers the margin. Nets
+# stay as they are, so their extracted wires still hold; a buffer taken
+# out left its driver on a long wire that only the next extraction saw.
+
+source flow/lane/config.tcl
+source flow/lane/route_config.tcl
+source flow/lane/session.tcl
+source flow/lane/routing.tcl
+
+set source $::env(LANE_OUT)/eco
+set stage  $::env(LANE_OUT)/trim
+file mkdir $stage
+
+read_lane_corners {SS FF}
+open_lane_stage $source/bex_lane.odb
+foreach corner {SS FF} {
+  read_spef -corner $corner $source/bex_lane.spef
+}
+lane_figures "eco, before trimming" $stage/figures_first.txt
+
+remove_fillers
+global_route -start_incremental
+
+# ======================================================================
+# Trim
+# ======================================================================
+# Each hold buffer with the next shorter cell
+set shorter [dict create]
+foreach vt {R L SL} {
+  dict set shorter HB4xp67_ASAP7_75t_$vt HB3xp67_ASAP7_75t_$vt
+  dict set shorter HB3xp67_ASAP7_75t_$vt HB2xp67_ASAP7_75t_$vt
+  dict set shorter HB2xp67_ASAP7_75t_$vt HB1xp67_ASAP7_75t_$vt
+  dict set shorter HB1xp67_ASAP7_75t_$vt BUFx2_ASAP7_75t_$vt
+}
+
+proc pin_slack {pin kind} {
+  set slack [get_property $pin slack_$kind]
+  if {$slack eq "" || $slack eq "INF"} { return 1e9 }
+  return $slack
+}
+
+set swapped 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set paths [find_timing_paths -path_delay max -corner SS -slack_max 0 -group_path_count 400 -endpoint_path_count 1]
+  if {![llength $paths]} break
+  set candidates {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set name [get_full_name [get_property $pin instance]]
+      if {[string match hold* $name]} { lappend candidates $name }
+    }
+  }
+
+  # Buffers are changed by name, one at a time, each judged on the timing
+  # that the changes before it left
+  set touched 0
+  foreach name [lsort -unique $candidates] {
+    set inst [get_cells -quiet $name]
+    if {![llength $inst]} continue
+    set master [get_property $inst ref_name]
+    if {![dict exists $shorter $master]} continue
+    replace_cell $inst [dict get $shorter $master]
+    if {[pin_slack [get_pins $name/Y] min] < $eco_hold_margin} {
+      replace_cell $inst $master
+    } else {
+      incr swapped
+      incr touched
+    }
+  }
+  puts "trim: pass $pass, $touched buffers changed, setup wns [format %.1f [worst_slack -max -corner SS]] ps, hold wns [format %.1f [worst_slack -min -corner FF]] ps"
+  if {!$touched} break
+}
+puts "trim: $swapped hold buffers made shorter"
+
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+
+# ======================================================================
+# Route
+# ======================================================================
+filler_placement $filler_cells
+global_connect
+route_lane $stage/route_drc.rpt
+set antennas [check_antennas -report_file $stage/antenna.rpt]
+puts "antenna violations $antennas"
+
+# ======================================================================
+# Save
+# ======================================================================
+write_db  $stage/bex_lane.odb
+write_def $stage/bex_lane.def
+
+# ======================================================================
+# Reports
+# ======================================================================
+extract_lane $stage/bex_lane.spef {SS FF}
+report_clock_skew -digits 1
+lane_figures "hold buffers trimmed" $stage/figures.txt
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {slew cap fanout} -digits 1 > $stage/setup_paths.txt
+report_checks -path_delay min -corner FF -group_path_count 5 -fields {slew cap fanout} -digits 1 > $stage/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/electrical.txt
