@@ -99,8 +99,8 @@ the ports in the interface specification.
        one bank whenever it holds an even number of            one cycle in a holding register (interface     read-side stalls of 1 to 5 cycles)
        words, and the outcome is not stated.                   specification, section 15).
 
-   m5  A lane outline of 125 x 216 um starts at 63.7% minor    Outline derived again from the first           utilization of the placed lane           125 x 229 um at 63%, 72.4% placed
-       utilization.                                            synthesis, 125 x 229 um at 63% (specification,                                          (run lane-01-place)
+   m5  A lane outline of 125 x 216 um starts at 63.7% minor    Outline derived again from the frozen RTL,     utilization of the placed lane           125 x 247.32 um at 63.0%
+       utilization.                                            125 x 247.32 um at 63% (specification,                                                  (run lane-06-outline)
                                                                section 9.1).
 
    m6  The lane's locked ceiling of 140,000 cells     minor    A lane that synthesizes above 110,000 cells    first synthesis of the lane              55,848 cells at first synthesis,

@@ -9,7 +9,7 @@ Grazingland-BEX integration notes
 1 Block
 =======
 
-Grazingland-BEX is delivered as one hard block, ``bex_top``, of 585 x 301 um
+Grazingland-BEX is delivered as one hard block, ``bex_top``, of 585 x 319.32 um
 on ASAP7. It contains four placements (``u_lane0`` to ``u_lane3``) of one
 hardened partition, ``bex_lane``, and 70 SRAM macros. It runs on three
 asynchronous clocks and takes its supply from bumps on its own M9. Its
@@ -57,7 +57,7 @@ a clean checkout.
 3 Outline, pins and layers
 ==========================
 
-The outline is a rectangle of 585 x 301 um (1.94 to 1) with its origin at
+The outline is a rectangle of 585 x 319.32 um (1.83 to 1) with its origin at
 the lower left corner. The input stream and the four strip outputs (782 pins) are on the
 north edge, and control, AHB-Lite, TAP, scan, clocks and resets (224 pins)
 on the south edge. No pins are on the east or west edge. The north pins are

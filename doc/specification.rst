@@ -563,26 +563,24 @@ the core lies 1.08 um inside the outline on every side.
    ====================================== ================= ==========
    Item                                   Working           Value
    ====================================== ================= ==========
-   cells, first synthesis (55,848)        17,575 - 9,491    8,084 um2
+   cells, frozen RTL (66,181)             18,970 - 9,491    9,479 um2
    ``fakeram_256x128``                    5 x 1,404.5       7,022 um2
    ``fakeregfile_32x46``                  4 x 102.1         409 um2
    ``fakeregfile_64x64``                  4 x 234.1         936 um2
    ``fakeregfile_128x64``                 4 x 280.9         1,124 um2
-   cells and macros                                         17,575 um2
-   core needed at 63% utilization         17,575 / 0.63     27,897 um2
+   cells and macros                                         18,970 um2
+   core needed at 63% utilization         18,970 / 0.63     30,111 um2
    core width                             125 - 2 x 1.08    122.84 um
-   core height                            27,897 / 122.84   227.1 um
-   outline height                         227.1 + 2 x 1.08  229 um
+   core height, 908 rows of 0.27 um       30,111 / 122.84   245.16 um
+   outline height                         245.16 + 2 x 1.08 247.32 um
    ====================================== ================= ==========
 
-The outline of 125 x 229 um has a core of 122.84 x 226.84 um, so the lane
-starts at 17,575 / 27,865 = 63.1% utilization. The cells average 0.145 um2
-against the 0.11 um2 first estimated, so the lane is 10 um taller than the
-first outline of 125 x 219 um, although it has fewer cells than the 70,000
-estimated. With scan flops, tap cells and repair the placed lane reaches 72.4%
-(run lane-01-place). The lane synthesizes to 61,777 cells at commit a6db268
-and to 66,235 cells at the later RTL, which places at 74.0% (run
-lane-02-equiv), within the layout's 75% limit. The height holds two payload
+The outline is derived from the frozen RTL (commit 4ad7718), whose lane
+synthesizes to 66,181 cells. The outline of 125 x 247.32 um has a core of
+122.84 x 245.16 um, and the floorplan finds the lane at 18,970 / 30,105 =
+63.0% utilization at the start (run lane-06-outline). An earlier outline of
+125 x 229 um was derived from the first synthesis (55,848 cells, 17,575 um2)
+and started at 68.1% once the RTL had grown. The height holds two payload
 macros stacked (168 um) with room for the register files of a heap below the
 heap's flop levels.
 
@@ -597,7 +595,7 @@ edge.
 -------
 
 The die follows from the lane outline. The regions are placed as follows, in
-a die of 585 x 301 um (1.94 to 1, 0.176 mm2).
+a die of 585 x 319.32 um (1.83 to 1, 0.187 mm2).
 
 .. table:: Regions
 
@@ -607,24 +605,24 @@ a die of 585 x 301 um (1.94 to 1, 0.176 mm2).
    south band   0 to 585                    0 to 12    AHB slave and registers, TAP, MBIST
                                                        controller, reset synchronizers, scan
                                                        heads and tails
-   west column  0 to 45                     12 to 241  both 256x256 macros stacked against the
+   west column  0 to 45                     12 to 259  both 256x256 macros stacked against the
                                                        lanes' north edge, placed MY with pins
                                                        east, input buffer control, dealer
-   lane i       50 + 135i to 175 + 135i     12 to 241  one lane, all four R0
-   channels     175 + 135i to 185 + 135i    12 to 241  clock trunk, control to the north band,
+   lane i       50 + 135i to 175 + 135i     12 to 259  one lane, all four R0
+   channels     175 + 135i to 185 + 135i    12 to 259  clock trunk, control to the north band,
                                                        repeaters (i = 0 to 2)
-   north band   0 to 585                    241 to 301 reference link registers, lane link skid
+   north band   0 to 585                    259 to 319 reference link registers, lane link skid
                                                        buffers, crossbar centred at x = 315,
                                                        output stage
    ============ =========================== ========== =========================================
 
 The width is 45 for the west column, 5 to the first lane, four lanes of 125,
 three channels of 10 and 5 at the east edge, 585 um in all. The height is 12
-for the south band, 229 for the lanes and 60 for the north band, 301 um in
-all. The channels stay within the 12 um limit. The top synthesized to 41,755
+for the south band, 247.32 for the lanes and 60 for the north band, 319.32 um
+in all, so the die is 1.83 times as wide as it is tall. The channels stay within the 12 um limit. The top synthesized to 41,755
 cells (run top-01-place), about twice the estimate of 20,000, mostly in the
 skid buffers at both ends of every lane link. Its cells and the 5,586 um2 of
-macros still take a small part of the 61,585 um2 of die outside the lanes, so
+macros still take a small part of the 63,162 um2 of die outside the lanes, so
 the top is sized by its wiring, not by its cells.
 
 The lanes route to M6 and M8 carries power alone, so the top has no
@@ -686,14 +684,19 @@ to the estimate above, at 43% of M2, 50% of M4 and 39% of M6.
 10 Power
 ========
 
-The lane's grid has M1 and M2 followpins, M5 vertical and M6 horizontal
-straps, and its supply pins on M6. M5 straps cross every macro to reach its M4
-stripes. The top repeats that grid in its own regions, runs M7 straps over
-everything, joins the lanes' M6 pins through macro grids, and adds M8 and M9
+The lane's grid has M1 and M2 followpins, M5 vertical straps every 4.32 um
+and M6 horizontal straps every 4.32 um, and its supply pins on M6. M5 straps
+cross every memory to reach its M4 stripes. A register file draws about
+8.3 mW, as much as a memory six times its area, so each one has a grid of its
+own: M5 straps of 0.408 um every 1.152 um for each rail, joined to every M4
+stripe below and every M6 strap above. With the core grid alone, a level 6
+register file met two or three M5 and M6 crossings, and their V5 cuts set a
+drop of 4.9% (run lane-05-signoff). The top repeats the core grid in its own
+regions with M6 straps every 8.64 um, runs M7 straps over everything, joins the lanes' M6 pins through macro grids, and adds M8 and M9
 straps for power alone. Each rail's bumps stand on their own 50 um grid, the
 VSS grid offset by 25 um in x and in y from the VDD grid. With the VDD grid
 starting at (25, 25) um and the VSS grid at (50, 50) um, and every 16 um pad
-inside the die, the die holds 12 x 6 = 72 VDD bumps and 11 x 5 = 55 VSS
+inside the die, the die holds 12 x 6 = 72 VDD bumps and 11 x 6 = 66 VSS
 bumps. No point inside the grid lies more than 35 um (25 um times the square
 root of 2) from a bump of either rail. The M9 straps of each rail are 10 um
 apart, so every pad covers two straps of its own rail. Sign-off feeds each bump as source points on the M9
@@ -722,7 +725,7 @@ where the targets stand, with the activity of the sustained workload run.
 That run passes, but no power analysis has yet been made from its activity,
 so the block's power is still estimated at 150 to 200 mW, or
 240 to 320 mA at the workload and 300 to 400 mA at 1.25 times. The VSS rail,
-with fewer bumps, then carries up to 400 / 55 = 7.3 mA a bump.
+with fewer bumps, then carries up to 400 / 66 = 6.1 mA a bump.
 
 The macros are counted at fixed figures, as listed below.
 
@@ -877,7 +880,7 @@ rest on a macro path are estimates.
    cell ceilings     lane 140,000 and top 40,000, locked
    sign-off reach    about 110,000 cells in one level on this machine
    heaps per lane    2, range 1 to 2 (section 13)                            2
-   lane outline      125 x 229 um, 63% at the start (section 9.1)            72.4% placed (run lane-01-place)
+   lane outline      125 x 247.32 um, 63% at the start (section 9.1)         63.0% at the start (run lane-06-outline)
    heap compare path 374 ps for compare, select, collar and wire             +13.8 ps slack placed, estimate
                      (section 11.1)                                          (run lane-01-place)
    throughput        at most 2.0 cycles per trapezoid on every lane over     2.000 (``+test=workload``)
