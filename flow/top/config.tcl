@@ -6,7 +6,7 @@
 # Outline
 # ======================================================================
 set die_width           585.0
-set die_height          301.0
+set die_height          319.32
 set core_margin         1.08
 set max_utilization     80
 

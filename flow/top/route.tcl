@@ -102,3 +102,22 @@ check_placement -verbose
 write_db      $results/6_final.odb
 write_def     $results/6_final.def
 write_verilog $results/6_final.v
+
+# ======================================================================
+# Routed timing
+# ======================================================================
+# The slack at global route is an estimate well below the extracted one,
+# so the routed figures come from the extracted wires, a corner at a time.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/6_final.spef
+foreach view_corner $corners {
+    read_spef -corner $view_corner $results/6_final.spef
+}
+set summary [open $reports/route_timing.txt w]
+foreach view_corner $corners {
+    foreach side {max min} {
+        puts $summary [format "%s %s worst slack %.1f ps, total negative %.1f ps" $view_corner $side \
+            [worst_slack -corner $view_corner -$side] [total_negative_slack -corner $view_corner -$side]]
+    }
+}
+close $summary

@@ -147,9 +147,14 @@ def pools_near_pins(flops, lanes, centres, radius):
     the lane's pins. Each flop within reach goes to the nearest lane.
     """
     lane_bottom = min(lane[1] for lane in lanes)
+    west_edge = min(lane[0] for lane in lanes)
+    east_edge = max(lane[2] for lane in lanes)
     pools = {lane: [] for lane in centres}
     for flop in flops:
         if flop[2] >= lane_bottom + SOUTH_REACH:
+            continue
+        # The west column's foot is swept with the column
+        if not west_edge <= flop[1] <= east_edge:
             continue
         distance, lane = min((abs(flop[1] - x) + abs(flop[2] - y), lane) for lane, (x, y) in centres.items())
         if distance <= radius:
@@ -228,7 +233,12 @@ def plan(flops, lanes, pins, lane_lengths, chains, max_hop, radius):
         for _, lane in sorted((abs(cx - x) + abs(cy - y), lane) for lane, (x, y) in centres.items()):
             free = [chain for chain in sorted(pins) if chain // CHAINS_PER_LANE == lane and chain not in tails]
             if free:
-                tails[free[-1]] = nearest_first(segment, pins[free[-1]])
+                # The group keeps the path's order, whose hops are all within
+                # the limit; reordered by distance it once made a 74 um hop.
+                start = pins[free[-1]]
+                gap_first = abs(segment[0][1] - start[0]) + abs(segment[0][2] - start[1])
+                gap_last = abs(segment[-1][1] - start[0]) + abs(segment[-1][2] - start[1])
+                tails[free[-1]] = segment if gap_first <= gap_last else segment[::-1]
                 break
 
     # Each lane's pool is cut along x into one run for each other chain, of
