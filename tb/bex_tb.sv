@@ -155,16 +155,20 @@ module bex_tb;
   // ==================================================================
   // Strip monitors
   // ==================================================================
-  wire out_quiet;
+  // A scan shift leaves every port undefined, so the monitors see no valid
+  // while one runs
+  wire       out_quiet;
+  bit        scan_shifting = 1'b0;
+  wire [3:0] out_judged    = out_valid & {4{~scan_shifting}};
 
   bex_tb_strip #(.STRIP(0)) u_strip0 (
-    .clk(clk_core), .valid(out_valid[0]), .ready(out_ready[0]), .last(out_last[0]), .data(out_data[0]), .quiet(out_quiet));
+    .clk(clk_core), .valid(out_judged[0]), .ready(out_ready[0]), .last(out_last[0]), .data(out_data[0]), .quiet(out_quiet));
   bex_tb_strip #(.STRIP(1)) u_strip1 (
-    .clk(clk_core), .valid(out_valid[1]), .ready(out_ready[1]), .last(out_last[1]), .data(out_data[1]), .quiet(out_quiet));
+    .clk(clk_core), .valid(out_judged[1]), .ready(out_ready[1]), .last(out_last[1]), .data(out_data[1]), .quiet(out_quiet));
   bex_tb_strip #(.STRIP(2)) u_strip2 (
-    .clk(clk_core), .valid(out_valid[2]), .ready(out_ready[2]), .last(out_last[2]), .data(out_data[2]), .quiet(out_quiet));
+    .clk(clk_core), .valid(out_judged[2]), .ready(out_ready[2]), .last(out_last[2]), .data(out_data[2]), .quiet(out_quiet));
   bex_tb_strip #(.STRIP(3)) u_strip3 (
-    .clk(clk_core), .valid(out_valid[3]), .ready(out_ready[3]), .last(out_last[3]), .data(out_data[3]), .quiet(out_quiet));
+    .clk(clk_core), .valid(out_judged[3]), .ready(out_ready[3]), .last(out_last[3]), .data(out_data[3]), .quiet(out_quiet));
 
   // ==================================================================
   // Traces
@@ -234,7 +238,7 @@ module bex_tb;
   assign out_quiet = core_resetting | bist_quiet;
 
   always @(negedge clk_core) begin
-    if (core_resetting && in_ready) begin
+    if (core_resetting && in_ready && !scan_shifting) begin
       if (!rst_core_n)
         fail("in_ready high while rst_core_n is low");
       else if (core_edges - core_release_edge < 130)
@@ -242,7 +246,7 @@ module bex_tb;
                        core_edges - core_release_edge));
       core_resetting = 1'b0;
     end
-    if (bist_quiet && in_ready)
+    if (bist_quiet && in_ready && !scan_shifting)
       fail("in_ready high in BIST mode");
   end
 
@@ -1432,15 +1436,38 @@ module bex_tb;
     tap_load(IR_IDCODE);
     tap_expect_idcode("after BIST");
 
-    // Scan shift on every chain, then back to functional mode
+    // Scan shift on every chain. It loads every chained register, so no
+    // port is judged until both domains have been reset after it.
+    scan_shifting = 1'b1;
     tap_load(IR_SCAN_MODE);
     scan_shift_check();
     tap_load(IR_IDCODE);
+    reset_after_scan();
 
-    // After BIST the core is reset and sorts again
-    core_reset_assert();
-    wait_core(16);
+    // The core sorts again
     replay_after_reset("stale/part2");
+  endtask
+
+  // Both resets together for four fabric cycles, as at power-up, which also
+  // clears the flag of an address phase taken during a fabric reset. The
+  // fabric pin falls here without the port checks of fabric_reset_assert,
+  // because irq after a shift clears only on the next fabric edge. The core
+  // stays in reset for the replay to release.
+  task automatic reset_after_scan();
+    longint release_edge;
+    core_reset_assert();
+    scan_shifting = 1'b0;
+    @(posedge clk_fabric);
+    #(FABRIC_HALF / 2.0);
+    rst_fabric_n = 1'b0;
+    fabric_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    irq_expected = 1'b0;
+    wait_fabric(4);
+    if (ahb_hreadyout || irq)
+      fail($sformatf("hreadyout %b irq %b with both domains in reset", ahb_hreadyout, irq));
+    fabric_reset_release(release_edge);
+    wait_fabric(12);
+    ahb_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0000_0100);
   endtask
 
   // Words of a stream up to its second swath start, where its second part begins
