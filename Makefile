@@ -23,3 +23,4 @@ all: lane
 include verify.mk
 include mk/xcheck.mk
 include mk/checks.mk
+include mk/gate.mk

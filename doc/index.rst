@@ -50,6 +50,8 @@ how they are resolved, and what verification needs. They are listed below.
                                                                  sequences
    `Unknown outputs after reset <units/xcheck.rst>`_             four-state runs of the top and the lane, RTL and final
                                                                  netlists, from an all-unknown start
+   `Scan flush and BIST on final netlists <units/gate.rst>`_     shift through every chain of both levels, memory BIST
+                                                                 through the TAP with a planted fault
    ============================================================= ==========================================================
 
 The run records in ``runs/`` keep the layout and equivalence runs that

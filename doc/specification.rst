@@ -961,9 +961,10 @@ The results so far are listed below.
                                                                                          top-01-place
    ================================ ==================================================== ==============
 
-No clock tree, routing, scan shift simulation, power or drop analysis has
-been run yet, and the top misses setup by 137 ps after placement, from RTL
-causes named in run top-01-place.
+The table above records the trial netlist. The layout, sign-off and
+project checks since then are listed in the README's results, with the run
+of every figure, and the scan shift and BIST simulations on the final
+netlists in the design note on them.
 
 CI runs the sign-off command's lock, design and bench checks on every landing,
 with mutants from the first landing whose testbench passes and coverage from

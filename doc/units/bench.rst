@@ -138,7 +138,8 @@ checks beyond the rules of section 2, and its processor time in Verilator
                   was left (all 71 bits 0 for 3,000 cycles, as no run
                   starts), a run cut by a core reset, a scan shift of 64
                   cycles on all 60 chains with ``scan_in`` changing in both
-                  clock phases, then a core reset and ``stale/part2``
+                  clock phases, then both domains reset together, no port
+                  judged from the shift until then, and ``stale/part2``
    fence          ``fence`` case with 50% ready and 10% input gaps           0.03 s
    ============== ========================================================== ======
 
