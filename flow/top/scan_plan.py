@@ -21,7 +21,7 @@ SPREAD          = 0.008     # a head may differ from its share by this much of a
 MIN_TAIL        = 3         # fewest flops of a tail near the lane's pins
 HEAD_TAIL       = 20        # a tail taken from the end of its chain's own head
 CLOCK_CHANGE    = 20.0      # um that a change of clock weighs in a tail's order
-CHANNEL_TOP     = 230.0     # channel registers this far below the north band are swept with it
+CHANNEL_TOP     = 40.0      # channel registers this far below the north band are swept with it
 
 
 def read_flops(path):
