@@ -140,12 +140,17 @@ proc buffer_output_ports {master prefix} {
     if {$driver eq ""} continue
     if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]] &&
         [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} continue
+    # The port keeps its net, whose name the netlist gives the port, and
+    # the logic moves to a new one behind the buffer.
     set buffer [odb::dbInst_create $block $cell ${prefix}_buffer_$count]
-    set pin_net [odb::dbNet_create $block ${prefix}_net_$count]
-    $term connect $pin_net
+    set core_net [odb::dbNet_create $block ${prefix}_net_$count]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $core_net
+    }
     foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $net }
-      if {[$iterm isOutputSignal]} { $iterm connect $pin_net }
+      if {[$iterm isInputSignal]} { $iterm connect $core_net }
+      if {[$iterm isOutputSignal]} { $iterm connect $net }
     }
     set box [$term getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$cell getWidth])}]
