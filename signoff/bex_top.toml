@@ -678,6 +678,12 @@ VSS = [
     ["M9", 45.000, 245.000],
     ["M9", 45.000, 250.000],
     ["M9", 45.000, 255.000],
+    ["M9", 55.000, 295.000],
+    ["M9", 55.000, 300.000],
+    ["M9", 55.000, 305.000],
+    ["M9", 45.000, 295.000],
+    ["M9", 45.000, 300.000],
+    ["M9", 45.000, 305.000],
     ["M9", 105.000, 45.000],
     ["M9", 105.000, 50.000],
     ["M9", 105.000, 55.000],
@@ -708,6 +714,12 @@ VSS = [
     ["M9", 95.000, 245.000],
     ["M9", 95.000, 250.000],
     ["M9", 95.000, 255.000],
+    ["M9", 105.000, 295.000],
+    ["M9", 105.000, 300.000],
+    ["M9", 105.000, 305.000],
+    ["M9", 95.000, 295.000],
+    ["M9", 95.000, 300.000],
+    ["M9", 95.000, 305.000],
     ["M9", 155.000, 45.000],
     ["M9", 155.000, 50.000],
     ["M9", 155.000, 55.000],
@@ -738,6 +750,12 @@ VSS = [
     ["M9", 145.000, 245.000],
     ["M9", 145.000, 250.000],
     ["M9", 145.000, 255.000],
+    ["M9", 155.000, 295.000],
+    ["M9", 155.000, 300.000],
+    ["M9", 155.000, 305.000],
+    ["M9", 145.000, 295.000],
+    ["M9", 145.000, 300.000],
+    ["M9", 145.000, 305.000],
     ["M9", 205.000, 45.000],
     ["M9", 205.000, 50.000],
     ["M9", 205.000, 55.000],
@@ -768,6 +786,12 @@ VSS = [
     ["M9", 195.000, 245.000],
     ["M9", 195.000, 250.000],
     ["M9", 195.000, 255.000],
+    ["M9", 205.000, 295.000],
+    ["M9", 205.000, 300.000],
+    ["M9", 205.000, 305.000],
+    ["M9", 195.000, 295.000],
+    ["M9", 195.000, 300.000],
+    ["M9", 195.000, 305.000],
     ["M9", 255.000, 45.000],
     ["M9", 255.000, 50.000],
     ["M9", 255.000, 55.000],
@@ -798,6 +822,12 @@ VSS = [
     ["M9", 245.000, 245.000],
     ["M9", 245.000, 250.000],
     ["M9", 245.000, 255.000],
+    ["M9", 255.000, 295.000],
+    ["M9", 255.000, 300.000],
+    ["M9", 255.000, 305.000],
+    ["M9", 245.000, 295.000],
+    ["M9", 245.000, 300.000],
+    ["M9", 245.000, 305.000],
     ["M9", 305.000, 45.000],
     ["M9", 305.000, 50.000],
     ["M9", 305.000, 55.000],
@@ -828,6 +858,12 @@ VSS = [
     ["M9", 295.000, 245.000],
     ["M9", 295.000, 250.000],
     ["M9", 295.000, 255.000],
+    ["M9", 305.000, 295.000],
+    ["M9", 305.000, 300.000],
+    ["M9", 305.000, 305.000],
+    ["M9", 295.000, 295.000],
+    ["M9", 295.000, 300.000],
+    ["M9", 295.000, 305.000],
     ["M9", 355.000, 45.000],
     ["M9", 355.000, 50.000],
     ["M9", 355.000, 55.000],
@@ -858,6 +894,12 @@ VSS = [
     ["M9", 345.000, 245.000],
     ["M9", 345.000, 250.000],
     ["M9", 345.000, 255.000],
+    ["M9", 355.000, 295.000],
+    ["M9", 355.000, 300.000],
+    ["M9", 355.000, 305.000],
+    ["M9", 345.000, 295.000],
+    ["M9", 345.000, 300.000],
+    ["M9", 345.000, 305.000],
     ["M9", 405.000, 45.000],
     ["M9", 405.000, 50.000],
     ["M9", 405.000, 55.000],
@@ -888,6 +930,12 @@ VSS = [
     ["M9", 395.000, 245.000],
     ["M9", 395.000, 250.000],
     ["M9", 395.000, 255.000],
+    ["M9", 405.000, 295.000],
+    ["M9", 405.000, 300.000],
+    ["M9", 405.000, 305.000],
+    ["M9", 395.000, 295.000],
+    ["M9", 395.000, 300.000],
+    ["M9", 395.000, 305.000],
     ["M9", 455.000, 45.000],
     ["M9", 455.000, 50.000],
     ["M9", 455.000, 55.000],
@@ -918,6 +966,12 @@ VSS = [
     ["M9", 445.000, 245.000],
     ["M9", 445.000, 250.000],
     ["M9", 445.000, 255.000],
+    ["M9", 455.000, 295.000],
+    ["M9", 455.000, 300.000],
+    ["M9", 455.000, 305.000],
+    ["M9", 445.000, 295.000],
+    ["M9", 445.000, 300.000],
+    ["M9", 445.000, 305.000],
     ["M9", 505.000, 45.000],
     ["M9", 505.000, 50.000],
     ["M9", 505.000, 55.000],
@@ -948,6 +1002,12 @@ VSS = [
     ["M9", 495.000, 245.000],
     ["M9", 495.000, 250.000],
     ["M9", 495.000, 255.000],
+    ["M9", 505.000, 295.000],
+    ["M9", 505.000, 300.000],
+    ["M9", 505.000, 305.000],
+    ["M9", 495.000, 295.000],
+    ["M9", 495.000, 300.000],
+    ["M9", 495.000, 305.000],
     ["M9", 555.000, 45.000],
     ["M9", 555.000, 50.000],
     ["M9", 555.000, 55.000],
@@ -978,5 +1038,11 @@ VSS = [
     ["M9", 545.000, 245.000],
     ["M9", 545.000, 250.000],
     ["M9", 545.000, 255.000],
+    ["M9", 555.000, 295.000],
+    ["M9", 555.000, 300.000],
+    ["M9", 555.000, 305.000],
+    ["M9", 545.000, 295.000],
+    ["M9", 545.000, 300.000],
+    ["M9", 545.000, 305.000],
 ]
 # End of bump feed points
