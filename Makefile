@@ -24,3 +24,4 @@ include verify.mk
 include mk/xcheck.mk
 include mk/checks.mk
 include mk/gate.mk
+include mk/flat.mk

@@ -28,6 +28,8 @@ reader needs them.
                                                                  boundary, power, scan, TAP, host rules, LVS and estimates
    `Layout checks <checks.rst>`_                                 the project's own checks of SLVT share, hold buffers,
                                                                  utilization, channels, pin order, summed drop and routing
+   `Flat timing <flat_timing.rst>`_                              both levels' final netlists and parasitics timed as one,
+                                                                 every mode at SS and FF
    ============================================================= ==========================================================
 
 Each unit has a design note of its own, with its stages, its hazards and

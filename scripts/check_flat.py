@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_flat.py             Flat timing results against zero slack
+# ----------------------------------------------------------------------
+"""Reads the flat timing summaries of every mode and corner and fails on
+negative slack, on unannotated wires and on any run that is missing or
+cannot be read."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+FIGURES = ["setup_wns", "setup_tns", "hold_wns", "hold_tns", "data_setup", "data_hold", "chain_setup", "chain_hold"]
+COUNTS = ["lanes", "instances", "unannotated"]
+
+
+def read_summary(path):
+    values = {}
+    for line in path.read_text().splitlines():
+        words = line.split(None, 1)
+        if len(words) == 2:
+            values.setdefault(words[0], words[1].strip())
+    return values
+
+
+def read_resources(path):
+    if not path.exists():
+        return None, None
+    text = path.read_text()
+    seconds = None
+    memory = None
+    found = re.search(r"Elapsed \(wall clock\) time.*?:\s*(?:(\d+):)?(\d+):([\d.]+)\s*$", text, re.M)
+    if found:
+        hours = int(found.group(1) or 0)
+        seconds = hours * 3600 + int(found.group(2)) * 60 + float(found.group(3))
+    found = re.search(r"Maximum resident set size \(kbytes\):\s*(\d+)", text)
+    if found:
+        memory = int(found.group(1)) / 1024 / 1024
+    return seconds, memory
+
+
+def check_run(folder, mode, corner, lanes):
+    """Returns the run's figures and the list of its faults."""
+    summary = folder / "summary.txt"
+    if not summary.exists():
+        return None, [f"{corner} {mode}: no summary ({summary})"]
+    values = read_summary(summary)
+    faults = []
+    if values.get("mode") != mode or values.get("corner") != corner:
+        faults.append(f"{corner} {mode}: summary is for {values.get('corner')} {values.get('mode')}")
+    figures = {}
+    for key in FIGURES + COUNTS:
+        try:
+            figures[key] = float(values[key])
+        except (KeyError, ValueError):
+            faults.append(f"{corner} {mode}: {key} missing or unreadable")
+    if faults:
+        return None, faults
+    if figures["lanes"] != lanes:
+        faults.append(f"{corner} {mode}: {figures['lanes']:.0f} lanes linked, {lanes} expected")
+    if figures["unannotated"] > 0:
+        faults.append(f"{corner} {mode}: {figures['unannotated']:.0f} loaded nets without parasitics")
+    for key in ["setup_wns", "hold_wns"]:
+        if figures[key] < 0:
+            faults.append(f"{corner} {mode}: {key} {figures[key]:.1f} ps")
+    figures["seconds"], figures["memory"] = read_resources(folder / "resources.txt")
+    return figures, faults
+
+
+def cell(value, form):
+    return "n/a" if value is None else format(value, form)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--reports", required=True, type=Path)
+    parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture", "bist"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--table", type=Path)
+    options = parser.parse_args()
+
+    rows = []
+    faults = []
+    header = f"{'mode':<8} {'corner':<6} {'setup':>8} {'TNS':>9} {'hold':>7} {'TNS':>7} " \
+             f"{'d-setup':>8} {'d-hold':>7} {'c-setup':>8} {'c-hold':>7} {'time s':>7} {'mem GB':>7}"
+    rows.append(header)
+    rows.append("-" * len(header))
+    for mode in options.modes:
+        for corner in options.corners:
+            figures, run_faults = check_run(options.reports / corner / mode, mode, corner, options.lanes)
+            faults += run_faults
+            if figures is None:
+                rows.append(f"{mode:<8} {corner:<6} {'not read':>8}")
+                continue
+            rows.append(f"{mode:<8} {corner:<6} {figures['setup_wns']:>8.1f} {figures['setup_tns']:>9.1f} "
+                        f"{figures['hold_wns']:>7.1f} {figures['hold_tns']:>7.1f} "
+                        f"{figures['data_setup']:>8.1f} {figures['data_hold']:>7.1f} "
+                        f"{figures['chain_setup']:>8.1f} {figures['chain_hold']:>7.1f} "
+                        f"{cell(figures['seconds'], '7.0f'):>7} {cell(figures['memory'], '7.2f'):>7}")
+
+    text = "\n".join(rows) + "\n"
+    text += "\n".join(f"FAIL {fault}" for fault in faults) + ("\n" if faults else "")
+    text += "flat timing: " + ("FAIL" if faults else "PASS") + "\n"
+    sys.stdout.write(text)
+    if options.table:
+        options.table.write_text(text)
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
