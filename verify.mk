@@ -37,11 +37,11 @@ model:
 # Testbench, coverage and mutants through sign-off
 # ======================================================================
 bench-top:
-	$(SIGNOFF) run signoff/bex_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) \
+	$(SIGNOFF) run signoff/bex_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) \
 	  --out $(VERIFY)/top-function
 
 bench-lane:
-	$(SIGNOFF) run signoff/bex_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) \
+	$(SIGNOFF) run signoff/bex_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) \
 	  --out $(VERIFY)/lane-function
 
 function: bench-lane bench-top
@@ -49,27 +49,48 @@ function: bench-lane bench-top
 # ======================================================================
 # Continuous integration
 # ======================================================================
-# Both levels at full size as far as the flow goes, each held to its
-# constraints (early sign-off), its floorplan and scan targets, and the
-# lane's last netlist proved equal to its RTL. The bench and mutants run
-# beside the layout, which keeps to its own pinned cores.
-.PHONY: ci-function ci-layout
+# Both levels at full size through detailed routing, each held to its
+# constraints (early sign-off), its floorplan and scan targets and its
+# route gate (no router violation or negative slack that signoff/pending
+# does not list), the last netlist of each proved equal to its RTL, and
+# the project's own checks of the final layouts and netlists, each with
+# its bad input. The bench, coverage and mutants run beside the layout,
+# which keeps to its own pinned cores.
+.PHONY: ci-function ci-layout ci-lane ci-top ci-checks
 ci:
 	$(MAKE) -j2 -k ci-function ci-layout
 
 ci-function:
-	$(MAKE) -j1 rtl-lint cases function
+	$(MAKE) -j1 rtl-lint cases function xcheck-top xcheck-lane xcheck-bad
 
 ci-layout:
-	$(MAKE) -j1 lane lane-equiv lane-early top top-early
+	$(MAKE) -j1 -k ci-lane ci-top ci-checks
+
+ci-lane:
+	$(MAKE) -j1 lane check-gate-lane lane-equiv lane-early
+
+ci-top: ci-lane
+	$(MAKE) -j1 top check-gate-top top-equiv top-early
+
+ci-checks: ci-top
+	$(MAKE) -j1 -k check-slvt check-hold-buffers check-utilization check-channels check-pin-order \
+	  check-slvt-bad check-hold-buffers-bad check-utilization-bad check-channels-bad \
+	  check-pin-order-bad check-gate-bad gate xcheck-lane-gate xcheck-top-gate flat-check flat-check-bad
 
 # ======================================================================
 # Sign-off, outside CI
 # ======================================================================
+# A whole sign-off run at each level, one at a time, then the project's
+# own scripts on the same layouts, the summed drop among them.
+.PHONY: signoff-scripts
 signoff: signoff-lane signoff-top
+	$(MAKE) -j1 -k signoff-scripts
 
 signoff-lane: lane
 	$(SIGNOFF) run signoff/bex_lane.toml -j $(SIGNOFF_J) --out $(VERIFY)/lane-signoff
 
 signoff-top: top signoff-lane
 	$(SIGNOFF) run signoff/bex_top.toml -j $(SIGNOFF_J) --out $(VERIFY)/top-signoff
+
+signoff-scripts:
+	$(MAKE) -j1 -k checks check-gate checks-bad gate xcheck flat-check flat-check-bad lane-equiv top-equiv
