@@ -1,7 +1,10 @@
 # ----------------------------------------------------------------------
-# equiv.mk                  Lane netlist against its RTL
+# equiv.mk                  Lane and top netlists against their RTL
 # ----------------------------------------------------------------------
 
+# ======================================================================
+# Lane
+# ======================================================================
 # The checker refuses paths through a symbolic link and inputs in its
 # working folder, so it runs in the real build folder with its inputs
 # one folder below. Tap cells carry no logic and, where the netlist still
@@ -45,3 +48,93 @@ lane-equiv: $(LANE_EQUIV_NETLIST) $(LANE_NETLIST)
 	cd "$$(realpath $(LANE_EQUIV))" && status=0 && \
 	  { /usr/bin/time -f 'wall %e s, peak %M kB' $(PINNED) $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; } && \
 	  tail -6 run.log && echo "equivalence exit $$status" && exit $$status
+
+# ======================================================================
+# Top
+# ======================================================================
+# The lanes and the input buffer macros are compared at their pins, by
+# the lanes' slow timing view and the kit's macro Liberty, which take the
+# place of their RTL in the reference. The top is checked once
+# after synthesis and once after routing, each in a folder of its own.
+TOP_EQUIV_NETLIST  ?= $(TOP)/final/6_final.v
+TOP_EQUIV_DIR      ?= $(TOP)/equiv/final
+TOP_EQUIV_RTL      ?= $(TOP_RTL)
+TOP_EQUIV_LIBS     ?= $(LIBS_SS) $(TOP_MACRO_LIB)
+TOP_EQUIV_HINTS    ?= $(TOP)/synth/stages
+TOP_EQUIV_BUDGET_S ?= 1800
+TOP_EQUIV_RSS_GB   ?= 12
+TOP_EQUIV_CLOCKS   := clk_core clk_fabric tck
+
+# The chains run through the lanes, entering each by a lockup latch on
+# the top's side. The RTL ties the lanes' chain inputs straight to the
+# ports, so with scan_en held low these box pins differ by design and
+# carry nothing. They are tied to zero in both designs, once each tied
+# bit is shown to come from a lockup latch or a chain input port through
+# buffers alone.
+TOP_EQUIV_TIES       := bex_lane/scan_in
+TOP_EQUIV_CHAIN_CELL := DLLx1_ASAP7_75t_*
+TOP_EQUIV_CHAIN_PORT := scan_in
+
+# The bad input ties every lane's strip number to zero in the netlist
+TOP_EQUIV_MUTATE     ?=
+TOP_EQUIV_BAD_TIE    := bex_lane/lane_id
+
+.PHONY: top-equiv top-equiv-synth top-equiv-bad
+
+top-equiv-synth: TOP_EQUIV_NETLIST = $(TOP_NETLIST)
+top-equiv-synth: TOP_EQUIV_DIR = $(TOP)/equiv/synth
+
+top-equiv top-equiv-synth:
+	ls $(TOP_EQUIV_NETLIST) $(TOP_EQUIV_LIBS) $(TOP_EQUIV_HINTS) > /dev/null
+	rm -rf $(TOP_EQUIV_DIR)
+	mkdir -p $(TOP_EQUIV_DIR)/in $(TOP_EQUIV_DIR)/untied
+	$(PINNED) $(SYNTH) ref --top $(TOP_NAME) $(addprefix --lib ,$(TOP_EQUIV_LIBS)) \
+	  --remove-port $(EQUIV_SCAN_OUT) --threads $(THREADS) \
+	  --findings $(TOP_EQUIV_DIR)/in/findings.txt -o $(TOP_EQUIV_DIR)/untied/ref.v \
+	  $(TOP_EQUIV_RTL) > $(TOP_EQUIV_DIR)/ref.log 2>&1
+	cp $(TOP_EQUIV_DIR)/untied/ref.v.boxes $(TOP_EQUIV_DIR)/in/ref.v.boxes
+	python3 tools/drop_ports.py --top $(TOP_NAME) --port $(EQUIV_SCAN_OUT) \
+	  $(TOP_EQUIV_NETLIST) $(TOP_EQUIV_DIR)/untied/net.v
+	$(if $(TOP_EQUIV_MUTATE),python3 tools/tie_pins.py --tie $(TOP_EQUIV_MUTATE) \
+	  $(TOP_EQUIV_DIR)/untied/net.v $(TOP_EQUIV_DIR)/untied/net.v > $(TOP_EQUIV_DIR)/mutate.log)
+	for design in ref net; do \
+	  python3 tools/tie_pins.py $(addprefix --tie ,$(TOP_EQUIV_TIES)) \
+	    --source-cell '$(TOP_EQUIV_CHAIN_CELL)' --source-port $(TOP_EQUIV_CHAIN_PORT) \
+	    $(TOP_EQUIV_DIR)/untied/$$design.v $(TOP_EQUIV_DIR)/in/$$design.v > $(TOP_EQUIV_DIR)/tie_$$design.log; \
+	done
+	cp -r $(TOP_EQUIV_HINTS) $(TOP_EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP_NAME)'"; \
+	  echo "verilog_design2_top: '$(TOP_NAME)'"; \
+	  echo "liberty_files: [$$(echo $(realpath $(TOP_EQUIV_LIBS)) | sed 's/ /, /g')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "control_rule: off"; \
+	  echo "clock: [$$(echo $(TOP_EQUIV_CLOCKS) | sed 's/ /, /g')]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  if grep -q 'TAPCELL_ASAP7' $(TOP_EQUIV_DIR)/in/net.v; then echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; fi; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(TOP_EQUIV_BUDGET_S)"; \
+	  echo "budget_rss_gb: $(TOP_EQUIV_RSS_GB)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; \
+	} > $(TOP_EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(TOP_EQUIV_DIR))" && status=0 && \
+	  { /usr/bin/time -f 'wall %e s, peak %M kB' $(PINNED) $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; } && \
+	  tail -8 run.log && echo "equivalence exit $$status" && exit $$status
+
+# The trace back must refuse the tied-off strip numbers, and the
+# miswired netlist copy must end as a difference (exit 1)
+top-equiv-bad:
+	mkdir -p $(TOP)/equiv
+	! python3 tools/tie_pins.py --tie $(TOP_EQUIV_BAD_TIE) \
+	  --source-cell '$(TOP_EQUIV_CHAIN_CELL)' --source-port $(TOP_EQUIV_CHAIN_PORT) \
+	  $(TOP_EQUIV_NETLIST) /dev/null
+	-$(MAKE) --no-print-directory top-equiv TOP_EQUIV_DIR=$(TOP)/equiv/bad \
+	  TOP_EQUIV_MUTATE=$(TOP_EQUIV_BAD_TIE) > $(TOP)/equiv/bad.log 2>&1
+	tail -4 $(TOP)/equiv/bad/run.log
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(TOP)/equiv/bad/run.log
