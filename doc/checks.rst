@@ -252,7 +252,7 @@ which passes only when the check fails on it with the failure named below.
    Target                        Doctored input                          Failure printed
    ============================= ======================================= ============================================
    ``check-slvt-bad``            every lane cell turned SLVT             SLVT 100.00% of cells, over 25%
-   ``check-hold-buffers-bad``    every lane hold buffer a BUFx16f        hold buffers 8.91% of cell area, not under 7%
+   ``check-hold-buffers-bad``    every lane hold buffer a BUFx24         hold buffers 8.81% of cell area, not under 7%
    ``check-utilization-bad``     every synthesized lane cell placed      final utilization 92.2% over 75%
                                  twice
    ``check-channels-bad``        ``u_lane2`` moved 5 um west             east channel 15.02 um to ``u_lane3``, over

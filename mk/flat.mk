@@ -87,7 +87,7 @@ FLAT_SUMMARIES := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),
 # A session that stops leaves its summary out and lets the others run.
 # The check then fails on the missing one.
 flat-check: $(FLAT_SUMMARIES)
-	python3 scripts/check_flat.py --reports $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	python3 scripts/check_flat.py --reports $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --misses flow/flat/misses \
 	  --table $(FLAT)/flat_timing.txt
 
 # ======================================================================

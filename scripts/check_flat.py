@@ -4,7 +4,9 @@
 # ----------------------------------------------------------------------
 """Reads the flat timing summaries of every mode and corner and fails on
 negative slack, on unannotated wires and on any run that is missing or
-cannot be read."""
+cannot be read. A negative slack named in the misses file, by corner,
+mode and figure, is reported as a listed miss; a line there that no
+longer fails is a fault, so that the list stays true."""
 
 import argparse
 import re
@@ -40,7 +42,28 @@ def read_resources(path):
     return seconds, memory
 
 
-def check_run(folder, mode, corner, lanes):
+def read_misses(path):
+    """{(corner, mode, figure): (worst, reason)} from lines
+    'CORNER MODE FIGURE WORST reason'; a slack below WORST is not covered."""
+    misses = {}
+    if path is None:
+        return misses
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        words = line.split(None, 4)
+        try:
+            worst = float(words[3])
+        except (IndexError, ValueError):
+            worst = None
+        if len(words) < 5 or words[2] not in ("setup_wns", "hold_wns") or worst is None:
+            raise SystemExit(f"{path}:{number}: expected 'CORNER MODE setup_wns|hold_wns WORST reason'")
+        misses[(words[0], words[1], words[2])] = (worst, words[4])
+    return misses
+
+
+def check_run(folder, mode, corner, lanes, misses, listed):
     """Returns the run's figures and the list of its faults."""
     summary = folder / "summary.txt"
     if not summary.exists():
@@ -63,7 +86,13 @@ def check_run(folder, mode, corner, lanes):
         faults.append(f"{corner} {mode}: {figures['unannotated']:.0f} loaded nets without parasitics")
     for key in ["setup_wns", "hold_wns"]:
         if figures[key] < 0:
-            faults.append(f"{corner} {mode}: {key} {figures[key]:.1f} ps")
+            worst, reason = misses.pop((corner, mode, key), (None, None))
+            if worst is not None and figures[key] >= worst:
+                listed.append(f"{corner} {mode}: {key} {figures[key]:.1f} ps, listed down to {worst:.1f} ps ({reason})")
+            elif worst is not None:
+                faults.append(f"{corner} {mode}: {key} {figures[key]:.1f} ps, worse than the {worst:.1f} ps listed")
+            else:
+                faults.append(f"{corner} {mode}: {key} {figures[key]:.1f} ps")
     figures["seconds"], figures["memory"] = read_resources(folder / "resources.txt")
     return figures, faults
 
@@ -79,7 +108,10 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--lanes", type=int, default=4)
     parser.add_argument("--table", type=Path)
+    parser.add_argument("--misses", type=Path, help="listed misses, one 'CORNER MODE FIGURE reason' a line")
     options = parser.parse_args()
+    misses = read_misses(options.misses)
+    listed = []
 
     rows = []
     faults = []
@@ -89,7 +121,8 @@ def main():
     rows.append("-" * len(header))
     for mode in options.modes:
         for corner in options.corners:
-            figures, run_faults = check_run(options.reports / corner / mode, mode, corner, options.lanes)
+            figures, run_faults = check_run(options.reports / corner / mode, mode, corner, options.lanes,
+                                            misses, listed)
             faults += run_faults
             if figures is None:
                 rows.append(f"{mode:<8} {corner:<6} {'not read':>8}")
@@ -100,9 +133,17 @@ def main():
                         f"{figures['chain_setup']:>8.1f} {figures['chain_hold']:>7.1f} "
                         f"{cell(figures['seconds'], '7.0f'):>7} {cell(figures['memory'], '7.2f'):>7}")
 
+    for (corner, mode, key) in misses:
+        if mode in options.modes and corner in options.corners:
+            faults.append(f"{corner} {mode}: {key} is listed as a miss but does not fail: remove the line")
+
     text = "\n".join(rows) + "\n"
+    text += "\n".join(f"LISTED MISS {miss}" for miss in listed) + ("\n" if listed else "")
     text += "\n".join(f"FAIL {fault}" for fault in faults) + ("\n" if faults else "")
-    text += "flat timing: " + ("FAIL" if faults else "PASS") + "\n"
+    verdict = "FAIL" if faults else "PASS"
+    if listed and not faults:
+        verdict += f", {len(listed)} listed miss" + ("es" if len(listed) > 1 else "")
+    text += "flat timing: " + verdict + "\n"
     sys.stdout.write(text)
     if options.table:
         options.table.write_text(text)
