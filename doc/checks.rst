@@ -180,68 +180,42 @@ item that does not fail is printed as a note, because its row must then be
 removed. The keys hold no colon, so the sign-off command takes these rows as
 the project's own.
 
-The lane's summary (``figures.txt`` of the last repair round) gives setup at
-the slow corner and hold at the fast one after extraction of the routed
-wires. The top's flow writes its slack only after global routing, with
-estimated parasitics, so the top's gate judges that slack until the routing
-script writes a summary after detailed routing and extraction.
+The lane's summary (``figures.txt`` of the trim stage, its last routed
+stage) gives setup at the slow corner and hold at the fast one after
+extraction of the routed wires. The top's routing script writes the same
+after detailed routing and extraction (``reports/route_timing.txt``).
 
 7 Results
 =========
 
 The figures below came from ``make -k checks`` and ``make check-gate`` on
-the routed layouts of runs lane-05-signoff and top-05-signoff and on the
-lane's whole sign-off run. The top's whole sign-off has not been run, so the
-summed drop fails for want of its report.
+the final layouts of runs lane-06-outline and top-08-signoff. The summed
+drop is given in section 5 and in the README, from both levels' whole
+sign-off runs.
 
-.. table:: Results on the routed layouts
+.. table:: Results on the final layouts
 
    ==================== ============================================================ =======
    Check                Figures                                                      Verdict
    ==================== ============================================================ =======
-   SLVT share           lane 9,970 of 74,272 cells (13.42%), top 8,105 of 67,040     pass
-                        (12.09%), whole block 13.18%
-   hold buffer area     lane 3,315 buffers, 214.2 of 11,089.7 um2 (1.93%), top       pass
-                        2,778 buffers, 245.1 of 9,344.5 um2 (2.62%), whole block
-                        2.05%
-   lane utilization     start 68.2% (66,218 cells of 9,511.5 um2 and 9,490.9 um2 of  FAIL
-                        macros over 27,865.0 um2), final 74.4%
+   SLVT share           lane 13,187 of 75,430 cells (17.48%), top 7,025 of 63,100    pass
+                        (11.13%), whole block 16.38%
+   hold buffer area     lane 2,425 buffers, 150.2 of 11,130.5 um2 (1.35%), top       pass
+                        2,774 buffers, 242.1 of 9,099.9 um2 (2.66%), whole block
+                        1.57%
+   lane utilization     start 63.0% (66,164 cells of 9,478.8 um2 and 9,490.9 um2 of  pass
+                        macros over 30,115.5 um2), final 69.0%
    channels             between lanes 9.98 to 10.02 um, east 3.88 um, south 10.92    pass
                         um; north band 58.92 um and west column 15.69 um reported
-   north pin order      782 north pins, 258 inputs first, 524 strip outputs in       pass
-                        order from x = 189.468 to 440.508 um
-   summed static drop   lane at 64.94 mW against 155.67 mW (scale 0.4172): VDD       FAIL
-                        4.91% to 2.05%, VSS 5.25% to 2.19%; top report missing
-   route gate, lane     0 router violations, setup +2.0 ps (SS), hold +8.5 ps (FF)   pass
-   route gate, top      0 router violations, setup -1.0 ps (SS, global route),       FAIL
-                        hold +7.1 ps (FF)
+   north pin order      782 north pins in the order of section 7.1                   pass
+   route gate, lane     0 router violations, setup +0.7 ps (SS), hold +6.1 ps (FF)   pass
+   route gate, top      0 router violations, setup 0.0 ps (SS), hold +9.1 ps (FF)    pass
    ==================== ============================================================ =======
 
-The lane's starting utilization misses because the outline was derived from
-the first synthesis (55,848 cells, 8,084 um2), and the lane now synthesizes
-to 66,218 cells. Its final utilization stays within the layout's limit.
-
-Both levels were then rebuilt, the lane from a synthesis of 66,164 cells, and
-the same commands gave the figures below. The lane's sign-off was not rerun,
-so the summed drop is unchanged.
-
-.. table:: Results on the rebuilt layouts
-
-   ==================== ============================================================ =======
-   Check                Figures                                                      Verdict
-   ==================== ============================================================ =======
-   SLVT share           lane 11,620 of 74,778 cells (15.54%), top 7,127 of 65,839    pass
-                        (10.82%), whole block 14.69%
-   hold buffer area     lane 3,290 buffers, 204.8 of 11,103.7 um2 (1.84%), top       pass
-                        3,599 buffers, 308.2 of 9,323.4 um2 (3.31%), whole block
-                        2.10%
-   lane utilization     start 68.1%, final 74.5%                                     FAIL
-   channels             as above                                                     pass
-   north pin order      as above                                                     pass
-   route gate, lane     0 router violations, setup -14.9 ps (SS), hold +10.1 ps (FF) FAIL
-   route gate, top      0 router violations, setup -144.6 ps (SS, global route),     FAIL
-                        hold +7.6 ps (FF)
-   ==================== ============================================================ =======
+On the first routed layouts (runs lane-05-signoff and top-05-signoff) the
+lane's utilization failed, at 68.2% from the start, because its outline had
+been derived from the first synthesis. The outline is now derived from the
+frozen RTL.
 
 Each check was also fed a doctored copy of its input by ``make checks-bad``,
 which passes only when the check fails on it with the failure named below.
