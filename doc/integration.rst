@@ -121,18 +121,19 @@ The block has one supply, VDD and VSS, at 0.63 V at the slow corner. Its
 supply pins are the M9 straps under the bumps. The bumps of each rail stand
 on their own 50 um grid, the VSS grid offset by 25 um in x and in y from the
 VDD grid, with 16 um pads. The VDD grid starts at (25, 25) um and the VSS
-grid at (50, 50) um, which gives 72 VDD and 55 VSS bumps. The bump sites are
-given with the routed release.
+grid at (50, 50) um, which gives 72 VDD and 66 VSS bumps. The bump sites are
+listed as the top's feed points in its sign-off configuration.
 
 The block is signed off for a static drop of 3% per rail at 1.25 times its
 sustained workload, measured from the bumps to the cells, with 0.4% in the
 lanes and 2.0% in the top at the workload's power. The whole of the limit is
 spent inside the block, so the package and anything above the bumps is not
 included. The block's power comes from the workload run at the slow corner,
-with the macros counted at 1.5 mW for each of the 22 of 256 words and 0.6 mW
-for each of the 48 smaller ones. The workload run passes, but no power has
-yet been computed from its activity and no drop has been analysed, so the
-power is an estimate of 150 to 200 mW (specification, section 10).
+with each macro's Liberty power and its fixed figure. A lane draws 156.4 mW
+there, 126.4 mW of it in its macros (run lane-06-outline); the top's figure
+is in run top-08-signoff. The lane drops 0.98% (VDD) and 1.03% (VSS) over
+its own pins, against its share of 0.4%, at the leaf buffers of its macro
+clocks (README, open items).
 
 6 Test
 ======
@@ -239,8 +240,9 @@ The block is therefore checked, and must be integrated, with these rules.
 * The chip's LVS uses the block's GDS and netlist. A comparison against the
   LEF abstract gives false opens.
 
-The block's own LVS has not been run yet. Its result comes with the routed
-release.
+The lane's LVS passes in its sign-off run (lane-06-outline), with the
+macros as black boxes taken from their LEF pins; the top's is in run
+top-08-signoff.
 
 9 Estimates and open items
 ==========================
@@ -248,26 +250,11 @@ release.
 The kit's SRAM macros have a typical Liberty view alone. Every path that
 starts or ends at a macro is timed from that view with a 10% derate, at every
 corner, and every timing figure that rests on such a path, in the block's
-reports and in its Liberty view, is an estimate. The macros' power is counted
-at the fixed figures of section 5.
+reports and in its Liberty view, is an estimate. The macros' power, and so
+the drop, are estimates too (section 5).
 
-The items below depend on layout runs that have not been made.
-
-.. table:: Items waiting for layout
-
-   =============================================== ===================================
-   Item                                            Run
-   =============================================== ===================================
-   top setup slack, -137 ps placed                 placement of the top after its RTL
-                                                   fixes
-   GDS, LEF, Liberty, routed netlists, SPEF        first routed top
-   chain lengths and order of the top              scan stitching of the top
-   static drop with sources at the bump sites      first routed top
-   bump site list                                  first routed top
-   setup and hold in every mode at both corners    sign-off of the routed levels
-   LVS and DRC of both levels                      sign-off of the routed levels
-   scan shift and BIST simulations on the netlist  final netlists of both levels
-   =============================================== ===================================
+The routed release's results, and the items still open, are listed in the
+README with the run of every figure.
 
 The north band's wiring, which the specification, section 9.4, estimated
 from the die, was checked at the first global route of the top. It had no
