@@ -120,13 +120,17 @@ drop and the record row.
    mutants      pass    27 of 30 (90%), control 17 of 20 (85%)
    ============ ======= ===========================================================
 
-The register files now drop at most 2.28 mV (0.36%). The worst points are
-the macro clock leaf buffers and the cells beside them, 5 to 6 mV below
-their supply: ``clkbuf_macro_5`` of the level 8 register file of heap 0 at
-(38.2, 32.7) is the worst. Each is a BUFx12 that the legalizer put at the end
-of a row beside its register file, where the thin M1 and M2 rails carry its
-current from the nearest via stack. A smaller buffer for a macro leaf, placed
-a few microns off the macro's edge, is the next change; it is not made.
+The register files now drop at most 2.28 mV (0.36%). The worst points lie
+at the ends of the rows that abut the register files, 5 to 6 mV below their
+supply, led by ``clkbuf_macro_5`` at (38.2, 32.7), the leaf buffer of a level
+8 register file's clock pins. A trial layout with a BUFx4 for each macro
+leaf, placed among its leaf's registers instead of beside the macro, routed
+with +0.6 ps of setup and dropped 0.85% (VDD) and 1.15% (VSS) in a run of
+the IR check alone, so the buffers are not the cause. Those rail ends meet
+the grid only at the core's M5 straps outside the register files' own grid,
+through the thin M1 and M2 rails. Joining the followpins beside each
+register file to its M5 straps is the next change; it is not made, and the
+trial was not kept.
 
 The lane's worst setup path starts at ``lane_id``, which the top ties to a
 constant, so the lane's real worst is its input port paths and the heap's
