@@ -94,10 +94,10 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 # Test
 # ======================================================================
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "bex_lane/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "scan chains are stitched by location after the first global placement, which rewires each lane's chain input from its port to a lockup latch; the lanes read their chain inputs only with scan_en high, so these pins are held at 0 in both designs"
 
 [[allow]]
 what   = "latch"
@@ -178,6 +178,13 @@ from   = ["trst_n"]
 reason = "IEEE 1149.1 clears the TAP controller, instruction and mode registers directly, whether TCK runs or not"
 
 [[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_ahb_regs.edges", "u_ahb_regs.counts", "u_ahb_regs.cfg_request"]
+to     = ["scan_out"]
+reason = "fabric registers at the ends of chains drive scan_out, which the tester samples in shift alone; listed ahead of the synchronisers, which would otherwise take cfg_request's way to scan_out[2]"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["lanes_ready", "u_ahb_regs.cfg_request", "u_ahb_regs.status_acknowledge", "u_dealer.cfg_acknowledge",
           "u_status_snap.status_request", "u_tap.bist_run", "u_mbist_ctrl.done"]
@@ -200,13 +207,6 @@ scheme = "static"
 from   = ["u_in_buffer.u_bank_even.u_collar.bist_fail", "u_in_buffer.u_bank_odd.u_collar.bist_fail", "u_lane*.bist_fail"]
 to     = ["u_tap.dr_shift"]
 reason = "sticky fail bits, static once the BIST run is done, when BIST_STATUS shifts them out on TCK"
-
-[[crossing]]
-scheme = "other"
-modes  = ["capture"]
-from   = ["u_ahb_regs.edges", "u_ahb_regs.counts", "u_ahb_regs.irq"]
-to     = ["scan_out"]
-reason = "fabric registers at the ends of chains drive scan_out, which the tester samples in shift alone"
 
 # ======================================================================
 # Power
