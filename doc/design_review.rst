@@ -81,7 +81,7 @@ the ports in the interface specification.
        about 405 ps of LVT logic.                              SLVT on the path.                              views derated 10%, level 5 to 8 paths    with typical-only macro views (run
                                                                                                                                                        lane-05-signoff)
 
-   R9  With VDD and VSS alternating on one bump grid  serious  Each rail on its own 50 um grid, offset by 25  IR drop of the first routed top with     open until the top is routed
+   R9  With VDD and VSS alternating on one bump grid  serious  Each rail on its own 50 um grid, offset by 25  IR drop of the first routed top with     fail, 5.42% (run top-08-signoff)
        fed at single points, the top alone drops 3.7           um, fed as points on the M9 straps. Drop split sources at the bump sites
        to 5.1%.                                                0.4% lane and 2.0% top.
 
@@ -202,10 +202,12 @@ test that has not been run is shown as not run.
 
 R8 rests on the routed lane's sign-off slack, whose macro paths are timed
 from typical-only views with a 10% derate, so its slack is an estimate. R9
-stays open: the top is routed (run top-05-signoff), but its drop has not yet
-been analysed with sources at the bump sites. The lane's own drop, 4.91% on
-VDD against its 0.4% share (run lane-05-signoff), sits at the register files,
-which the next lane floorplan gives a grid of their own. C4 and C5 have no fix in the design. Their limits
+fails: with sources at the bump sites the routed top drops 5.42% (VDD) and
+5.46% (VSS) against its 2.0% share (run top-08-signoff), with each lane
+counted at its own run's 156.4 mW, 126.4 mW of it the macros' Liberty power,
+far above the estimate that sized the grid. The lane's own drop fell from
+4.91% to 0.98% with the register files' own grid (run lane-06-outline); its
+worst points are the rail ends beside the register files. C4 and C5 have no fix in the design. Their limits
 are stated as conditions and host rules in the interface specification,
 section 6, and the specification, section 11.2, and C5 has not been measured.
 

@@ -15,3 +15,5 @@ lane,lane-05-signoff,11d32f0,sign-off,4.7,0.0,8.3,0,0,20581
 top,top-06-checks,0e6e300,sign-off checks,0.0,0.0,8.1,0,0,9345
 lane,lane-06-outline,3e62b4f,trim,0.7,0.0,6.1,0,0,20621
 lane,lane-06-outline,3e62b4f,sign-off,0.4,0.0,6.4,0,0,20621
+top,top-08-signoff,f69ee00,routed,0.0,0.0,9.1,0,0,9100
+top,top-08-signoff,f69ee00,sign-off,0.0,0.0,8.5,0,0,9100
