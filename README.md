@@ -15,8 +15,9 @@ TAP and memory BIST. It holds 70 SRAM macros and full scan.
 The design is **not signed off**. Both levels are routed at full size at the frozen RTL and were each judged by one whole sign-off run. Neither passes. The lane misses its IR drop share (0.98% against 0.4%); the top misses its IR drop (5.42% against 2.0%) and one bench rule on its final netlist. Every other check of both runs passes, or passed in a run of its own after a configuration fix (listed under Open).
 
 The RTL is frozen at commit 4ad7718. A later RTL change needs a reason from
-a report, a review or a failing test. The figures below come from the
-layouts of commit f69ee00 (lane flow of 3e62b4f), which the current scripts rebuild unchanged unless a row names another run.
+a report, a review or a failing test. The layout figures below
+come from the flow of commit f69ee00, whose lane flow is that of 3e62b4f;
+the current scripts rebuild the same layouts.
 
 ## Targets and results
 
@@ -101,7 +102,7 @@ named in `tools/README.rst`, which also says which tool runs each step.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: RTL lint, cases, bench, coverage and mutants at both levels, four-state runs, both levels through detailed routing with their route gates, early sign-off and equivalence, the layout checks with their bad inputs, scan flush and BIST on the final netlists, and flat timing |
+| `make ci` | the test command (about 50 minutes from a clean clone, the layout half being the longer): RTL lint, cases, bench, coverage and mutants at both levels, four-state runs, both levels through detailed routing with their route gates, early sign-off and equivalence, the layout checks with their bad inputs, scan flush and BIST on the final netlists, and flat timing |
 | `make lane`, `make top` | one level through its last stage |
 | `make signoff` | both levels from a clean build, one whole sign-off run each, then the project's scripts |
 | `make checks`, `make check-gate`, `make gate`, `make xcheck`, `make flat-check` | the project's own checks, each with a `-bad` target that must fail |
