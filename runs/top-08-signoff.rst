@@ -28,22 +28,22 @@ reads setup 0.0 ps at SS (lockup latches) and hold +9.1 ps at FF.
 2 Sign-off
 ==========
 
-The run started at 02:33. At commit of this record 20 checks had ended, as
-listed below, and ``mutants``, ``drc``, ``clocks``, ``sdc``, ``constrained``,
-``exceptions``, ``levels`` and ``record`` were still running; their results
-follow in the next record of this run.
+The run started at 02:33. When this record was written, after 2 hours
+and 12 minutes, every check but ``drc`` and ``mutants`` had ended, with the
+results below; ``drc`` had judged 154 of its windows without a finding
+printed, and the run's verdict, ``levels`` and ``record`` wait for both.
 
 .. code-block:: text
 
-   PASS  grid         7 of 7 items passed, 1214 s
    FAIL  equiv        5 of 6 items passed, 1659 s
-   PASS  lvs          7 of 7 items passed, 1825 s
    FAIL  crossings    12 of 14 items passed, 2010 s
    PASS  electrical   25 of 25 items passed, 2266 s
    PASS  slack        84 of 84 items passed, 2275 s
    FAIL  rtl          4 of 6 items passed, 2791 s
    FAIL  ir           0 of 2 items passed, 3099 s
    FAIL  gatesim      23 of 24 items passed, 4580 s
+   PASS  clocks       44 of 44 items passed, 6555 s
+   PASS  sdc          40 of 40 items passed, 6559 s
 
 .. table:: Sign-off of the routed top
 
@@ -69,6 +69,9 @@ follow in the next record of this run.
    crossings    fail    2 of 14: chain ends in capture mode (configuration)
    ir           fail    5.42% VDD, 5.46% VSS against 2.0%
    gatesim      fail    ``+test=tap_bist`` on the final netlist, 83 errors
+   clocks       pass    44 of 44
+   sdc, constr. pass    40 of 40 and 33 of 33, exceptions 3 of 3
+   drc, mutants running when this record was written
    ============ ======= ===========================================================
 
 Three misses come from the configuration, and each was cleared in a run of
@@ -102,5 +105,7 @@ the lanes' centres (``u_lane1`` at (247.5, 136.6)). Each lane counts with
 the 156.4 mW of its own run, 126.4 mW of it the macros' Liberty power, so
 the top feeds 665 mW, where the specification estimated 150 to 200 mW for
 the whole block with the macros at their fixed figures. Design review R9
-stays open with this figure; section 5 of ``doc/checks.rst`` gives the
-summed drop at the workload's power.
+stays open with this figure. At the sign-off runs' own power the two
+levels' drops add to 6.40% (VDD) and 6.49% (VSS) against 2.4%; the summed
+check of ``doc/checks.rst``, which scales them to the workload's power,
+reads the top's report, which the run writes at its end.

@@ -43,9 +43,9 @@ typical-only views are estimates.
 | Hold buffers | under 7% of cell area | lane 1.35%, top 2.66%, whole 1.57% | `doc/checks.rst` |
 | Static IR drop | lane 0.4%, top 2.0%, summed 2.4% at the workload | lane 0.98% VDD, 1.03% VSS (fails); top 5.42% VDD, 5.46% VSS (fails) | lane-06-outline, top-08-signoff |
 | Equivalence | final netlists equal to the RTL | lane and top EQUIVALENT | `tools/README.rst` |
-| Mutants | 85% of 30, 70% of 20 control | lane 27/30, 17/20; top running at the commit of these figures | lane-06-outline, top-08-signoff |
+| Mutants | 85% of 30, 70% of 20 control | lane 27/30, 17/20; top's mutants still running when these figures were written | lane-06-outline, top-08-signoff |
 | Coverage | 90% of lines and branches | 99.73% lines, 99.73% branches | lane-06-outline |
-| Sign-off | SIGNOFF PASS at both levels | lane FAIL (IR drop open; three checks failed only on pending rows since removed); top FAIL so far (ir and gatesim, and equiv, rtl and crossings on configuration since fixed), with drc, clocks, mutants and the constraint checks still running at the commit of these figures | lane-06-outline, top-08-signoff |
+| Sign-off | SIGNOFF PASS at both levels | lane FAIL (IR drop open; three checks failed only on pending rows since removed); top FAIL (ir and gatesim, and equiv, rtl and crossings on configuration since fixed); slack, clocks, electrical, sdc pass; drc and mutants still running when these figures were written | lane-06-outline, top-08-signoff |
 
 ## Status
 
@@ -77,7 +77,7 @@ cause; the project's own misses are listed here):
   outside the register files' own M5 straps (run lane-06-outline). The
   register files themselves drop 0.36%.
 - Top IR drop: 5.42% (VDD) and 5.46% (VSS) against 2.0%, with each lane counted at its own run's 156.4 mW, 126.4 mW of it the macros' Liberty power, where the specification estimated 150 to 200 mW for the whole block (run top-08-signoff) (design review R9).
-- Summed drop of both levels: computed by `make check-ir-sum` from both runs' reports once the top's run has ended (section 5 of `doc/checks.rst`); with the top at 5.4% it cannot meet 2.4%.
+- Summed drop of both levels: 6.40% (VDD) and 6.49% (VSS) at the sign-off runs' own power, against 2.4% at the workload's; `make check-ir-sum`, which scales to the workload's power, waits for the top's report, which the run writes at its end.
 - Flat timing in BIST mode: -21.0 ps at SS inside every lane, on the heap's
   register-file path from level 8 to level 7, which has +8.3 ps in the
   functional mode and in the lane's own sign-off. It is a listed miss in
