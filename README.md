@@ -76,8 +76,14 @@ cause; the project's own misses are listed here):
   the rows that abut the register files, whose rails meet the grid only
   outside the register files' own M5 straps (run lane-06-outline). The
   register files themselves drop 0.36%.
-- Top IR drop: 5.42% (VDD) and 5.46% (VSS) against 2.0%, with each lane counted at its own run's 156.4 mW, 126.4 mW of it the macros' Liberty power, where the specification estimated 150 to 200 mW for the whole block (run top-08-signoff) (design review R9).
-- Summed drop of both levels: 6.40% (VDD) and 6.49% (VSS) at the sign-off runs' own power, against 2.4% at the workload's; `make check-ir-sum`, which scales to the workload's power, waits for the top's report, which the run writes at its end.
+- Top IR drop: 5.42% (VDD) and 5.46% (VSS) against 2.0%, with each lane
+  counted at its own run's 156.4 mW, 126.4 mW of it the macros' Liberty
+  power, where the specification estimated 150 to 200 mW for the whole
+  block (run top-08-signoff, design review R9).
+- Summed drop of both levels: 6.40% (VDD) and 6.49% (VSS) at the sign-off
+  runs' own power, against 2.4% at the workload's; `make check-ir-sum`,
+  which scales to the workload's power, waits for the top's report, which
+  the run writes at its end.
 - Flat timing in BIST mode: -21.0 ps at SS inside every lane, on the heap's
   register-file path from level 8 to level 7, which has +8.3 ps in the
   functional mode and in the lane's own sign-off. It is a listed miss in
@@ -91,6 +97,9 @@ cause; the project's own misses are listed here):
   configuration (the lanes' rewired chain inputs, and the chain ends in
   capture mode). With the configuration of commit b52ce73 each passes in a
   run of its own on the same layout; no whole run has been made with it.
+- The top's `drc` and `mutants`, which had not ended when these figures
+  were written (the top's previous mutant score was 26/30 and 18/20, run
+  verify-01-mutants).
 - The lane's sign-off record row (`--record`) waits for a passing run.
 
 ## Building
