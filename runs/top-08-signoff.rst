@@ -29,9 +29,9 @@ reads setup 0.0 ps at SS (lockup latches) and hold +9.1 ps at FF.
 ==========
 
 The run started at 02:33. When this record was written, after 2 hours
-and 12 minutes, every check but ``drc`` and ``mutants`` had ended, with the
-results below; ``drc`` had judged 154 of its windows without a finding
-printed, and the run's verdict, ``levels`` and ``record`` wait for both.
+and 23 minutes, every check but ``drc`` had ended, with the results below;
+``drc`` was still judging its windows, and the run's verdict, ``levels``
+and ``record`` wait for it.
 
 .. code-block:: text
 
@@ -44,6 +44,7 @@ printed, and the run's verdict, ``levels`` and ``record`` wait for both.
    FAIL  gatesim      23 of 24 items passed, 4580 s
    PASS  clocks       44 of 44 items passed, 6555 s
    PASS  sdc          40 of 40 items passed, 6559 s
+   PASS  mutants      2 of 2 items passed, 8080 s
 
 .. table:: Sign-off of the routed top
 
@@ -71,7 +72,8 @@ printed, and the run's verdict, ``levels`` and ``record`` wait for both.
    gatesim      fail    ``+test=tap_bist`` on the final netlist, 83 errors
    clocks       pass    44 of 44
    sdc, constr. pass    40 of 40 and 33 of 33, exceptions 3 of 3
-   drc, mutants running when this record was written
+   mutants      pass    26 of 30 (one by a hang), control 18 of 20
+   drc          running when this record was written
    ============ ======= ===========================================================
 
 Three misses come from the configuration, and each was cleared in a run of

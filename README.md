@@ -43,9 +43,9 @@ typical-only views are estimates.
 | Hold buffers | under 7% of cell area | lane 1.35%, top 2.66%, whole 1.57% | `doc/checks.rst` |
 | Static IR drop | lane 0.4%, top 2.0%, summed 2.4% at the workload | lane 0.98% VDD, 1.03% VSS (fails); top 5.42% VDD, 5.46% VSS (fails) | lane-06-outline, top-08-signoff |
 | Equivalence | final netlists equal to the RTL | lane and top EQUIVALENT | `tools/README.rst` |
-| Mutants | 85% of 30, 70% of 20 control | lane 27/30, 17/20; top's mutants still running when these figures were written | lane-06-outline, top-08-signoff |
+| Mutants | 85% of 30, 70% of 20 control | lane 27/30, 17/20; top 26/30 (one by a hang), 18/20 | lane-06-outline, top-08-signoff |
 | Coverage | 90% of lines and branches | 99.73% lines, 99.73% branches | lane-06-outline |
-| Sign-off | SIGNOFF PASS at both levels | lane FAIL (IR drop open; three checks failed only on pending rows since removed); top FAIL (ir and gatesim, and equiv, rtl and crossings on configuration since fixed); slack, clocks, electrical, sdc pass; drc and mutants still running when these figures were written | lane-06-outline, top-08-signoff |
+| Sign-off | SIGNOFF PASS at both levels | lane FAIL (IR drop open; three checks failed only on pending rows since removed); top FAIL (ir and gatesim, and equiv, rtl and crossings on configuration since fixed); slack, clocks, electrical, sdc, mutants pass; drc still running when these figures were written | lane-06-outline, top-08-signoff |
 
 ## Status
 
@@ -97,9 +97,8 @@ cause; the project's own misses are listed here):
   configuration (the lanes' rewired chain inputs, and the chain ends in
   capture mode). With the configuration of commit b52ce73 each passes in a
   run of its own on the same layout; no whole run has been made with it.
-- The top's `drc` and `mutants`, which had not ended when these figures
-  were written (the top's previous mutant score was 26/30 and 18/20, run
-  verify-01-mutants).
+- The top's `drc`, which had not ended when these figures were written,
+  and so the run's verdict line, `levels` and `record`.
 - The lane's sign-off record row (`--record`) waits for a passing run.
 
 ## Building
