@@ -437,6 +437,11 @@ A fail bit is 1 when its macro failed. One BIST run takes the March C-
 algorithm over every macro's own depth and width, with solid backgrounds, at
 the core clock. It ends within 3,000 core cycles of its start.
 
+A complete run leaves every word of every macro at zero, because its last
+writes are of the all-zeros background. The host loads the definitions again
+after a run. Until it does, every definition cache word reads as zeros, which
+has no height, so a reference to it gives no piece.
+
 11 Scan
 =======
 
