@@ -1012,6 +1012,29 @@ module bex_tb;
       fail($sformatf("%0.3f cycles per trapezoid, above 2.0", worst));
   endtask
 
+  // One reference to cache word 7, with its definition load ahead of it or
+  // without. Before the first swath start after a core reset all three
+  // edges are 0, so strips 0 to 2 have no width and a placed rectangle goes
+  // to strip 3. A word of zeros has no height and gives no piece.
+  task automatic probe_definition(input bit with_load);
+    words[1] = {OP_DEF_LOAD, 116'h0, 8'd7, 8'h5A, 20'h00010, 20'h00020, 20'h00000, 20'h00040,
+                20'h00000, 20'h00040};
+    words[2] = {OP_ARRAY_REF, 116'h0, 12'h0, 20'h0, 20'h0, 12'd1, 12'd1, 20'h02000, 20'h01000,
+                ORIENT_R0, 9'd1, 8'd7};
+    words[3] = {OP_BAND_END, 252'h0};
+    u_strip0.load_empty(1);
+    u_strip1.load_empty(1);
+    u_strip2.load_empty(1);
+    if (with_load)
+      u_strip3.load_single({8'h5A, 20'h02010, 20'h02020, 20'h01000, 20'h01040, 20'h01000, 20'h01040});
+    else
+      u_strip3.load_empty(1);
+    traffic = 1'b1;
+    drive_words(with_load ? 1 : 2, 4, 0);
+    wait_strips();
+    traffic = 1'b0;
+  endtask
+
   task automatic test_overflow();
     longint release_edge;
     ahb_write(REG_IRQ_ENABLE, 32'h1);
@@ -1082,21 +1105,7 @@ module bex_tb;
     if (irq)
       fail("irq raised by the counts returning to zero");
 
-    // Before the first swath start after a core reset all three edges are 0,
-    // so strips 0 to 2 have no width and a placed rectangle goes to strip 3
-    words[1] = {OP_DEF_LOAD, 116'h0, 8'd7, 8'h5A, 20'h00010, 20'h00020, 20'h00000, 20'h00040,
-                20'h00000, 20'h00040};
-    words[2] = {OP_ARRAY_REF, 116'h0, 12'h0, 20'h0, 20'h0, 12'd1, 12'd1, 20'h02000, 20'h01000,
-                ORIENT_R0, 9'd1, 8'd7};
-    words[3] = {OP_BAND_END, 252'h0};
-    u_strip0.load_empty(1);
-    u_strip1.load_empty(1);
-    u_strip2.load_empty(1);
-    u_strip3.load_single({8'h5A, 20'h02010, 20'h02020, 20'h01000, 20'h01040, 20'h01000, 20'h01040});
-    traffic = 1'b1;
-    drive_words(1, 4, 0);
-    wait_strips();
-    traffic = 1'b0;
+    probe_definition(1'b1);
   endtask
 
   // Random back-pressure, then one strip held for a long time. The others
@@ -1450,6 +1459,9 @@ module bex_tb;
     tap_skip_ir();
     tap_expect_idcode("after Capture-IR, Exit1-IR and Update-IR");
 
+    // A definition for the runs below to overwrite
+    probe_definition(1'b1);
+
     // One BIST run, with the functional ports idle
     tap_load(IR_BIST_RUN);
     start = core_edges;
@@ -1469,6 +1481,15 @@ module bex_tb;
     bist_quiet = 1'b0;
     tap_load(IR_IDCODE);
     wait_core(40);
+
+    // A complete run leaves every macro word at zero, so after the core
+    // reset that BIST calls for, the definition loaded before it is gone
+    core_reset_assert();
+    wait_core(16);
+    core_reset_release();
+    wait_in_ready();
+    probe_definition(1'b0);
+
     tap_load(IR_BIST_STATUS);
     start = core_edges;
     wait_core(8);
