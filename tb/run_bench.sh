@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 root=$PWD
 simulator=${1:-verilator}
 shift || true
-out=$root/build/bench
+out=${BENCH_OUT:-$root/build/bench}
 mkdir -p "$out"
 
 tests=(workload random orient crossing swaths longref overflow backpressure resets ahb tap_bist fence)
