@@ -140,10 +140,12 @@ checks beyond the rules of section 2, and its processor time in Verilator
                   captured code, SCAN_MODE, two BIST
                   runs (not done 2,300 cycles after the start, done 3,000
                   cycles after it, no fail bit, the second loaded with BIST
-                  mode still high), BIST_STATUS loaded again after BIST mode
-                  was left (all 71 bits 0 for 3,000 cycles, as no run
-                  starts), a run cut by a core reset, a scan shift of 64
-                  cycles on all 60 chains with ``scan_in`` changing a
+                  mode still high), a reference after a core reset that
+                  follows the two runs, to a cache word loaded before them,
+                  which must give only empty bands, BIST_STATUS loaded again
+                  after BIST mode was left (all 71 bits 0 for 3,000 cycles,
+                  as no run starts), a run cut by a core reset, a scan shift
+                  of 64 cycles on all 60 chains with ``scan_in`` changing a
                   quarter period after each rising edge and ``clk_fabric``
                   following ``clk_core``, then both domains reset together,
                   no port judged from the shift until then, and
@@ -154,11 +156,12 @@ checks beyond the rules of section 2, and its processor time in Verilator
 The twelve runs take 6.3 s together, measured four at a time on a shared
 machine. On the current RTL all twelve pass in
 Verilator, and they pass again with seeds 2 and 3 from all-ones and random
-register starts (``+verilator+rand+reset+1`` and ``+2``). The four-state
-simulator was last run before the ``keys`` case, the scan check, the
-BIST_STATUS reload and the short core reset were added. ``tb/run_bench.sh`` builds the bench
-and runs them the way the sign-off bench check does, and
-``tb/run_bench.sh four-state`` runs them in the four-state simulator.
+register starts (``+verilator+rand+reset+1`` and ``+2``). All twelve also
+pass in the four-state simulator, last run with the cache check after BIST
+(Verification run 02, section 4). ``tb/run_bench.sh`` builds the bench and
+runs them the way the sign-off bench check does, and
+``tb/run_bench.sh four-state`` runs them in the four-state simulator. Both
+write to ``build/bench``, or to the folder that ``BENCH_OUT`` names.
 ``+seed=N`` changes the random ready and gap patterns, ``+ready=P`` and
 ``+gaps=P`` set the share of ready and idle cycles of every replayed case,
 ``+cases=DIR`` reads the cases from another folder, and ``+trace_ahb``, ``+trace_bands``,
