@@ -21,6 +21,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import bump_sources
+
 import numpy as np
 import scipy.sparse as sparse
 import scipy.sparse.linalg as linalg
@@ -188,6 +190,46 @@ def walk(drop, feeds, index, first, second, conductance):
     return names[path[0]], names[path[-1]], totals
 
 
+def shifted_sources(layout, net, shift, index):
+    """Feed boxes of the bumps with each rail's grid moved by shift (um).
+
+    A point becomes a square of its strap's width, kept on the strap, and a
+    box that covers no grid node is stretched along its strap to the
+    nearest one, as the sign-off run places its feed points.
+    """
+    die, straps = bump_sources.read_def(layout)
+    x0, y0 = bump_sources.ORIGINS[net]
+    bump_sources.ORIGINS[net] = (x0 + shift[0], y0 + shift[1])
+    points = bump_sources.feed_points(net, die, straps)
+    bump_sources.ORIGINS[net] = (x0, y0)
+    units = 1000
+    text = open(layout).read()
+    widths = {}
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S).group(1)
+    for name, body in re.findall(r"^\s*- (\S+)(.*?);\s*$", section, re.M | re.S):
+        if name == net:
+            for width, x in re.findall(rf"(?:ROUTED|NEW) {bump_sources.LAYER} (\d+)[^(]*\( (-?\d+) ", body):
+                widths[int(x)] = int(width)
+    nodes = collections.defaultdict(list)
+    for name in index:
+        match = NODE.match(name)
+        if match and match.group(1) == "Node" and match.group(2) == bump_sources.LAYER:
+            nodes[int(match.group(3))].append(int(match.group(4)))
+    boxes = []
+    for x_um, y_um in points:
+        x, y = round(x_um * units), round(y_um * units)
+        half = widths.get(x, 0) // 2
+        if not half:
+            fail(f"no strap width at x {x}")
+        box = [x - half, y - half, x + half, y + half]
+        column = [node_y for node_x in range(x - half, x + half + 1) for node_y in nodes.get(node_x, ())]
+        if column and not any(box[1] <= node_y <= box[3] for node_y in column):
+            nearest = min(column, key=lambda node_y: abs(node_y - y))
+            box[1], box[3] = min(box[1], nearest - 1), max(box[3], nearest + 1)
+        boxes.append((bump_sources.LAYER, *map(str, box)))
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--run", type=Path, required=True, help="sign-off run folder")
@@ -197,6 +239,9 @@ def main():
     parser.add_argument("--timer", default="openroad", help="the timer command that sign-off runs")
     parser.add_argument("--volts", type=float, help="supply to solve with, in place of the run's")
     parser.add_argument("--tolerance", type=float, default=0.03, help="relative, against the run's worst drop")
+    parser.add_argument("--def", dest="layout_def", type=Path, help="routed DEF, for --shift")
+    parser.add_argument("--shift", type=float, nargs=2, action="append", metavar=("DX", "DY"),
+                        help="solve again with the net's bump grid moved by DX, DY um (repeatable)")
     options = parser.parse_args()
 
     volts, watts, ohms, sources, layout, worst, resistors = read_run(options.run, options.net)
@@ -226,6 +271,22 @@ def main():
     print(text, end="")
     if abs(peak - worst) > options.tolerance * worst:
         fail(f"the solved worst drop {peak * 1e3:.2f} mV is not the run's {worst * 1e3:.2f} mV")
+
+    # Bump plan study: the same grid and loads, other bump sites
+    for shift in options.shift or ():
+        if not options.layout_def:
+            fail("--shift needs --def")
+        moved = shifted_sources(options.layout_def, options.net, shift, index)
+        drop, feeds, _ = solve(options.run, options.net, solve_volts, watts, moved,
+                               index, first, second, conductance)
+        start, _, totals = walk(drop, feeds, index, first, second, conductance)
+        peak = float(drop.max())
+        parts = " ".join(f"{part} {value * 1e3:.2f}" for part, value in totals.items())
+        line = (f"shift {shift[0]:+.3f} {shift[1]:+.3f}: {len(moved)} feed boxes, worst drop "
+                f"{peak * 1e3:.2f} mV ({100 * peak / volts:.3f}%) at {start}; {parts}\n")
+        with open(options.report, "a") as handle:
+            handle.write(line)
+        print(line, end="", flush=True)
 
 
 if __name__ == "__main__":
