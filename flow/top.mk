@@ -70,13 +70,16 @@ top-lane-views:
 	cp $(addprefix $(LANE)/views/,$(TOP_LANE_FILES)) $(TOP_LANE_VIEWS)/
 	cp $(LANE)/place/scan_chains.txt $(TOP_LANE_CHAINS)
 
-$(addprefix $(TOP_LANE_VIEWS)/,$(TOP_LANE_FILES)):
+# The copies follow the lane's own views whenever their content changes, so
+# that a changed lane reaches the top. They name no lane target, which would
+# otherwise build the lane with the top's threads.
+$(addprefix $(TOP_LANE_VIEWS)/,$(TOP_LANE_FILES)): FORCE
 	mkdir -p $(@D)
-	cp $(LANE)/views/$(@F) $@
+	cmp -s $(LANE)/views/$(@F) $@ || cp $(LANE)/views/$(@F) $@
 
-$(TOP_LANE_CHAINS):
+$(TOP_LANE_CHAINS): FORCE
 	mkdir -p $(@D)
-	cp $(LANE)/place/scan_chains.txt $@
+	cmp -s $(LANE)/place/scan_chains.txt $@ || cp $(LANE)/place/scan_chains.txt $@
 
 # Until the lane back end writes views of its latest stage, the top can
 # take views made by the lane's own view script from a copy of that
