@@ -135,7 +135,7 @@ also covers three straps of the other rail, at its centre and 5.56 um either
 side. The chip's bump connection must therefore land on the pieces that the
 abstract gives as the bump's port, and never on the other rail's straps. M8
 and M9 are as wide as the wide-metal spacing of 1 um allows. Inside each lane
-the grid has M5 straps every 4.32 um, M6 straps every 4.32 um (the lane's
+the grid has M5 straps every 4.32 um, M6 straps every 2.16 um (the lane's
 supply pins), wide M5 straps of its own over every register file and an M5
 pair over the row ends beside every macro.
 

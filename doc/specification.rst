@@ -685,7 +685,7 @@ to the estimate above, at 43% of M2, 50% of M4 and 39% of M6.
 ========
 
 The lane's grid has M1 and M2 followpins, M5 vertical straps every 4.32 um
-and M6 horizontal straps every 4.32 um, and its supply pins on M6. M5 straps
+and M6 horizontal straps every 2.16 um, and its supply pins on M6. M5 straps
 cross every memory to reach its M4 stripes. A register file draws about
 8.3 mW, as much as a memory six times its area, so each one has a grid of its
 own: M5 straps of 0.408 um every 1.152 um for each rail, joined to every M4

@@ -30,9 +30,13 @@ set m5_strap_width       0.120
 set m5_strap_spacing     0.096
 set m5_strap_pitch       4.32
 set m5_strap_offset      1.08
+# The M6 straps are the supply pins. The top's drop analysis takes the
+# lane's current in at the middle of each pin, so a pair every 2.16 um
+# halves the current that each pin and its vias carry to the top's M7.
+# The width stays at 0.288 um, the one with a wide M5 via rule.
 set m6_strap_width       0.288
 set m6_strap_spacing     0.128
-set m6_strap_pitch       4.32
+set m6_strap_pitch       2.16
 set m6_strap_offset      2.16
 set rf_strap_width       0.408
 set rf_strap_spacing     0.072
