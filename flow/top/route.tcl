@@ -98,12 +98,56 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5.0
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_pin_swap
 
+# Hold buffers placed in earlier rounds against estimated wires can leave
+# an input port's path short of setup at SS while its hold at FF keeps
+# 50 ps or more (in_data into the input buffer's registers). Each hold
+# buffer on a failing path is swapped for the next faster buffer while
+# the hold slack at its output still covers the margin. Nets stay as they
+# are, so their extracted wires still hold.
+set faster [dict create]
+foreach vt {R L SL} {
+    dict set faster BUFx4_ASAP7_75t_$vt BUFx3_ASAP7_75t_$vt
+    dict set faster BUFx3_ASAP7_75t_$vt BUFx2_ASAP7_75t_$vt
+}
+set swapped 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -corner SS -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_property $pin instance]
+            if {[string match hold* [get_full_name $cell]] && [dict exists $faster [get_property $cell ref_name]]} {
+                lappend names [get_full_name $cell]
+            }
+        }
+    }
+    set touched 0
+    foreach name [lsort -unique $names] {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        replace_cell $cell [dict get $faster $master]
+        set hold [get_property [get_pins $name/Y] slack_min]
+        if {$hold eq "" || $hold eq "INF" || $hold >= $hold_margin} {
+            incr touched
+        } else {
+            replace_cell $cell $master
+        }
+    }
+    incr swapped $touched
+    if {!$touched} break
+}
+puts [format "route: %d hold buffers made faster, SS setup %.1f ps, FF hold %.1f ps" $swapped \
+    [worst_slack -corner SS -max] [worst_slack -corner FF -min]]
+
 # A register whose clock comes early and whose own paths have slack to
 # spare takes a buffer ahead of its clock pin. The dealer's queue_full
 # was clocked 100 ps before the registers that feed it and missed setup
 # by 10 ps, while the paths it starts kept 48 ps and its hold 35 ps.
+# The buffer adds about 25 ps at SS and 12 ps at FF.
 set skew_buffer BUFx2_ASAP7_75t_R
 set skew_need   20.0
+set skew_hold   20.0
 foreach path [find_timing_paths -path_delay max -corner SS -slack_max -0.5 -group_path_count 20 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set cell [get_property $pin instance]
@@ -114,7 +158,7 @@ foreach path [find_timing_paths -path_delay max -corner SS -slack_max -0.5 -grou
     set in  [find_timing_paths -to $cell -path_delay min -corner FF]
     set out_slack [expr {[llength $out] ? [get_property [lindex $out 0] slack] : 1e9}]
     set in_slack  [expr {[llength $in]  ? [get_property [lindex $in 0] slack]  : 1e9}]
-    if {$out_slack < $skew_need + 10.0 || $in_slack < $skew_need + 10.0} {
+    if {$out_slack < $skew_need + 10.0 || $in_slack < $skew_hold} {
         puts "route: $name keeps its clock (out $out_slack, hold $in_slack)"
         continue
     }
