@@ -81,9 +81,10 @@ the ports in the interface specification.
        about 405 ps of LVT logic.                              SLVT on the path.                              views derated 10%, level 5 to 8 paths    with typical-only macro views (run
                                                                                                                                                        lane-05-signoff)
 
-   R9  With VDD and VSS alternating on one bump grid  serious  Each rail on its own 50 um grid, offset by 25  IR drop of the routed top with sources   VDD 1.83% pass, VSS 2.05% fail
-       fed at single points, the top alone drops 3.7           um, fed as points on the M9 straps. Drop split at the bump sites                        (run top-09-grid; 5.42% in
-       to 5.1%.                                                0.4% lane and 2.0% top.                                                                 top-08-signoff)
+   R9  With VDD and VSS alternating on one bump grid  serious  Each rail on its own 50 um grid, offset by 25  IR drop of the routed top with sources   pass: VDD 1.53%, VSS 1.66% (run
+       fed at single points, the top alone drops 3.7           um, fed as points on the M9 straps. Drop split at the bump sites                        top-10-pins; 2.05% in
+       to 5.1%.                                                0.4% lane and 2.0% top.                                                                 top-09-grid, 5.42% in
+                                                                                                                                                       top-08-signoff)
 
    m1  A core reset asserted between clock edges      minor    The asserted reset forces them low at once.    ``+test=resets`` (reset asserted between pass (``+test=resets``)
        leaves ``in_ready`` and the strip valids high                                                          edges)
@@ -211,12 +212,13 @@ test that has not been run is shown as not run.
 
 R8 rests on the routed lane's sign-off slack, whose macro paths are timed
 from typical-only views with a 10% derate, so its slack is an estimate. R9
-fails: with sources at the bump sites the routed top drops 5.42% (VDD) and
-5.46% (VSS) against its 2.0% share (run top-08-signoff), with each lane
-counted at its own run's 156.4 mW, 126.4 mW of it the macros' Liberty power,
-far above the estimate that sized the grid. The lane's own drop fell from
-4.91% to 0.98% with the register files' own grid (run lane-06-outline); its
-worst points are the rail ends beside the register files. C4 and C5 have no fix in the design. Their limits
+passes: with sources at the bump sites the routed top drops 1.53% (VDD) and
+1.66% (VSS) against its 2.0% share (run top-10-pins), with each lane counted
+at its own run's 156.4 mW, 126.4 mW of it the macros' Liberty power. The grid
+took three steps to get there: a grid sized for that power (5.42% to 2.05%,
+run top-09-grid), a solved study that kept the bump plan, and the lane's M6
+pins every 2.16 um (runs lane-08-pins and top-10-pins). The lane's own drop
+is 0.34% and 0.36% (run lane-08-pins). C4 and C5 have no fix in the design. Their limits
 are stated as conditions and host rules in the interface specification,
 section 6, and the specification, section 11.2, and C5 has not been measured.
 
