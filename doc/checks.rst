@@ -189,31 +189,35 @@ after detailed routing and extraction (``reports/route_timing.txt``).
 =========
 
 The figures below came from the checks of ``make checks`` and ``make
-check-gate`` on the final layouts, the lane's of commit 5c36c3e (run
-lane-07-grid) and the top's of commit b60db03 (run top-09-grid). The summed
-drop is given in section 5 and in the README, from both levels' whole
-sign-off runs.
+check-gate`` on the release's final layouts, built from a clean checkout of
+commit 522b158 (run release-1.0), the lane's equal to run lane-08-pins and
+the top's to run top-10-pins. The summed drop is given in section 5 and in
+the README, from both levels' whole sign-off runs.
 
 .. table:: Results on the final layouts
 
    ==================== ============================================================ =======
    Check                Figures                                                      Verdict
    ==================== ============================================================ =======
-   SLVT share           lane 11,954 of 73,341 cells (16.30%), top 7,355 of 63,466    pass
-                        (11.59%), whole block 15.46%
-   hold buffer area     lane 2,154 buffers, 133.4 of 11,068.5 um2 (1.21%), top       pass
-                        3,036 buffers, 264.3 of 9,178.8 um2 (2.88%), whole block
-                        1.49%
+   SLVT share           lane 12,493 of 73,586 cells (16.98%), top 10,319 of 63,010   pass
+                        (16.38%), whole block 16.87%
+   hold buffer area     lane 2,139 buffers, 132.4 of 11,100.9 um2 (1.19%), top       pass
+                        2,671 buffers, 234.0 of 9,124.6 um2 (2.56%), whole block
+                        1.43%
    lane utilization     start 62.9% (65,724 cells of 9,456.1 um2 and 9,490.9 um2 of  pass
-                        macros over 30,115.5 um2), final 68.8%
+                        macros over 30,115.5 um2), final 69.0%
    channels             between lanes 9.98 to 10.02 um, east 3.88 um, south 10.92    pass
                         um; north band 58.92 um and west column 15.69 um reported
    north pin order      782 north pins in the order of section 7.1                   pass
    lanes' strip numbers every lane's ``lane_id`` tied to its index by tie cells      pass
-   route gate, lane     0 router violations, setup +11.3 ps (SS), hold +8.9 ps (FF)  pass
-   route gate, top      0 router violations, setup 0.0 ps (SS), hold +6.3 ps (SS),   pass
-                        +7.0 ps (FF)
+   route gate, lane     0 router violations, setup +5.9 ps (SS), hold +7.8 ps (FF)   pass
+   route gate, top      0 router violations, setup 0.0 ps (SS), hold +23.9 ps (SS),  pass
+                        +8.9 ps (FF)
    ==================== ============================================================ =======
+
+The route gates first failed in the release run, because ``signoff/pending``
+had been removed with its last row and the gate reads it. The list is now
+kept as an empty file, and both gates passed on the same layouts.
 
 On the first routed layouts (runs lane-05-signoff and top-05-signoff) the
 lane's utilization failed, at 68.2% from the start, because its outline had
@@ -229,17 +233,17 @@ which passes only when the check fails on it with the failure named below.
    Target                        Doctored input                          Failure printed
    ============================= ======================================= ============================================
    ``check-slvt-bad``            every lane cell turned SLVT             SLVT 100.00% of cells, over 25%
-   ``check-hold-buffers-bad``    every lane hold buffer a BUFx24         hold buffers 8.81% of cell area, not under 7%
-   ``check-utilization-bad``     every synthesized lane cell placed      final utilization 92.2% over 75%
+   ``check-hold-buffers-bad``    every lane hold buffer a BUFx24         hold buffers 7.86% of cell area, not under 7%
+   ``check-utilization-bad``     every synthesized lane cell placed      final utilization 85.3% over 75%
    ``check-lane-ties-bad``       every tie-high cell made a tie-low one   u_lane1: lane_id is tied to 0
                                  twice
    ``check-channels-bad``        ``u_lane2`` moved 5 um west             east channel 15.02 um to ``u_lane3``, over
                                                                          12 um
    ``check-pin-order-bad``       ``out0_data[0]`` and ``out1_data[0]``   strip output 12 from the west is
                                  swapped                                 ``out1_data[0]``, not ``out0_data[0]``
-   ``check-ir-sum-bad``          lane and top copies at 0.3% and 1.5%    passes (0.75% summed); without the top, no
+   ``check-ir-sum-bad``          lane and top copies at 0.3% and 1.5%    passes (0.76% summed); without the top, no
                                  of drop, then no top, then the top at   sign-off report; with the top at 6.0%,
-                                 6.0%                                    summed drop 2.63% over 2.40%
+                                 6.0%                                    summed drop 2.66% over 2.40%
    ``check-gate-bad``            one router short and hold at -3.0 ps    both items not in ``signoff/pending``; with
                                                                          two rows added for them, the gate passes
    ============================= ======================================= ============================================

@@ -68,31 +68,30 @@ summary, so the check fails on it.
 3 Results
 =========
 
-The figures below were taken on the final lane of commit 5c36c3e (run
-lane-07-grid and its successor with the register-file vias) and the routed
-top of commit b60db03 (run top-09-grid), laid out against the views of the
-lane of commit 7d24997, whose ports, pins and clock tree are the same. The
-worst slack of each session and the worst slack through the lane pins are
-these (ps), from ``make flat-check``.
+The figures below were taken on the release's final layouts, built from a
+clean checkout of commit 522b158 (run release-1.0), the lane's equal to run
+lane-08-pins and the top's to run top-10-pins. The worst slack of each
+session and the worst slack through the lane pins are these (ps), from
+``make flat-check``.
 
 .. table:: Flat timing of the final layouts (ps)
 
    ========= ====== ======== ========= ====== ========== ========= =========== ==========
    Mode      Corner Setup    Setup TNS Hold   Data setup Data hold Chain setup Chain hold
    ========= ====== ======== ========= ====== ========== ========= =========== ==========
-   func      SS     0.0      0.0       +6.3   +18.7      +88.9     +667.7      +343.3
-   func      FF     +43.6    0.0       +7.4   +321.7     +37.7     +893.1      +363.8
-   shift     SS     0.0      0.0       +6.3   +4,176.2   +88.9     0.0         +2,486.3
-   shift     FF     0.0      0.0       +7.4   +4,479.2   +37.7     0.0         +2,506.8
-   capture   SS     0.0      0.0       +6.3   +4,176.2   +88.9     0.0         +2,486.3
-   capture   FF     0.0      0.0       +7.4   +4,479.2   +37.7     0.0         +2,506.8
-   bist      SS     0.0      0.0       +6.3   +18.7      +88.9     +667.7      +343.3
-   bist      FF     +43.6    0.0       +7.4   +321.7     +37.7     +893.1      +363.8
+   func      SS     0.0      0.0       +25.1  +36.5      +75.5     +777.8      +335.0
+   func      FF     +104.8   0.0       +8.9   +325.1     +37.5     +911.7      +363.5
+   shift     SS     0.0      0.0       +25.1  +4,194.0   +75.5     0.0         +2,478.0
+   shift     FF     0.0      0.0       +8.9   +4,482.6   +37.5     0.0         +2,506.5
+   capture   SS     0.0      0.0       +25.1  +4,194.0   +75.5     0.0         +2,478.0
+   capture   FF     0.0      0.0       +8.9   +4,482.6   +37.5     0.0         +2,506.5
+   bist      SS     0.0      0.0       +25.1  +36.5      +75.5     +777.8      +335.0
+   bist      FF     +104.8   0.0       +8.9   +325.1     +37.5     +911.7      +363.5
    ========= ====== ======== ========= ====== ========== ========= =========== ==========
 
 Every session passes, and every path across the lane boundary passes with
-at least +18.7 ps of setup at SS and +37.7 ps of hold at FF. The lockup
-latches at the lane ports hold in shift at FF with +2,506.8 ps.
+at least +36.5 ps of setup at SS and +37.5 ps of hold at FF. The lockup
+latches at the lane ports hold in shift at FF with +2,506.5 ps.
 
 An earlier build read -21.0 ps in ``bist`` at SS inside every lane, on the
 heap's path from level 8 read data to level 7 write data, where the lane's
@@ -108,9 +107,10 @@ all, because the heap is held in its soft reset while BIST mode is high.
 4 Comparison with the block-level sign-off
 ==========================================
 
-The lane's and the top's sign-off runs give the block-level figures (runs
-lane-07-grid and top-09-grid). The flat worst hold at FF, +7.4 ps, lies
-against +8.9 ps inside the lane with the layout's own extraction. The router's extraction of the top reads about 8% more wire
+The lane's and the top's sign-off runs of the release give the block-level
+figures (run release-1.0). The flat worst hold at FF, +8.9 ps, equals the
+top's routed figure and lies against +6.7 ps inside the lane in the lane's
+own sign-off. The router's extraction of the top reads about 8% more wire
 capacitance than sign-off's extraction of the same database, so flat
 timing is pessimistic on wire-dominated paths of the top.
 

@@ -532,10 +532,10 @@ compares it with the netlist (section 6).
 file a link to the built one, and requires the check to fail on each. In the
 first, bus bit ``trap_data[5]`` of the lane's fast Liberty view is renamed
 ``trap_data_5``. In the second, ``out0_data[0]`` and ``out0_data[1]`` are
-exchanged in the pin order. The check was last run on a hand-off build made
-from earlier final layouts, where it passed and failed on each damaged copy
-as required. The hand-off of the release and its check are open items
-(section 7.2).
+exchanged in the pin order. On the release's layouts (run release-1.0)
+``make handoff`` wrote 29 files (1.1 GB), ``make handoff-check`` passed on
+them, and ``make handoff-check-bad`` failed on each damaged copy as
+required.
 
 The kit has no layout for any of its SRAM macros, so the 70 macros stay black
 boxes in the GDS, as empty cells with their own names. They are listed below.
