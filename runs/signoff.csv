@@ -17,7 +17,7 @@ bex_top,bench_cycles_per_trapezoid,2
 bex_top,cell_area_um2,9178.77
 bex_top,core_area_um2,184743
 bex_top,die_area_um2,186802
-bex_top,excepted_endpoints,4180
+bex_top,excepted_endpoints,4186
 bex_top,exceptions,25
 bex_top,hold_slack_ns,0.007196
 bex_top,max_delays_ns,19.642
