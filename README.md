@@ -10,16 +10,28 @@ ASAP7 as two levels: the lane partition `bex_lane`, placed four times, and the
 top `bex_top` with the input buffer, dealer, crossbar, AHB-Lite registers,
 TAP and memory BIST. It holds 70 SRAM macros and full scan.
 
-![Routed top: input buffer macros in the west column, four lanes under their dense M7 supply straps, crossbar and output stage in the north band](runs/top-09-grid-small.png)
+![Routed top: input buffer macros in the west column, four lanes under their dense M7 supply straps, crossbar and output stage in the north band](runs/top-10-pins-small.png)
 
-The lane `bex_lane` is **signed off**: SIGNOFF PASS, 28 checks passed, in its whole run at commit 5c36c3e (run lane-07-grid), with its record row in `runs/signoff.csv`. The top `bex_top`, and so the design, is **not signed off**: its whole run with the signed-off lane (run top-09-grid, commit 945c525) passed 28 checks and failed one, the top's static drop on VSS, 2.047% against 2.0% (0.3 mV), which stands in `signoff/pending` with its cause. Its record row is written. The status of every target, with the run and commit of its figure, is in the table below.
+The lane is signed off. The top passed every check of its whole run on the
+release layout but its record, a bookkeeping row that had gone stale, so the
+design is not yet signed off at the top. `make signoff` on a clean checkout of commit 522b158 (run
+release-1.0) gave **SIGNOFF PASS** for the lane `bex_lane` (28 passed) and
+**SIGNOFF FAIL** for the top `bex_top` on its record alone: 28 checks passed,
+and the figure `excepted_endpoints`, held exactly, read 4,186 against the
+4,180 of a row written before the top's layout changed. The row was renewed
+from the same layout, and the project's scripts all passed on the release
+layouts once the empty pending list was restored (commit 7f84a66). With the
+renewed row (commit 3e0ab4c), `signoff run --release` gave **SIGNOFF PASS**
+for the lane (29 passed, the locked limits compared). The top's release run,
+with the fault that must make its LVS fail, had not ended when this was
+written, and the tag `v1.0` waits for it.
 
 The RTL is frozen at commit 4ad7718. A later RTL change needs a reason from
-a report, a review or a failing test. The lane's figures come from the flow
-of commit 5c36c3e (run lane-07-grid and its whole sign-off), the top's from the
-flow of commit b60db03 (run top-09-grid), laid out against the lane of
-commit 7d24997, whose pins and ports are those of the final
-lane. `tools/README.rst` lists the tools and which of them runs each step.
+a report, a review or a failing test. The figures below come from the
+layouts of commit 522b158, built from a clean checkout by `make signoff`
+(run release-1.0), and equal to the layouts of runs lane-08-pins and
+top-10-pins byte for byte. `tools/README.rst` lists the tools and which of
+them runs each step.
 
 ## Targets and results
 
@@ -29,26 +41,26 @@ typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, lane | 714 ps, setup and hold at SS and FF, every mode | setup +15.7 ps at SS in func and bist (+986.3 ps in shift and capture), +96.1 ps at FF; hold +24.4 ps at SS, +8.5 ps at FF in every mode | lane-07-grid (sign-off, 5c36c3e) |
-| Core clock, top | 714 ps, setup and hold at SS and FF, every mode | setup 0.0 ps at SS in every mode (lockup latches borrow), +38.0 ps at FF in func and bist; hold +19.6 ps at SS, +7.2 ps at FF; 84 of 84 slack items | top-09-grid (sign-off, 945c525) |
-| Flat timing | positive slack across the hierarchy, every mode, SS and FF | every mode passes: setup 0.0 ps at SS (latches), +43.6 ps at FF; hold +6.3 ps at SS, +7.4 ps at FF; every boundary path +18.7 ps setup and +37.7 ps hold or more | `doc/flat_timing.rst` (commit 5af7c7f) |
-| Throughput | at most 2.0 cycles per trapezoid | 2.000 on every strip | top-09-grid (sign-off bench) |
-| Lane cells | 140,000 locked ceiling, 110,000 reach | 65,724 synthesized, 73,341 placed, two heaps | lane-07-grid |
-| Top cells | 40,000 planned, 60,000 size check | 43,019 synthesized | top-09-grid |
-| Outline | near 2:1, lanes start at 63%; die area goals 30,920 and 186,810 um2 | die 585 x 319.32 um (1.83:1, 186,802 um2), lane 125 x 247.32 um (30,915 um2) at 62.9%, final 68.8% | lane-07-grid, top-09-grid |
-| Top channels | at most 12 um | 10.02 um between lanes, 10.92 um south | `doc/checks.rst` |
-| Layers | lanes to M6, top to M7 | nothing above M6 in the lane; top routed to M7, M8 and M9 supply only | top-09-grid |
-| Scan | 60 chains within 2%, hops at most 60 um | 60 chains of 1,177 to 1,184 cells (0.59%), longest hop 40.7 um, 131 lockup latches; lane 15 chains of 988, 37.6 um | top-09-grid, lane-07-grid |
-| Scan flush, BIST on final netlists | every chain, 70 pass bits, planted fault | pass at both levels; the planted fault sets exactly bit 51 | top-09-grid, `doc/units/gate.rst` |
-| Four-state run | no control output unknown after reset | pass, top and lane, RTL and final netlists | `doc/units/xcheck.rst` |
-| SLVT share | at most 25% of cells | lane 16.3%, top 11.6%, whole 15.5% | `doc/checks.rst` |
-| Hold buffers | under 7% of cell area | lane 1.21%, top 2.88%, whole 1.49% | `doc/checks.rst` |
-| Static IR drop, lane | 0.4% at the workload | 0.360% VDD, 0.355% VSS at 156.3 mW (was 0.976% and 1.031%) | lane-07-grid (sign-off) |
-| Static IR drop, top | 2.0% at the workload | 1.826% VDD, 2.047% VSS (fails by 0.3 mV) with the lanes at 156.3 mW each, 664.4 mW in all (was 5.42% and 5.46%); summed with the lane at the workload's power 1.02% VDD and 1.12% VSS against 2.4% (`make check-ir-sum`) | top-09-grid (sign-off, 945c525) |
-| Equivalence | final netlists equal to the RTL | lane and top EQUIVALENT | lane-07-grid, top-09-grid |
-| Mutants | 85% of 30, 70% of 20 control | lane 27/30 (90%), control 17/20; top 26/30 (86.7%, one by a hang), control 18/20 | lane-07-grid, top-09-grid |
-| Coverage | 90% of lines and branches | lane 99.73% lines and branches; top 99.69% lines, 99.53% branches | lane-07-grid, top-09-grid |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 28 passed (49 min); top SIGNOFF FAIL, 28 passed, failed ir (VSS 2.047%), drc, lvs and levels passing with the signed-off lane (54 min) | lane-07-grid, top-09-grid |
+| Core clock, lane | 714 ps, setup and hold at SS and FF, every mode | setup +13.2 ps at SS in func and bist (+1,025.3 ps in shift and capture), +114.2 ps at FF; hold +25.0 ps at SS, +14.5 ps at TT, +6.7 ps at FF in every mode | release-1.0 (lane sign-off) |
+| Core clock, top | 714 ps, setup and hold at SS and FF, every mode | setup 0.0 ps at SS in every mode (lockup latches borrow), +53.8 ps at TT and +94.4 ps at FF in func and bist; hold +24.0 ps at SS, +15.1 ps at TT, +8.7 ps at FF; 84 of 84 slack items | release-1.0 (top sign-off) |
+| Flat timing | positive slack across the hierarchy, every mode, SS and FF | every mode passes: setup 0.0 ps at SS (latches), +104.8 ps at FF; hold +25.1 ps at SS, +8.9 ps at FF; every boundary path +36.5 ps setup and +37.5 ps hold or more | release-1.0 (`make flat-check`) |
+| Throughput | at most 2.0 cycles per trapezoid | 2.000 on every strip | release-1.0 (sign-off bench) |
+| Lane cells | 140,000 locked ceiling, 110,000 reach | 65,724 synthesized, 73,586 placed, two heaps | release-1.0 |
+| Top cells | 40,000 planned, 60,000 size check | 42,973 synthesized, 63,010 placed | release-1.0 |
+| Outline | near 2:1, lanes start at 63%; die area goals 30,920 and 186,810 um2 | die 585 x 319.32 um (1.83:1, 186,802 um2), lane 125 x 247.32 um (30,915 um2) at 62.9%, final 69.0% | release-1.0 |
+| Top channels | at most 12 um | 10.02 um between lanes, 10.92 um south | release-1.0 (`make checks`) |
+| Layers | lanes to M6, top to M7 | nothing above M6 in the lane; top routed to M7, M8 and M9 supply only | release-1.0 (sign-off routing) |
+| Scan | 60 chains within 2%, hops at most 60 um | 60 chains of 1,168 to 1,187 cells (1.60%), longest hop 38.9 um, 132 lockup latches; lane 15 chains of 988, 37.6 um | release-1.0 |
+| Scan flush, BIST on final netlists | every chain, 70 pass bits, planted fault | lane 15 of 15 chains and top 60 of 60 chains flushed; BIST passes with all 70 pass bits; the planted fault sets exactly bit 51 | release-1.0 (`make gate`) |
+| Four-state run | no control output unknown after reset | pass, top and lane, RTL and final netlists | release-1.0 (`make xcheck`) |
+| SLVT share | at most 25% of cells | lane 17.0%, top 16.4%, whole 16.9% | release-1.0 (`make checks`) |
+| Hold buffers | under 7% of cell area | lane 1.19%, top 2.56%, whole 1.43% | release-1.0 (`make checks`) |
+| Static IR drop, lane | 0.4% at the workload | 0.335% VDD, 0.360% VSS at 156.4 mW | release-1.0 (lane sign-off) |
+| Static IR drop, top | 2.0% at the workload | 1.530% VDD, 1.658% VSS with the lanes at 156.4 mW each, 664.9 mW in all (was 2.047% VSS in top-09-grid); summed with the lane at the workload's power 0.87% VDD and 0.94% VSS against 2.4% (`make check-ir-sum`) | release-1.0 (top sign-off), top-10-pins |
+| Equivalence | final netlists equal to the RTL | lane and top EQUIVALENT | release-1.0 |
+| Mutants | 85% of 30, 70% of 20 control | lane 27/30 (90%), control 17/20; top 27/30 (90%), control 18/20; survivors argued in verify-02-mutants | release-1.0 |
+| Coverage | 90% of lines and branches | lane 99.73% lines and branches; top 99.69% lines, 99.53% branches | release-1.0 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 28 passed; top 28 passed, failed record (a stale row, renewed); drc, lvs, levels, ir, slack and clocks pass at both levels | release-1.0 |
 
 ## Status
 
@@ -61,37 +73,35 @@ Closed:
   model, the generated test cases, and two Murphi models of the band
   protocol and the heap pipeline.
 - The self-checking testbench: twelve runs, passing at RTL and on both
-  netlists of the top (sign-off's bench and gatesim checks), with coverage
-  and mutant scores. `scan_out` is judged by the strobe window that the
-  interface specification states, at RTL and on every netlist.
+  netlists of each level (sign-off's bench and gatesim checks), with coverage
+  and mutant scores, and every surviving mutant either caught by a new test
+  or argued unobservable at the ports (run verify-02-mutants). `scan_out` is
+  judged by the strobe window that the interface specification states, at
+  RTL and on every netlist.
 - Both levels through synthesis, floorplan, power grid, scan, clock trees,
   routing and GDS, each held to its route gate, with the final netlists
   equal to their RTL.
-- The lane, signed off in one whole run with its record row.
-- Static drop of the lane within its share, and the top's grid designed for
-  the power that sign-off counts, with the drop split by layer
-  (`make ir-layers`).
-- Flat timing of both levels in every mode at SS and FF, after the BIST
-  miss was traced to the router timer's delay model.
+- Static drop of both levels within their shares, with the drop split by
+  layer (`make ir-layers`, runs lane-08-pins and top-10-pins).
+- Flat timing of both levels in every mode at SS and FF.
 - The project's own checks: scan flush through every chain and memory BIST
   through the TAP on the final netlists, four-state runs, SLVT share, hold
   buffers, utilization, channels, pin order, the lanes' tied strip numbers,
-  each seen to fail on a bad input.
+  summed drop, each seen to fail on a bad input.
 - `make handoff` with its port check, and the release fault that must make
   the top's LVS fail.
 
-Open (each sign-off miss stands in `signoff/pending` with its figure and
-cause; the project's own misses are listed here):
+Open:
 
-- The top's static drop on VSS: 2.047% against 2.0% at the middle of lane
-  2, 7.96 of its 12.9 mV in the M8 straps that carry the lane's current
-  sideways to the VSS bump columns; VDD passes at 1.826% (run
-  top-09-grid).
-- Four mutants of the top survive and one hangs (26 of 30 counted), and two
-  control mutants survive (listed in run top-09-grid); they need better
-  tests.
-- Release 1.0 (`make signoff` from a clean checkout, the release run with
-  its fault, the tag) is not made.
+- The top's release run (`signoff run --release`, with its LVS fault) and
+  the tag `v1.0`.
+- Surviving mutants that no port-level test can show (top 2, 22, 23, 100,
+  101; lane 1, 3, 6, 97, 102, 112), each argued in run verify-02-mutants.
+  Both levels clear their mutant bars.
+- CI (`make ci`) last ran green from a clean clone of commit e75fd43 (48
+  minutes, beside a sign-off run). It has not been run on the release
+  commit; the release run covers its flows and checks except the early
+  sign-off and the RTL-level targets.
 
 ## Building
 
@@ -104,7 +114,7 @@ named in `tools/README.rst`, which also says which tool runs each step.
 | --- | --- |
 | `make ci` | the test command (48 minutes from a clean clone of commit e75fd43, at low priority beside a whole sign-off run): RTL lint, cases, bench, coverage and mutants at both levels, four-state runs, both levels through detailed routing with their route gates, early sign-off and equivalence, the layout checks with their bad inputs, scan flush and BIST on the final netlists, and flat timing |
 | `make lane`, `make top` | one level through its last stage |
-| `make signoff` | both levels from a clean build, one whole sign-off run each, then the project's scripts |
+| `make signoff` | both levels from a clean build, one whole sign-off run each, then the project's scripts (1 h 47 min with `SIGNOFF_J=12`, run release-1.0) |
 | `make checks`, `make check-gate`, `make gate`, `make xcheck`, `make flat-check`, `make ir-layers` | the project's own checks, each with a `-bad` target that must fail |
 | `make handoff`, `make handoff-check` | the hand-off views with their manifest, and the port check across them |
 | `make model` | the Murphi models (outside CI) |
