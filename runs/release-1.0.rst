@@ -142,7 +142,7 @@ where sign-off compares the locked limits, on layouts equal to the
 release's (the same SHA-256 of each final DEF). A release run also plants
 the project's release faults, and nothing may stand open.
 
-The lane's release run (fourteen jobs shared with other work, 62 minutes)
+The lane's release run (eight jobs, beside other work, 63 minutes)
 gave this verdict.
 
 .. code-block:: text
