@@ -614,18 +614,18 @@ The block is checked, and must be integrated, with the rules below.
 * The chip's LVS reads the block's GDS and its supply netlist. A comparison
   against the abstract gives false opens.
 
-The lane's LVS passed in its sign-off run lane-06-outline, with the macros as
-black boxes taken from their LEF pins, and the top's in run top-08-signoff,
-with the lanes and the macros as black boxes. A pass alone does not show that
-the lanes' pins were paired by name. The top's sign-off configuration
-therefore declares a release fault (``lane0_strip_bits_exchanged``). It runs
-``scripts/fault_swap_bits.py`` on a copy of the final DEF, which exchanges
-the nets of two bits of ``u_lane0``'s strip output bus (``trap_data[0]`` and
-``trap_data[1]``) and leaves every wire where it is, and lvs must then fail
-with shorts. The two bits are symmetric, so only a comparison that pairs the
-lane's pins by name reports them [L3]. A scratch sign-off run of the fault
-alone, on an earlier layout of the top, failed lvs with 2 shorts and 2 opens
-between the two nets in 20 minutes. No run record was kept of it.
+Both levels' LVS passed in their release runs (run release-1.0), with the
+macros as black boxes taken from their LEF pins and, at the top, the lanes
+as black boxes with their own GDS judged by the lane's run. A pass alone
+does not show that the lanes' pins were paired by name. The top's sign-off
+configuration therefore declares a release fault
+(``lane0_strip_bits_exchanged``). It runs ``scripts/fault_swap_bits.py`` on
+a copy of the final DEF, which exchanges the nets of two bits of
+``u_lane0``'s strip output bus (``trap_data[0]`` and ``trap_data[1]``) and
+leaves every wire where it is, and lvs must then fail with shorts. The two
+bits are symmetric, so only a comparison that pairs the lane's pins by name
+reports them [L3]. In the top's release run, lvs caught it with 2 shorts
+between the two exchanged nets (run release-1.0).
 ``make handoff-lvs-fault`` writes the same copy to
 ``build/handoff/lvs-fault/6_final.def``.
 
@@ -656,17 +656,16 @@ that rest on it are estimates, and are listed below.
 7.2 Open items
 --------------
 
-The items below are open at hand-off. Each figure, and the run that made it,
-is given in the README.
+Both levels are signed off under the release bars, with nothing open in
+either sign-off configuration (run release-1.0). The items below remain
+outside the sign-off.
 
 .. table:: Open items
 
    =================================================== =================================
    Item                                                Figure
    =================================================== =================================
-   sign-off verdict of each level                      see README
-   static drop of the lane, the top and both summed    see README
-   hand-off views built from the release's layouts,    see README
-   with their check
-   release fault of the top's LVS in a sign-off run    see README
+   surviving mutants that no port-level test can show  top 5 of 50 and lane 6 of 50, each
+                                                       argued in run verify-02-mutants
+   figures that rest on the macros' typical views      section 7.1
    =================================================== =================================

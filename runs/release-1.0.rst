@@ -151,6 +151,20 @@ gave this verdict.
    PASS  record       16 of 16 items passed
    SIGNOFF PASS bex_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run, which plants the fault that exchanges two bits of
-``u_lane0``'s strip output bus and must make ``lvs`` fail, started at 19:20
-on commit 3e0ab4c. Its verdict is not part of this record yet.
+The top's release run (fourteen jobs, 64 minutes, on the files of commit
+3e0ab4c) planted the fault that exchanges the nets of two bits of
+``u_lane0``'s strip output bus (``trap_data[0]`` and ``trap_data[1]``) in a
+copy of the final DEF, and ``lvs`` caught it. Its verdict lines were these.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          7 of 7 items passed
+   PASS  faults       1 of 1 items passed, 1339 s
+           lane0_strip_bits_exchanged: caught by lvs:shorts: 2 shorts: _011605_ to _011606_, _011605_ to _011606_
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bex_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Both levels are therefore signed off under the release bars, with nothing
+open. Release 1.0 is commit 3e0ab4c, tagged ``v1.0``. The commits after it
+change only documents and run records.

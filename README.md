@@ -12,19 +12,15 @@ TAP and memory BIST. It holds 70 SRAM macros and full scan.
 
 ![Routed top: input buffer macros in the west column, four lanes under their dense M7 supply straps, crossbar and output stage in the north band](runs/top-10-pins-small.png)
 
-The lane is signed off. The top passed every check of its whole run on the
-release layout but its record, a bookkeeping row that had gone stale, so the
-design is not yet signed off at the top. `make signoff` on a clean checkout of commit 522b158 (run
-release-1.0) gave **SIGNOFF PASS** for the lane `bex_lane` (28 passed) and
-**SIGNOFF FAIL** for the top `bex_top` on its record alone: 28 checks passed,
-and the figure `excepted_endpoints`, held exactly, read 4,186 against the
-4,180 of a row written before the top's layout changed. The row was renewed
-from the same layout, and the project's scripts all passed on the release
-layouts once the empty pending list was restored (commit 7f84a66). With the
-renewed row (commit 3e0ab4c), `signoff run --release` gave **SIGNOFF PASS**
-for the lane (29 passed, the locked limits compared). The top's release run,
-with the fault that must make its LVS fail, had not ended when this was
-written, and the tag `v1.0` waits for it.
+The design is **signed off**: `signoff run --release` gave **SIGNOFF PASS**
+at both levels with nothing open, `bex_lane` with 29 checks passed and
+`bex_top` with 31, its LVS catching the planted exchange of two lane output
+bits. **Release 1.0 is commit 3e0ab4c, tagged `v1.0`** (run release-1.0).
+`make signoff` on a clean checkout of commit 522b158 built the same layouts
+and passed every check at both levels but the top's record, a row written
+before the top's last layout, which commit 3e0ab4c renews; its route gates
+needed the empty pending list back (commit 7f84a66). Later commits change
+only documents and run records.
 
 The RTL is frozen at commit 4ad7718. A later RTL change needs a reason from
 a report, a review or a failing test. The figures below come from the
@@ -60,7 +56,7 @@ typical-only views are estimates.
 | Equivalence | final netlists equal to the RTL | lane and top EQUIVALENT | release-1.0 |
 | Mutants | 85% of 30, 70% of 20 control | lane 27/30 (90%), control 17/20; top 27/30 (90%), control 18/20; survivors argued in verify-02-mutants | release-1.0 |
 | Coverage | 90% of lines and branches | lane 99.73% lines and branches; top 99.69% lines, 99.53% branches | release-1.0 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 28 passed; top 28 passed, failed record (a stale row, renewed); drc, lvs, levels, ir, slack and clocks pass at both levels | release-1.0 |
+| Sign-off | SIGNOFF PASS at both levels | release bars: lane SIGNOFF PASS, 29 passed (63 min); top SIGNOFF PASS, 31 passed, release LVS fault caught (64 min); clean `make signoff` of 522b158: lane PASS, top failed only its stale record row | release-1.0 (3e0ab4c, tag v1.0) |
 
 ## Status
 
@@ -88,13 +84,13 @@ Closed:
   through the TAP on the final netlists, four-state runs, SLVT share, hold
   buffers, utilization, channels, pin order, the lanes' tied strip numbers,
   summed drop, each seen to fail on a bad input.
-- `make handoff` with its port check, and the release fault that must make
-  the top's LVS fail.
+- Both levels signed off under the release bars, and release 1.0 tagged
+  (run release-1.0).
+- `make handoff` from the release layouts (29 files) with its port check,
+  and the release fault that makes the top's LVS fail.
 
 Open:
 
-- The top's release run (`signoff run --release`, with its LVS fault) and
-  the tag `v1.0`.
 - Surviving mutants that no port-level test can show (top 2, 22, 23, 100,
   101; lane 1, 3, 6, 97, 102, 112), each argued in run verify-02-mutants.
   Both levels clear their mutant bars.
