@@ -94,10 +94,10 @@ Open:
 - Surviving mutants that no port-level test can show (top 2, 22, 23, 100,
   101; lane 1, 3, 6, 97, 102, 112), each argued in run verify-02-mutants.
   Both levels clear their mutant bars.
-- CI (`make ci`) last ran green from a clean clone of commit e75fd43 (48
-  minutes, beside a sign-off run). It has not been run on the release
-  commit; the release run covers its flows and checks except the early
-  sign-off and the RTL-level targets.
+- `make signoff` as one command ran at commit 522b158; the two fixes since
+  (the record row and the empty pending list) were judged on the same
+  layouts by the release runs and the route gates, and the command was not
+  repeated at 3e0ab4c.
 
 ## Building
 
@@ -108,7 +108,7 @@ named in `tools/README.rst`, which also says which tool runs each step.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command (48 minutes from a clean clone of commit e75fd43, at low priority beside a whole sign-off run): RTL lint, cases, bench, coverage and mutants at both levels, four-state runs, both levels through detailed routing with their route gates, early sign-off and equivalence, the layout checks with their bad inputs, scan flush and BIST on the final netlists, and flat timing |
+| `make ci` | the test command (green in 23 minutes from a clean clone of commit d485fde, through `.ci/run` with its own HOME): RTL lint, cases, bench, coverage and mutants at both levels, four-state runs, both levels through detailed routing with their route gates, early sign-off and equivalence, the layout checks with their bad inputs, scan flush and BIST on the final netlists, and flat timing |
 | `make lane`, `make top` | one level through its last stage |
 | `make signoff` | both levels from a clean build, one whole sign-off run each, then the project's scripts (1 h 47 min with `SIGNOFF_J=12`, run release-1.0) |
 | `make checks`, `make check-gate`, `make gate`, `make xcheck`, `make flat-check`, `make ir-layers` | the project's own checks, each with a `-bad` target that must fail |
