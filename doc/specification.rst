@@ -833,6 +833,94 @@ The requirements count the macros at fixed figures, as listed below.
 
 A lane's macros take 5 x 1.5 + 12 x 0.6 = 14.7 mW.
 
+10.1 Clock gating
+-----------------
+
+Up to release 1.2 every macro clock ran on every cycle, and the kit's
+views charge 1.345 pJ at every edge of a macro's clock pin, whether or not
+the cycle holds an access. Run power-01-split measured release 1.2's
+sign-off power by class on the sustained workload. In the lane the macros'
+clock pins take 109.3 mW of 156.2 mW (70%), their other pins 2.5 mW, the
+fixed figures 14.7 mW, the flops 16.5 mW, the clock buffers 8.7 mW, the
+heap's 48 clock gates 0.05 mW and the other logic 4.4 mW. The workload
+accesses a heap level's register file on 19 to 32% of cycles to read and
+6 to 25% to write, a payload memory on 38% of cycles (the upper payload
+memory of each heap never), and the definition cache on 34%. Gating each
+macro clock on its access can therefore save at most 85.4 mW of a lane's
+156.2 mW (55%). The flops keep D equal to Q at 91 to 99% of their clock
+edges in every unit, so register gating can save at most 15.3 mW of their
+internal power, and less once a bank's enable and its gate are paid for.
+The top's own figures are in the same run.
+
+**Memory clocks.** Each SRAM wrapper gates its macro's clocks through the
+clock-gate wrapper ``bex_clock_gate`` (``ICGx1``, resized by repair):
+
+.. table:: Memory clock gates
+
+   ================ ===================== ============================== =======================
+   Wrapper          Gate                  Enable                         Clock pin
+   ================ ===================== ============================== =======================
+   ``bex_sram_rf``  ``u_read_gate``       the macro's read enable        ``rclk``
+   ``bex_sram_rf``  ``u_write_gate``      the macro's write enable       ``wclk``
+   ``bex_sram_sp``  ``u_clock_gate``      the macro's chip enable        ``clk``
+   ================ ===================== ============================== =======================
+
+The enable is the very signal that the macro samples, after the collar's
+BIST drive is merged in, so the gate is open exactly on the cycles with an
+access, BIST accesses included, and at-speed BIST runs through the gated
+clocks. The gate's test enable is ``scan_en`` at both levels, which holds
+every gate open while the chains shift. A lane has 29 memory gates (12
+read, 12 write and 5 single-port), the four lanes 116, and the top 2. The enables come from registers through a few gates: a heap
+level's read and write enables from the stage registers ``insert_go``,
+``pop_go`` and the registered node index, the sweep and the collar's
+registers; a payload memory's from the insert and pop strobes; the
+definition cache's from the stepper's issue and load strobes; an input
+buffer bank's from the bank's pointers and the pin registers. Their setup
+to the gate is timed at SS and FF in every mode and reported apart from the
+registers'.
+
+**Place in the tree.** Each memory gate stands beside its macro's clock
+pins. In the tree it takes the place that the macro's own leaf buffer held
+in release 1.2: it is held out of the tree build and then fed from the net
+that feeds the nearest register leaf, so the macro's clock arrives about as
+early as the registers' and the gate's enable launches from a leaf one
+buffer later than the gate is clocked. The gated net has only the macro's
+pin on it.
+
+**Register banks.** A gate costs about 2.5 uW in the lane (the heap's 48
+gates, run power-01-split) and an idle ``SDFHx1`` 1.34 uW of clock power.
+A bank of *n* registers whose enable is high on a share *d* of cycles saves
+1.34 *n* (1 - *d*) uW against about 3.5 uW for its gate and enable net, so
+a bank is gated only where *n* is at least 16, which pays three times over
+at *d* = 1/2. The gated banks are the load-enabled registers that hold
+their value for most cycles:
+
+.. table:: Gated register banks
+
+   ======================== ======================= ============== ===================================
+   Unit                     Bank                    Width          Enable
+   ======================== ======================= ============== ===================================
+   stepper                  word queue entry *i*    140, 8 banks   push into *i*, or a pop that shifts
+   definition cache         in-flight side fields   66             an issue
+   definition cache         queue entry *i*         193, 3 banks   push into *i*, or a pop that shifts
+   ======================== ======================= ============== ===================================
+
+The banks' gates sit in the unit beside the registers, and the tree
+builder gives each gated net a subtree of its own, balanced with the rest.
+Each gate's enable is the register's own load condition, taken from
+registers and the unit's valid and ready strobes.
+
+**Scan and BIST.** ``scan_en`` holds every gate open in shift, so the
+chains shift through gated registers as through free ones; in capture the
+gates follow their enables, as in function. BIST accesses are part of each
+memory gate's enable.
+
+**Revisions.** The revision counts every release that software may need
+to tell apart: a new base on all layers takes the next revision, and so
+does a metal-only change of function; a metal-only change that keeps the
+function (a timing fix, say) keeps it. Release 1.3 is a new base with
+revision 3 (interface specification, section 16).
+
 11 Budgets
 ==========
 
