@@ -5,6 +5,7 @@
 module bex_def_cache (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // Issue from the stepper
   input  logic         issue_valid,
@@ -48,6 +49,7 @@ module bex_def_cache (
     .WIDTH (128)
   ) u_sram (
     .clk            (clk),
+    .test_enable    (test_enable),
     .ce             (load_valid | (issue_valid & issue_read)),
     .we             (load_valid),
     .addr           (load_valid ? load_addr : issue_addr),
@@ -78,7 +80,18 @@ module bex_def_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The side fields load on an issue alone, so their clock is gated on
+  // it (specification, section 10.1).
+  logic flight_clk;
+
+  bex_clock_gate u_flight_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (test_enable),
+    .gated_clk   (flight_clk)
+  );
+
+  always_ff @(posedge flight_clk) begin
     if (issue_valid) begin
       flight_read   <= issue_read;
       flight_kind   <= issue_kind;
@@ -120,14 +133,41 @@ module bex_def_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && fill == 2'(i)) begin
-        entry[i] <= push_entry;
-      end else if (pop && i < DEPTH - 1) begin
-        entry[i] <= entry[i + 1];
+  // Each entry loads on a push into it or on a pop that shifts the queue,
+  // and its clock is gated on exactly that (specification, section 10.1).
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic               entry_load;
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] entry_q;
+
+    if (i < DEPTH - 1) begin : g_shift
+      assign entry_load = (push && fill == 2'(i)) || pop;
+
+      always_ff @(posedge entry_clk) begin
+        if (push && fill == 2'(i)) begin
+          entry_q <= push_entry;
+        end else if (pop) begin
+          entry_q <= entry[i + 1];
+        end
+      end
+    end else begin : g_last
+      assign entry_load = push && fill == 2'(i);
+
+      always_ff @(posedge entry_clk) begin
+        if (push && fill == 2'(i)) begin
+          entry_q <= push_entry;
+        end
       end
     end
+
+    bex_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    assign entry[i] = entry_q;
   end
 
   assign out_valid  = (count != 2'd0);

@@ -442,6 +442,7 @@ module bex_heap
         .MERGE_BIST (1'b1)
       ) u_sram (
         .clk            (clk),
+        .test_enable    (test_enable),
         .wen            (macro_wen[side]),
         .waddr          (macro_waddr[side]),
         .wdata          (macro_wdata[side]),
@@ -515,6 +516,7 @@ module bex_heap
       .WIDTH (TRAP_W)
     ) u_sram (
       .clk            (clk),
+      .test_enable    (test_enable),
       .ce             (payload_write | payload_read),
       .we             (payload_write),
       .addr           (start_insert ? size[7:0] : root_slot[7:0]),

@@ -7,6 +7,7 @@ module bex_in_buffer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  rst_pin_n,
   input  logic                  enable,
 
@@ -170,6 +171,7 @@ module bex_in_buffer
     .WIDTH (WORD_W)
   ) u_bank_even (
     .clk            (clk),
+    .test_enable    (test_enable),
     .ce             (bank_ce[0]),
     .we             (bank_we[0]),
     .addr           (bank_addr[0]),
@@ -186,6 +188,7 @@ module bex_in_buffer
     .WIDTH (WORD_W)
   ) u_bank_odd (
     .clk            (clk),
+    .test_enable    (test_enable),
     .ce             (bank_ce[1]),
     .we             (bank_we[1]),
     .addr           (bank_addr[1]),

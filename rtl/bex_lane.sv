@@ -111,6 +111,7 @@ module bex_lane
   bex_stepper u_stepper (
     .clk          (clk_core),
     .rst_n        (lane_rst_n),
+    .test_enable  (scan_en),
     .lane_id      (lane_id),
     .hold         (bist_mode_q),
     .in_valid     (step_valid),
@@ -143,6 +144,7 @@ module bex_lane
   bex_def_cache u_def_cache (
     .clk            (clk_core),
     .rst_n          (lane_rst_n),
+    .test_enable    (scan_en),
     .issue_valid    (issue_valid),
     .issue_read     (issue_read),
     .issue_addr     (issue_addr),

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 `ifndef BEX_ECO_LEVEL
-`define BEX_ECO_LEVEL 2
+`define BEX_ECO_LEVEL 3
 `endif
 
 package bex_pkg;
@@ -12,8 +12,10 @@ package bex_pkg;
   // Release
   // ==================================================================
   // Level 1 is the base of release 1.1, level 2 adds STATUS bit 9 and is
-  // made on that base in metal alone. The revision reads in the ID
-  // register and the IDCODE, each bit from a metal-programmable cell.
+  // made on that base in metal alone, level 3 is the base of release 1.3
+  // (the function of level 2 with gated memory and register clocks). The
+  // revision reads in the ID register and the IDCODE, each bit from a
+  // metal-programmable cell.
   localparam int         ECO_LEVEL = `BEX_ECO_LEVEL;
   localparam logic [7:0] REVISION  = 8'(ECO_LEVEL);
 

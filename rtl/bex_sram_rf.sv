@@ -7,6 +7,11 @@
 // The user then ORs them into its own input logic, which keeps the collar
 // multiplexer off the heap's compare path. Those outputs are zero outside
 // BIST mode, and the functional inputs must be zero inside it.
+//
+// The read and write clocks are gated on the macro's own read and write
+// enables, after the BIST drive is merged in, so each clock pin sees an
+// edge exactly on the cycles with an access (specification, section
+// 10.1). test_enable holds both gates open while the chains shift.
 
 module bex_sram_rf
   import bex_pkg::*;
@@ -17,6 +22,7 @@ module bex_sram_rf
   localparam int ADDR_W     = $clog2(DEPTH)
 ) (
   input  logic                  clk,
+  input  logic                  test_enable,
   input  logic                  wen,
   input  logic [ADDR_W-1:0]     waddr,
   input  logic [WIDTH-1:0]      wdata,
@@ -39,6 +45,8 @@ module bex_sram_rf
   logic [ADDR_W-1:0] macro_waddr;
   logic [ADDR_W-1:0] macro_raddr;
   logic [WIDTH-1:0]  macro_wdata;
+  logic              read_clk;
+  logic              write_clk;
 
   // ==================================================================
   // Collar
@@ -77,12 +85,29 @@ module bex_sram_rf
   end
 
   // ==================================================================
+  // Clock gates
+  // ==================================================================
+  bex_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_ren),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  bex_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_wen),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  // ==================================================================
   // Macro
   // ==================================================================
   if (DEPTH == 32) begin : g_32x46
     fakeregfile_32x46 u_macro (
-      .wclk      (clk),
-      .rclk      (clk),
+      .wclk      (write_clk),
+      .rclk      (read_clk),
       .wen_in    (macro_wen),
       .waddr_in  (macro_waddr),
       .wdata_in  (macro_wdata),
@@ -93,8 +118,8 @@ module bex_sram_rf
     );
   end else if (DEPTH == 64) begin : g_64x64
     fakeregfile_64x64 u_macro (
-      .wclk      (clk),
-      .rclk      (clk),
+      .wclk      (write_clk),
+      .rclk      (read_clk),
       .wen_in    (macro_wen),
       .waddr_in  (macro_waddr),
       .wdata_in  (macro_wdata),
@@ -105,8 +130,8 @@ module bex_sram_rf
     );
   end else begin : g_128x64
     fakeregfile_128x64 u_macro (
-      .wclk      (clk),
-      .rclk      (clk),
+      .wclk      (write_clk),
+      .rclk      (read_clk),
       .wen_in    (macro_wen),
       .waddr_in  (macro_waddr),
       .wdata_in  (macro_wdata),

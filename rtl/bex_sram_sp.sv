@@ -9,6 +9,7 @@ module bex_sram_sp
   parameter int WIDTH = 128
 ) (
   input  logic                  clk,
+  input  logic                  test_enable,
   input  logic                  ce,
   input  logic                  we,
   input  logic [7:0]            addr,
@@ -28,6 +29,7 @@ module bex_sram_sp
   logic             macro_we;
   logic [7:0]       macro_addr;
   logic [WIDTH-1:0] macro_wdata;
+  logic             macro_clk;
 
   // ==================================================================
   // Collar
@@ -55,11 +57,21 @@ module bex_sram_sp
   assign macro_wdata = bist_mode ? {WIDTH{bist_background}} : wdata;
 
   // ==================================================================
+  // Clock gate
+  // ==================================================================
+  bex_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  // ==================================================================
   // Macro
   // ==================================================================
   if (WIDTH == 256) begin : g_256x256
     fakeram7_256x256 u_macro (
-      .clk     (clk),
+      .clk     (macro_clk),
       .ce_in   (macro_ce),
       .we_in   (macro_we),
       .addr_in (macro_addr),
@@ -68,7 +80,7 @@ module bex_sram_sp
     );
   end else begin : g_256x128
     fakeram_256x128 u_macro (
-      .clk     (clk),
+      .clk     (macro_clk),
       .ce_in   (macro_ce),
       .we_in   (macro_we),
       .addr_in (macro_addr),

@@ -7,6 +7,7 @@ module bex_stepper
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic [1:0]   lane_id,
   input  logic         hold,
 
@@ -71,14 +72,41 @@ module bex_stepper
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WORD_QUEUE_DEPTH; i++) begin
-      if (word_push && word_fill == WORD_COUNT_W'(i)) begin
-        word_entry[i] <= in_data;
-      end else if (word_pop && i < WORD_QUEUE_DEPTH - 1) begin
-        word_entry[i] <= word_entry[i + 1];
+  // Each entry loads on a push into it or on a pop that shifts the queue,
+  // and its clock is gated on exactly that (specification, section 10.1).
+  for (genvar i = 0; i < WORD_QUEUE_DEPTH; i++) begin : g_word
+    logic         word_load;
+    logic         word_clk;
+    logic [139:0] word_q;
+
+    if (i < WORD_QUEUE_DEPTH - 1) begin : g_shift
+      assign word_load = (word_push && word_fill == WORD_COUNT_W'(i)) || word_pop;
+
+      always_ff @(posedge word_clk) begin
+        if (word_push && word_fill == WORD_COUNT_W'(i)) begin
+          word_q <= in_data;
+        end else if (word_pop) begin
+          word_q <= word_entry[i + 1];
+        end
+      end
+    end else begin : g_last
+      assign word_load = word_push && word_fill == WORD_COUNT_W'(i);
+
+      always_ff @(posedge word_clk) begin
+        if (word_push && word_fill == WORD_COUNT_W'(i)) begin
+          word_q <= in_data;
+        end
       end
     end
+
+    bex_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_load),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    assign word_entry[i] = word_q;
   end
 
   // ==================================================================

@@ -165,6 +165,7 @@ module bex_top
   bex_in_buffer u_in_buffer (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .rst_pin_n      (rst_core_n),
     .enable         (lanes_ready & !core_bist_mode),
     .in_valid       (in_valid),

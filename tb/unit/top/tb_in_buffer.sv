@@ -23,6 +23,7 @@ module tb_in_buffer;
   bex_in_buffer u_dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .rst_pin_n      (rst_pin_n),
     .enable         (enable),
     .in_valid       (in_valid),

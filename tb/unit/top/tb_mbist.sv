@@ -38,6 +38,7 @@ module tb_mbist;
   bex_in_buffer u_in_buffer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .rst_pin_n      (rst_n),
     .enable         (1'b0),
     .in_valid       (1'b0),
