@@ -18,21 +18,18 @@ TOP_LANE_CHAINS ?= $(TOP_LANE_VIEWS)/scan_chains.txt
 TOP_MACRO_LIB = $(KIT_LIB_DIR)/fakeram7_256x256.lib $(TOP_LANE_LIB)
 
 TOP_NETLIST   := $(TOP)/synth/$(TOP_NAME).v
-TOP_ECO_NETLIST := $(TOP)/synth_eco/$(TOP_NAME).v
 TOP_FLOORPLAN := $(TOP)/floorplan/2_floorplan.odb
 TOP_PLACED    := $(TOP)/place/3_place.odb
 TOP_PLACED_DEF:= $(TOP)/place/3_place.def
 TOP_ROUTED_GR := $(TOP)/route/4_global_route.odb
 TOP_CTS       := $(TOP)/cts/4_cts.odb
-TOP_BASE      := $(TOP)/base
-TOP_BASE_ODB  := $(TOP_BASE)/6_final.odb
-TOP_BASE_DEF  := $(TOP_BASE)/6_final.def
-TOP_BASE_GDS  := $(TOP_BASE)/6_final.gds
-TOP_ECO_PLAN  := $(TOP)/final/eco_plan.tcl
 TOP_FINAL     := $(TOP)/final/6_final.odb
 TOP_FINAL_DEF := $(TOP)/final/6_final.def
 TOP_GDS       := $(TOP)/final/6_final.gds
 TOP_FINAL_PNG := $(TOP)/final/$(TOP_NAME).png
+TOP_TRIAL     := $(TOP)/trial_eco
+TOP_TRIAL_ODB := $(TOP_TRIAL)/6_final.odb
+TOP_TRIAL_GDS := $(TOP_TRIAL)/6_final.gds
 TOP_PICTURE   := $(TOP)/place/$(TOP_NAME).png
 TOP_NORTH_PINS:= flow/top/north_pins.txt
 TOP_CONFIG    := signoff/bex_top.toml
@@ -56,19 +53,17 @@ TOP_LAYOUT_TCL := flow/top/setup.tcl flow/top/config.tcl
 # Stages
 # ======================================================================
 .PHONY: top-lane-views top-lane-stage-views top top-synth top-floorplan top-place top-report top-route-check top-picture top-early top-pins top-bumps \
-        top-synth-eco top-cts top-route top-base top-base-gds top-gds top-final-picture top-check top-signoff-slack top-signoff-layout top-signoff
+        top-cts top-route top-gds top-final-picture top-check top-signoff-slack top-signoff-layout top-signoff \
+        top-trial-eco
 
-top: top-route top-gds top-base-gds top-synth-eco top-final-picture top-check
+top: top-route top-gds top-final-picture top-check
 top-synth: $(TOP_NETLIST)
-top-synth-eco: $(TOP_ECO_NETLIST)
 top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACED)
 top-route-check: $(TOP_ROUTED_GR)
 top-picture: $(TOP_PICTURE)
 top-cts: $(TOP_CTS)
 top-route: $(TOP_FINAL)
-top-base: $(TOP_BASE_ODB)
-top-base-gds: $(TOP_BASE_GDS)
 top-gds: $(TOP_GDS)
 top-final-picture: $(TOP_FINAL_PNG)
 
@@ -111,7 +106,7 @@ top-pins: scripts/north_pin_order.py
 
 # The layout is built at the base's ECO level, whatever level the RTL
 # stands at; a later level reaches the layout by a metal-only change.
-TOP_BASE_LEVEL := 1
+TOP_BASE_LEVEL := 3
 
 # The dealer's products set the top's clock, and one build of them can
 # miss it by 50 ps more than another from a small change of the lanes'
@@ -128,20 +123,6 @@ $(TOP_NETLIST): SYNTH_DONT_USE := $(TOP_DONT_USE)
 $(TOP_NETLIST): SYNTH_DEFINES := BEX_ECO_LEVEL=$(TOP_BASE_LEVEL)
 $(TOP_NETLIST): SYNTH_TRIES := $(TOP_SYNTH_TRIES)
 $(TOP_NETLIST): $(TOP)/stamps/synth
-	mkdir -p $(@D)
-	$(call synth_level,$(TOP_NAME),$(@D),$(TOP_RTL),$(TOP_SDC),$(TOP_MACRO_LIB))
-
-# The RTL at its own ECO level, synthesized as the reference that the
-# changed layout is compared with; the layout never reads it
-
-$(TOP)/stamps/synth_eco: $(addprefix $(TOP_LANE_VIEWS)/,$(TOP_LANE_FILES)) FORCE
-	@$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_LANE_LIB),$(SYNTH_VT) $(SYNTH_DONT_USE))
-
-# Equivalence compares the final netlist with it
-top-equiv-synth-eco: $(TOP_ECO_NETLIST)
-
-$(TOP_ECO_NETLIST): SYNTH_DONT_USE := $(TOP_DONT_USE)
-$(TOP_ECO_NETLIST): $(TOP)/stamps/synth_eco
 	mkdir -p $(@D)
 	$(call synth_level,$(TOP_NAME),$(@D),$(TOP_RTL),$(TOP_SDC),$(TOP_MACRO_LIB))
 
@@ -182,35 +163,36 @@ $(TOP_CTS): $(TOP)/stamps/cts
 $(TOP)/stamps/route: $(TOP_CTS) FORCE
 	@$(call content_stamp,$@,$(TOP_CTS) $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/route.tcl $(TOP_REPAIR_SETUP),)
 
-# The routed layout at the base's ECO level is the base of every later
-# level: its cells and base layers stay as they are.
-$(TOP_BASE_ODB): $(TOP)/stamps/route
+# The routed layout is the base of every later metal-only level: its
+# cells and base layers stay as they are.
+$(TOP_FINAL): $(TOP)/stamps/route
 	mkdir -p $(@D)
 	CORNERS="SS FF" $(call top_layout_env,$(@D)) TOP_CTS=$(TOP_CTS) TOP_REPAIR_SETUP=$(TOP_REPAIR_SETUP) \
 	  $(call pnr_stage,flow/top/route.tcl,$(@D)/route.log)
 
 # ======================================================================
-# Metal-only change
+# Trial metal-only change
 # ======================================================================
-# The RTL's ECO level reaches the layout as a change of metal and vias on
-# the base's spare and revision cells. The plan is found on the base's
-# netlist and placement; the stage reconnects and routes again.
-TOP_ECO_LEVEL := 2
+# Not released: the routed base is read and never written. The plan
+# finds its spare, port buffer and revision cells on the base's database.
+TOP_TRIAL_PORT ?= bist_done
 
-$(TOP_ECO_PLAN): $(TOP_BASE_ODB) scripts/eco_plan.py
+$(TOP)/stamps/trial: $(TOP_FINAL) FORCE
+	@$(call content_stamp,$@,$(TOP_FINAL) $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/eco.tcl flow/top/trial_plan.tcl,$(TOP_TRIAL_PORT))
+
+$(TOP_TRIAL_ODB): $(TOP)/stamps/trial
 	mkdir -p $(@D)
-	python3 scripts/eco_plan.py --netlist $(TOP_BASE)/6_final.v --def $(TOP_BASE_DEF) \
-	  $(addprefix --lib ,$(LIBS_SS)) --level $(TOP_ECO_LEVEL) \
-	  --tcl $@ --table $(TOP)/final/eco_changes.tsv > $(TOP)/final/eco_plan.log
-	cat $(TOP)/final/eco_plan.log
+	CORNERS="SS FF" TRIAL_PORT=$(TOP_TRIAL_PORT) $(call top_layout_env,$(@D)) TOP_BASE=$(TOP_FINAL) \
+	  TOP_ECO_PLAN=flow/top/trial_plan.tcl $(call pnr_stage,flow/top/eco.tcl,$(@D)/eco.log)
 
-$(TOP)/stamps/eco: $(TOP_BASE_ODB) $(TOP_ECO_PLAN) FORCE
-	@$(call content_stamp,$@,$(TOP_BASE_ODB) $(TOP_ECO_PLAN) $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/eco.tcl,)
+$(TOP_TRIAL_GDS): $(TOP_TRIAL_ODB) flow/top/gds.py $(TOP)/stamps/lane_gds
+	$(PINNED) $(TOP_KLAYOUT) -rd def=$(abspath $(TOP_TRIAL)/6_final.def) -rd out=$(abspath $@) \
+	  -rd lane_lef=$(abspath $(TOP_LANE_LEF)) -rd lane_gds=$(abspath $(TOP_LANE_GDS)) \
+	  -r flow/top/gds.py > $(TOP_TRIAL)/gds.log 2>&1
 
-$(TOP_FINAL): $(TOP)/stamps/eco
-	mkdir -p $(@D)
-	CORNERS="SS FF" $(call top_layout_env,$(@D)) TOP_BASE=$(TOP_BASE_ODB) TOP_ECO_PLAN=$(TOP_ECO_PLAN) \
-	  $(call pnr_stage,flow/top/eco.tcl,$(@D)/eco.log)
+top-trial-eco: $(TOP_TRIAL_GDS) $(TOP_GDS)
+	$(MAKE) eco-base-compare BASE_DEF=$(TOP_FINAL_DEF) BASE_GDS=$(TOP_GDS) \
+	  ECO_DEF=$(TOP_TRIAL)/6_final.def ECO_GDS=$(TOP_TRIAL_GDS) ECO_COMPARE=$(TOP_TRIAL)/basecmp
 
 # The lanes' layout comes from their own GDS, once the lane back end has
 # written it; until then the merge stops with the missing file. A new lane
@@ -225,11 +207,6 @@ $(TOP_GDS): $(TOP_FINAL) flow/top/gds.py $(TOP)/stamps/lane_gds
 	$(PINNED) $(TOP_KLAYOUT) -rd def=$(abspath $(TOP_FINAL_DEF)) -rd out=$(abspath $@) \
 	  -rd lane_lef=$(abspath $(TOP_LANE_LEF)) -rd lane_gds=$(abspath $(TOP_LANE_GDS)) \
 	  -r flow/top/gds.py > $(TOP)/final/gds.log 2>&1
-
-$(TOP_BASE_GDS): $(TOP_BASE_ODB) flow/top/gds.py $(TOP)/stamps/lane_gds
-	$(PINNED) $(TOP_KLAYOUT) -rd def=$(abspath $(TOP_BASE_DEF)) -rd out=$(abspath $@) \
-	  -rd lane_lef=$(abspath $(TOP_LANE_LEF)) -rd lane_gds=$(abspath $(TOP_LANE_GDS)) \
-	  -r flow/top/gds.py > $(TOP_BASE)/gds.log 2>&1
 
 $(TOP_FINAL_PNG): $(TOP_FINAL) flow/top/image.tcl
 	LANE_LEF=$(TOP_LANE_LEF) IMAGE_DEF=$(TOP_FINAL_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=1200 IMAGE_WIRES=1 \

@@ -25,20 +25,32 @@ estimate_parasitics -placement
 # Macro clock pins
 # ======================================================================
 # The tree builder would put the macros on a tree of their own, clocked
-# well ahead of the registers around them. Their clock pins leave the
-# net for the build and join the register tree's nearest leaf after it.
+# well ahead of the registers around them. Each macro clock pin is driven
+# by its memory clock gate (specification, section 10.1): the gate's
+# clock pin leaves the net for the build and joins the register tree
+# after it, in the place of the macro's own leaf buffer. A macro clock pin
+# with no gate in front leaves the net itself, as before.
 set block [ord::get_db_block]
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin $macro_clock_pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate_clock [[$driver getInst] findITerm CLK]
+      if {[$gate_clock getNet] eq "NULL"} continue
+      lappend macro_gates [list $gate_clock $iterm]
+      $gate_clock disconnect
+      continue
+    }
     lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
-puts "clock: [llength $macro_clocks] macro clock pins held out of the tree"
+puts "clock: [llength $macro_gates] memory clock gates and [llength $macro_clocks] macro clock pins held out of the tree"
 
 # ======================================================================
 # Tree
@@ -134,6 +146,47 @@ dict for {name iterms} $macro_pins_by_inst {
   puts [format "clock: %s on clkbuf_macro_%d, fed from %s, %.1f um from the leaf's buffer" $name $macro_leaf \
     [$feed getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   incr macro_leaf
+}
+
+# Each memory clock gate is fed from the net that feeds the register leaf
+# whose buffer stands nearest the macro's clock pin, so that the gate
+# stands in the tree where that leaf's buffer does, and moves beside the
+# pin; the legalizer settles it.
+foreach entry $macro_gates {
+  lassign $entry gate_clock macro_pin
+  lassign [$macro_pin getAvgXY] found x0 y0
+  set best ""
+  set best_distance 1e18
+  dict for {leaf_name leaf} $leaves {
+    lassign $leaf net centre
+    lassign $centre x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_driver [[net_driver $best] getInst]
+  set feed ""
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set feed [$iterm getNet] }
+  }
+  $gate_clock connect $feed
+  set gate [$gate_clock getInst]
+  set width [[$gate getMaster] getWidth]
+  set macro_box [[$macro_pin getInst] getBBox]
+  if {$x0 - [$macro_box xMin] < [$macro_box xMax] - $x0} {
+    set x [expr {[$macro_box xMin] - $width}]
+  } else {
+    set x [$macro_box xMax]
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y0, [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  puts [format "clock: %s fed from %s, %.1f um from the leaf's buffer" [$gate getName] \
+    [$feed getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
 # ======================================================================

@@ -38,9 +38,27 @@ proc pin_centre {iterm} {
 # ======================================================================
 # Sinks of the core clock
 # ======================================================================
-# The input buffer macros come off the net here and go onto the register
-# tree once it stands, so that the tree builder does not give them a macro
-# tree of their own, clocked apart from their flops.
+# The input buffer banks' clock gates (specification, section 10.1) come
+# off the net here and go onto the register tree once it stands, in the
+# place of a leaf buffer, so that the tree builder does not give the banks
+# a macro tree of their own, clocked apart from their flops. A bank with
+# no gate in front comes off the net itself.
+proc drives_bank {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$gated getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "fakeram7_256x256"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set core_net [[$block findBTerm clk_core] getNet]
 set lanes {}
 set banks {}
@@ -49,7 +67,7 @@ foreach iterm [$core_net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$master getName] eq "bex_lane"} {
         lappend lanes $iterm
-    } elseif {[$master getName] eq "fakeram7_256x256"} {
+    } elseif {[$master getName] eq "fakeram7_256x256" || [drives_bank [$iterm getInst]]} {
         lappend banks $iterm
     } else {
         lappend sinks $iterm
@@ -228,6 +246,12 @@ foreach iterm $banks {
         }
     }
     set feed [[$leaf_driver findITerm A] getNet]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        $iterm connect $feed
+        puts [format "cts: gate %s fed from %s beside the leaf of %s, %.1f um away" \
+            [[$iterm getInst] getName] [$feed getName] [$best getName] $nearest]
+        continue
+    }
     set leaf [clock_buffer clkbuf_bank_$bank_leaf [[$leaf_driver getMaster] getName] $feed [expr {$x + 1.0}] $y]
     $iterm connect $leaf
     puts [format "cts: %s on clkbuf_bank_%d, fed from %s beside the leaf of %s, %.1f um away" \
