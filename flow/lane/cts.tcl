@@ -148,12 +148,36 @@ dict for {name iterms} $macro_pins_by_inst {
   incr macro_leaf
 }
 
-# Each memory clock gate is fed from the net that feeds the register leaf
-# whose buffer stands nearest the macro's clock pin, so that the gate
-# stands in the tree where that leaf's buffer does, and moves beside the
-# pin; the legalizer settles it.
+# Each memory clock gate drives a macro clock pin of about 25 fF, which a
+# gate of x1 reaches in 190 ps at SS, so it takes the strongest gate (41
+# ps). It is fed from the net that feeds the register leaf whose buffer
+# stands nearest the macro's clock pin, or from the net one buffer above
+# that, whichever brings the macro's clock nearer to the clock of that
+# leaf's registers, and it moves beside the pin; the legalizer settles it.
+set macro_gate_master ICGx8DC_ASAP7_75t_L
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC)
+set_wire_rc -clock -layer M5
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc pin_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    error "clock: no single pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
 foreach entry $macro_gates {
   lassign $entry gate_clock macro_pin
+  set gate [$gate_clock getInst]
+  $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
   lassign [$macro_pin getAvgXY] found x0 y0
   set best ""
   set best_distance 1e18
@@ -166,13 +190,7 @@ foreach entry $macro_gates {
       set best_distance $distance
     }
   }
-  set leaf_driver [[net_driver $best] getInst]
-  set feed ""
-  foreach iterm [$leaf_driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set feed [$iterm getNet] }
-  }
-  $gate_clock connect $feed
-  set gate [$gate_clock getInst]
+
   set width [[$gate getMaster] getWidth]
   set macro_box [[$macro_pin getInst] getBBox]
   if {$x0 - [$macro_box xMin] < [$macro_box xMax] - $x0} {
@@ -185,8 +203,37 @@ foreach entry $macro_gates {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
-  puts [format "clock: %s fed from %s, %.1f um from the leaf's buffer" [$gate getName] \
-    [$feed getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+
+  set target ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal]} {
+      set target [pin_arrival $iterm]
+      break
+    }
+  }
+  set feed [input_net [[net_driver $best] getInst]]
+  set choices [list $feed]
+  set upper [net_driver $feed]
+  if {$upper ne "NULL" && [input_net [$upper getInst]] ne "NULL"} {
+    lappend choices [input_net [$upper getInst]]
+  }
+  set chosen ""
+  set chosen_gap 1e18
+  foreach choice $choices {
+    if {[$gate_clock getNet] ne "NULL"} { $gate_clock disconnect }
+    $gate_clock connect $choice
+    estimate_parasitics -placement
+    set gap [expr {abs([pin_arrival $macro_pin] - $target)}]
+    if {$gap < $chosen_gap} {
+      set chosen $choice
+      set chosen_gap $gap
+    }
+  }
+  $gate_clock disconnect
+  $gate_clock connect $chosen
+  estimate_parasitics -placement
+  puts [format "clock: %s fed from %s, macro clock %.1f ps against its leaf's %.1f ps" [$gate getName] \
+    [$chosen getName] [pin_arrival $macro_pin] $target]
 }
 
 # ======================================================================

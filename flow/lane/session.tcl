@@ -124,7 +124,8 @@ proc lane_figures {stage file} {
 
 # Every output is driven by a buffer of its own at its pin, which drives
 # nothing else, so that the port's load never reaches the logic or the
-# scan lockup latches behind it. Returns the count of buffers added.
+# scan lockup latches behind it. A hold buffer that repair put there
+# serves as well. Returns the count of buffers added.
 proc buffer_output_ports {master prefix} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -139,7 +140,7 @@ proc buffer_output_ports {master prefix} {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     if {$driver eq ""} continue
-    if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]] &&
+    if {[regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] &&
         [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} continue
     # The port keeps its net, whose name the netlist gives the port, and
     # the logic moves to a new one behind the buffer.
@@ -158,6 +159,7 @@ proc buffer_output_ports {master prefix} {
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$cell getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     incr count
   }
   return $count
@@ -165,7 +167,10 @@ proc buffer_output_ports {master prefix} {
 
 # Every switching input meets a buffer first, placed at its pin, so that
 # the top drives one known load. Inputs that already meet only buffers
-# keep them. Returns the count of buffers added.
+# keep them. Port buffers are kept from repair's buffer removal, which
+# took 93 input buffers away on the way to routing, and adding them again
+# on routed wires cost 65 ps of setup on the input paths. Returns the
+# count of buffers added.
 proc buffer_input_ports {master prefix skip} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -196,6 +201,7 @@ proc buffer_input_ports {master prefix skip} {
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$cell getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     incr count
   }
   return $count

@@ -247,6 +247,11 @@ foreach iterm $banks {
     }
     set feed [[$leaf_driver findITerm A] getNet]
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        # The bank's 25 fF clock pin takes the strongest gate, as a leaf
+        # buffer would be sized, since repair leaves clock nets alone.
+        set gate [$iterm getInst]
+        $gate swapMaster [$::db findMaster ICGx8DC_ASAP7_75t_L]
+        [[$gate findITerm GCLK] getNet] setSigType CLOCK
         $iterm connect $feed
         puts [format "cts: gate %s fed from %s beside the leaf of %s, %.1f um away" \
             [[$iterm getInst] getName] [$feed getName] [$best getName] $nearest]
