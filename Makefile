@@ -24,6 +24,7 @@ include verify.mk
 include mk/xcheck.mk
 include mk/checks.mk
 include mk/gate.mk
+include mk/cgate.mk
 include mk/flat.mk
 include mk/handoff.mk
 include mk/eco.mk

@@ -114,7 +114,7 @@ ci-checks-timing:
 	$(MAKE) -j1 -k flat-check flat-check-bad
 
 ci-checks-gate:
-	$(MAKE) -j1 -k gate xcheck-lane-gate xcheck-top-gate
+	$(MAKE) -j1 -k gate xcheck-lane-gate xcheck-top-gate cgate
 
 ci-checks-cells:
 	$(MAKE) -j1 -k check-slvt check-hold-buffers check-utilization check-channels check-pin-order \
@@ -139,4 +139,4 @@ signoff-top: top signoff-lane
 
 signoff-scripts:
 	$(MAKE) -j1 -k checks check-gate checks-bad gate xcheck flat-check flat-check-bad lane-equiv top-equiv \
-	  top-setup-split top-clock-slew top-trial-eco eco-base-compare-bad
+	  top-setup-split top-clock-slew top-trial-eco eco-base-compare-bad cgate

@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------
+# cgate.mk                  Memory clock gates over the workload
+# ----------------------------------------------------------------------
+
+CGATE              := $(BUILD)/cgate
+CGATE_CPUS         ?= 0-3
+CGATE_PIN           = taskset -c $(CGATE_CPUS)
+CGATE_LANE_NETLIST ?= $(BUILD)/lane/final/bex_lane.v
+CGATE_TOP_NETLIST  ?= $(BUILD)/top/final/6_final.v
+CGATE_BENCH        := $(shell cat tb/bench.f) \
+                      $(addprefix tb/cgate/,bex_cgate_pkg.sv bex_cgate_probe.sv bex_cgate_report.sv bex_cgate_bind.sv)
+CGATE_NETLISTS     := rtl/bex_pkg.sv $(sort $(wildcard rtl/macros/*.sv)) \
+                      $(CGATE)/netlist/bex_top.v $(CGATE)/netlist/bex_lane.v
+
+# Bad inputs: a register file's read gate held open and a payload memory's
+# gate held shut, in two different lanes
+CGATE_OPEN         ?= u_lane2.u_sorter.g_heap[1].g_present.u_heap.g_macro_level[7].g_side[1].u_sram.u_read_gate
+CGATE_SHUT         ?= u_lane1.u_sorter.g_heap[0].g_present.u_heap.g_payload[0].u_sram.u_clock_gate
+CGATE_FORCED        = --open '$(CGATE_OPEN)' --shut '$(CGATE_SHUT)'
+
+.PHONY: cgate cgate-rtl cgate-rtl-bad cgate-gate cgate-gate-bad cgate-netlists
+
+cgate: cgate-rtl cgate-rtl-bad cgate-gate cgate-gate-bad
+
+# $(call cgate_files,FOLDER,DESIGN FILES)
+cgate_files = { for file in $(2) $(CGATE_BENCH); do echo $$file; done; \
+                for file in $(GATE_CELL_MODELS); do echo "-v $$file"; done; } > $(1)/files.f
+
+# $(call cgate_run,FOLDER,CHECK OPTIONS): the workload run as the bench
+# runs take it, then the report's judge
+cgate_run = plusargs=$$($(CGATE_PIN) python3 scripts/cgate_report.py plusargs design.json); \
+            rm -f $(1)/report.txt; status=0; \
+            /usr/bin/time -o $(1)/run.time -f "%e s, %M KB" $(CGATE_PIN) tools/sim4.sh $(1)/files.f bex_tb \
+              $$plusargs +cgate_report=$(1)/report.txt > $(1)/run.log 2>&1 || status=$$?; \
+            grep -m 8 -E "^ERROR|^BENCH|^CGATE|[Ee]rror:" $(1)/run.log || tail -n 20 $(1)/run.log; \
+            echo "$(1): $$(tail -n 1 $(1)/run.time)"; \
+            $(CGATE_PIN) python3 scripts/cgate_report.py check $(1)/report.txt --log $(1)/run.log --status $$status $(2)
+
+# ======================================================================
+# RTL
+# ======================================================================
+cgate-rtl:
+	mkdir -p $(CGATE)/rtl
+	$(call cgate_files,$(CGATE)/rtl,$(RTL_FILES))
+	$(call cgate_run,$(CGATE)/rtl)
+
+cgate-rtl-bad:
+	mkdir -p $(CGATE)/rtl-bad
+	$(CGATE_PIN) python3 scripts/cgate_report.py gates $(CGATE)/rtl-bad/gates.sv $(CGATE_FORCED)
+	$(call cgate_files,$(CGATE)/rtl-bad,$(CGATE)/rtl-bad/gates.sv $(RTL_FILES))
+	$(call cgate_run,$(CGATE)/rtl-bad,$(CGATE_FORCED))
+
+# ======================================================================
+# Final netlists
+# ======================================================================
+# The netlists are read where the layout left them and never built from
+# here, so that this check never starts a layout run.
+cgate-netlists:
+	mkdir -p $(CGATE)/netlist
+	ls -l --time-style=+%F.%T $(CGATE_TOP_NETLIST) $(CGATE_LANE_NETLIST) | tee $(CGATE)/netlist/sources.log
+	$(CGATE_PIN) python3 scripts/scan_flush.py netlist $(CGATE_TOP_NETLIST) $(CGATE)/netlist/bex_top.v
+	$(CGATE_PIN) python3 scripts/scan_flush.py netlist $(CGATE_LANE_NETLIST) $(CGATE)/netlist/bex_lane.v
+
+cgate-gate: cgate-netlists
+	mkdir -p $(CGATE)/gate
+	$(call cgate_files,$(CGATE)/gate,+define+BEX_ECO_LEVEL=$(GATE_ECO_LEVEL) $(CGATE_NETLISTS))
+	$(call cgate_run,$(CGATE)/gate)
+
+cgate-gate-bad: cgate-netlists
+	mkdir -p $(CGATE)/gate-bad
+	$(CGATE_PIN) python3 scripts/cgate_report.py gates $(CGATE)/gate-bad/gates.sv --netlist $(CGATE_FORCED)
+	$(call cgate_files,$(CGATE)/gate-bad,$(CGATE)/gate-bad/gates.sv +define+BEX_ECO_LEVEL=$(GATE_ECO_LEVEL) $(CGATE_NETLISTS))
+	$(call cgate_run,$(CGATE)/gate-bad,$(CGATE_FORCED))
