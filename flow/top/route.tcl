@@ -148,28 +148,50 @@ puts [format "route: %d hold buffers made faster, SS setup %.1f ps, FF hold %.1f
 # A register whose clock comes early and whose own paths have slack to
 # spare takes a buffer ahead of its clock pin. The dealer's queue_full
 # was clocked 100 ps before the registers that feed it and missed setup
-# by 10 ps, while the paths it starts kept 48 ps and its hold 35 ps.
-# The buffer adds about 25 ps at SS and 12 ps at FF.
-set skew_buffer BUFx2_ASAP7_75t_R
+# by 10 ps, while the paths it starts kept 48 ps and its hold 35 ps. The
+# buffer is the fastest flavour of BUFx2 that meets setup, from about 12
+# ps at SS (SLVT) to 25 ps (RVT), and must leave the register's hold at FF
+# 8 ps or more; a register whose hold cannot give up the fastest one's
+# delay keeps its clock.
+set skew_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set skew_need   20.0
-set skew_hold   20.0
+set skew_hold   8.0
+set skew_fast   8.0
 foreach path [find_timing_paths -path_delay max -corner SS -slack_max -0.5 -group_path_count 20 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set cell [get_property $pin instance]
     set clock_pins [get_pins -quiet -of $cell -filter "name == CLK"]
     if {![llength $clock_pins] || ![string match {*DF*} [get_property $cell ref_name]]} continue
     set name [get_full_name $cell]
+    set endpoint [get_full_name $pin]
     set out [find_timing_paths -from $cell -path_delay max -corner SS]
     set in  [find_timing_paths -to $cell -path_delay min -corner FF]
     set out_slack [expr {[llength $out] ? [get_property [lindex $out 0] slack] : 1e9}]
     set in_slack  [expr {[llength $in]  ? [get_property [lindex $in 0] slack]  : 1e9}]
-    if {$out_slack < $skew_need + 10.0 || $in_slack < $skew_hold} {
+    if {$out_slack < $skew_need + 10.0 || $in_slack < $skew_hold + $skew_fast} {
         puts "route: $name keeps its clock (out $out_slack, hold $in_slack)"
         continue
     }
-    insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pins \
-        -buffer_name skew_[string map {. _ [ _ ] _ $ _} $name] -net_name skew_clock
-    puts "route: $name clock delayed (setup [get_property $path slack], out $out_slack, hold $in_slack)"
+    set buffer skew_[string map {. _ [ _ ] _ $ _} $name]
+    insert_buffer -buffer_cell [lindex $skew_buffers 0] -load_pins $clock_pins \
+        -buffer_name $buffer -net_name skew_clock
+    # The buffer's name takes a number after the one given
+    set buffer [get_full_name [get_cells ${buffer}*]]
+    foreach master $skew_buffers {
+        replace_cell [get_cells $buffer] $master
+        set setup [get_property [get_pins $endpoint] slack_max]
+        set hold  [get_property [get_pins $endpoint] slack_min]
+        if {$hold < $skew_hold} {
+            set index [lsearch $skew_buffers $master]
+            replace_cell [get_cells $buffer] [lindex $skew_buffers [expr {max(0, $index - 1)}]]
+            break
+        }
+        if {$setup >= 0.0} break
+    }
+    set setup [get_property [get_pins $endpoint] slack_max]
+    set hold  [get_property [get_pins $endpoint] slack_min]
+    puts [format "route: %s clock delayed by %s (setup %.1f, out %.1f, hold %.1f ps)" $name \
+        [get_property [get_cells $buffer] ref_name] $setup $out_slack $hold]
 }
 detailed_placement
 check_placement -verbose
