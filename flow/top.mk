@@ -175,7 +175,7 @@ $(TOP_FINAL): $(TOP)/stamps/route
 # ======================================================================
 # Not released: the routed base is read and never written. The plan
 # finds its spare, port buffer and revision cells on the base's database.
-TOP_TRIAL_PORT ?= bist_done
+TOP_TRIAL_PORT ?= irq
 
 $(TOP)/stamps/trial: $(TOP_FINAL) FORCE
 	@$(call content_stamp,$@,$(TOP_FINAL) $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/eco.tcl flow/top/trial_plan.tcl,$(TOP_TRIAL_PORT))
