@@ -461,11 +461,13 @@ The targets and their inputs are listed below. The report goes to
    ======================== ===================================================================
    Target                   Inputs (variable, default)
    ======================== ===================================================================
-   ``eco-base-compare``     ``BASE_DEF`` (``build/top/base/6_final.def``), ``BASE_GDS``
-                            (``build/top/base/6_final.gds``), ``ECO_DEF``
-                            (``build/top/final/6_final.def``), ``ECO_GDS``
-                            (``build/top/final/6_final.gds``), ``ECO_LAYER_MAP``
-                            (the kit's ``asap7.lyp``)
+   ``eco-base-compare``     ``BASE_DEF`` (``build/top/final/6_final.def``), ``BASE_GDS``
+                            (``build/top/final/6_final.gds``), ``ECO_DEF``
+                            (``build/top/trial_eco/6_final.def``), ``ECO_GDS``
+                            (``build/top/trial_eco/6_final.gds``), ``ECO_LAYER_MAP``
+                            (the kit's ``asap7.lyp``); ``make top-trial-eco`` runs it on
+                            the trial change with its report in
+                            ``build/top/trial_eco/basecmp``
    ``eco-base-compare-bad`` ``BASE_DEF``, ``BASE_GDS``, and the doctored copies below
    ======================== ===================================================================
 
@@ -524,3 +526,53 @@ only when the check fails on each with the failure named below.
 Each doctored DEF is compared alone (``--only def``) and the doctored GDS
 alone (``--only gds``), so that each run fails on its own difference. The
 bad GDS run took 552 s and the same memory as the good one.
+
+12 Memory clock gates over the workload
+=======================================
+
+``make cgate`` counts, for each of the 118 clock pins of the 70 macros,
+the clock edges that reach the pin against the cycles with an access over
+the whole workload run of the sign-off bench (``+test=workload``). A probe
+bound into each macro model (``tb/cgate/``) reads the macro's own enable
+(``ren_in``, ``wen_in`` or ``ce_in``) a quarter period after the core
+clock falls and counts the rising edges at its clock pin between two such
+points, so zero-delay netlists are read without races. A pin fails on a
+cycle with an edge and no access (gate left open) or with an access and no
+edge (gate shut). ``scripts/cgate_report.py`` checks the report: it fails
+on any mismatch, on a probe count other than 70 macros and 118 pins, on
+unequal cycle counts, on an unreadable report and on a bench run that did
+not pass. The first one or two cycles after power-up, with an unknown
+enable, are counted apart and left out.
+
+.. table:: Runs of the gate check
+
+   ==================== ========================================================
+   Target               Design
+   ==================== ========================================================
+   ``cgate-rtl``        the RTL
+   ``cgate-gate``       the final netlists of both levels, read where the
+                        layout left them and never built from here
+   ``cgate-rtl-bad``,   the same with one gate held open (``CGATE_OPEN``, the
+   ``cgate-gate-bad``   read gate of lane 2, heap 1, level 7, right side) and
+                        one held shut (``CGATE_SHUT``, payload memory 0 of lane
+                        1, heap 0); each passes only when exactly those two
+                        pins fail
+   ==================== ========================================================
+
+A gate is held by forcing the input of the cell model's enable latch, since
+a force on ``ENA`` also reaches the macro's enable on the same net. The
+held-open gate leaves the bench passing, so only this check shows it; the
+held-shut one also fails the bench. The check reads no timing, and the
+upper payload memories, which the workload never uses, are only shown to
+stay shut.
+
+13 Slack by endpoint kind
+=========================
+
+``scripts/timing_split.py`` reads the per-endpoint slack rows of a
+sign-off run (``timing/<mode>/<corner>/sta.tsv``) and gives each mode and
+corner's worst setup and hold apart for registers and macro pins, lockup
+latches, clock gate enables (``ENA`` and ``SE`` pins) and output ports.
+It fails on a missing mode or corner, a file without slack rows and a row
+that it cannot read; a slack row with an unreadable value was seen to fail
+it. It is a report with no limit of its own.

@@ -165,6 +165,48 @@ run. Each macro counts its Liberty power plus the fixed figure of the
 requirements, so the block's power and current, and with them the drop, are
 estimates (section 7).
 
+2.1 Power and clock gating
+--------------------------
+
+The power of each level at the sustained workload, at the slow corner, is
+given below, as sign-off counts it: each macro at its Liberty power plus
+the requirements' fixed figure, each lane at its own run's power.
+
+.. table:: Power at the workload (release 1.3)
+
+   ================== =========== =========== ===============================
+   Level              Release 1.2 Release 1.3 Run
+   ================== =========== =========== ===============================
+   ``bex_lane``       156.2 mW    @LANE_MW@    release-1.3 (lane sign-off)
+   ``bex_top``, own   39.0 mW     @TOP_OWN_MW@ release-1.3 (top sign-off)
+   ``bex_top``, all   663.7 mW    @TOP_MW@    release-1.3 (top sign-off)
+   ================== =========== =========== ===============================
+
+From release 1.3 every macro clock is gated on the macro's own access,
+and a few banks of load-enabled registers are gated on their load. The
+gates are ``ICG`` cells of the kit, listed below by level (specification,
+section 10.1). The heap's flop levels carry gates of their own since
+release 1.0.
+
+.. table:: Clock gates
+
+   ============================================ ======= ======= =========================
+   Gated clock                                  Lane    Top     Enable
+   ============================================ ======= ======= =========================
+   register file read clock (``rclk``)          12      0       the macro's ``ren_in``
+   register file write clock (``wclk``)         12      0       the macro's ``wen_in``
+   single-port memory clock (``clk``)           5       2       the macro's ``ce_in``
+   stepper word queue, 8 entries of 140 bits    8       0       the entry's load
+   definition cache queue and in-flight fields  4       0       the entry's load, an issue
+   heap flop levels                             12      0       a write to the level
+   ============================================ ======= ======= =========================
+
+Each memory gate (``ICGx8DC``) stands beside its macro's clock pins and
+takes the place of the macro's own leaf buffer in the tree, so the macro's
+clock arrives with the registers' around it. Every gate's test enable is
+``scan_en``, which holds it open in shift. BIST accesses are part of each
+memory gate's enable, so BIST runs at speed through the gated clocks.
+
 3 Operation
 ===========
 
@@ -249,6 +291,17 @@ with a reference pin, the clock pin of a register whose arrival stands for the
 mean. The lane's files (``sdc/bex_lane_<mode>.sdc``) are written the same way
 from the lane's own constraints.
 
+The clock gates need no constraint of their own. Each is a kit cell with a
+clock-gating setup and hold check on its enable in its Liberty view, so
+the timer checks every gate's enable against the clock at the gate, in
+every mode. In shift, ``scan_en`` is held at 1 by case analysis, and the
+gates pass the clock. Some timers, OpenSTA among them, stop the clock at a
+gate whose test enable is held at 1 and leave the registers and macros
+behind it untimed in shift; sign-off times them, and the chip's shift-mode
+timing must be run with a timer that passes the clock through the open
+gate, or with ``scan_en`` left free. The worst enable slacks of each level,
+mode and corner stand in the README.
+
 3.4 Host rules
 --------------
 
@@ -291,7 +344,7 @@ interface specification, section 10.
    ============= ====== ======== ============================================================
    Instruction   Code   Register Effect
    ============= ====== ======== ============================================================
-   IDCODE        0001   32 bits  reads ``0x10BE0001``; selected after reset
+   IDCODE        0001   32 bits  reads ``0x30BE0001`` in release 1.3; selected after reset
    SCAN_MODE     0010   bypass   test mode high while this is the instruction
    BIST_RUN      0011   bypass   on Update-IR: BIST mode high and one BIST run starts
    BIST_STATUS   0100   71 bits  bit 0 BIST done, bits 70:1 per-macro fail bits (section 4.3)
@@ -636,9 +689,11 @@ between the two exchanged nets (run release-1.0).
 The block carries spare cells and metal-programmable revision cells, so a
 change of function that fits them is made in metal and vias alone, on the
 base layers of an earlier release. Release 1.2 was made so on the base of
-release 1.1. The spare islands, their contents and their grid are given in
-the specification, section 9.5, and their places in the maps of run
-spares-01-plan.
+release 1.1. Release 1.3 is a new base on all layers, with spare islands
+and revision cells as before, and a trial change on it shows that the
+metal-only stage still works (run eco-03-top-trial). The spare islands,
+their contents and their grid are given in the specification, section
+9.5, and their places in the maps of run spares-01-plan.
 
 7.1 The change in the RTL
 -------------------------
@@ -648,22 +703,25 @@ there, in the interface specification and in the testbench, behind the ECO
 level of the package (``bex_pkg::ECO_LEVEL``, from the macro
 ``BEX_ECO_LEVEL``). The RTL's default is the newest level. The layout's
 base is synthesized at its own level (``TOP_BASE_LEVEL`` in the top's make
-file, 1), which gives the same netlist as before the change, byte for
-byte, so the base's layout is rebuilt unchanged from the committed files.
-The RTL's own level is synthesized apart as the reference of the change.
+file, 3 from release 1.3), so a later level leaves the base's netlist, and
+with it the base's layout, unchanged byte for byte. The RTL's own level is
+then synthesized apart as the reference of the change. Releases 1.1 and
+1.2 are built from their own commits (README), whose make files hold the
+levels and the stage of their time.
 
 7.2 The ECO stage
 -----------------
 
-``make top`` routes the base into ``build/top/base`` and then runs the ECO
-stage into ``build/top/final``. The stage has two parts.
+A change has two parts, which release 1.2 ran as a stage of ``make top``
+and which ``make top-trial-eco`` runs on the 1.3 base.
 
-- ``scripts/eco_plan.py`` finds the nets that the change joins on the
-  base's netlist by the function that they compute, from a bit-parallel
-  simulation over random register states, and confirms each one over every
-  state of the registers and ports that its cone reads. It takes the spare
-  island nearest the change and writes the connections as a list for the
-  layout session, with the changes cell by cell in ``eco_changes.tsv``.
+- A plan names the nets that the change joins, the spare cells and the
+  revision ties. For release 1.2 ``scripts/eco_plan.py`` found the nets on
+  the base's netlist by the function that they compute, from a
+  bit-parallel simulation over random register states, and confirmed each
+  one over every state of the registers and ports that its cone reads. The
+  trial's plan (``flow/top/trial_plan.tcl``) finds its port buffer, spare
+  and ties on the base's database.
 - ``flow/top/eco.tcl`` opens the routed base, reconnects the spares and the
   revision ties, removes the wires of every net whose pins changed, routes
   those nets again incrementally and writes the final views. No cell is
@@ -682,20 +740,33 @@ and tie-low exchange their wires.
    ================================ ================================================
    Check                            Command and what it shows
    ================================ ================================================
-   base layers and instances        ``make eco-base-compare``: every layer below M1
-                                    equal by XOR, every instance with its master,
-                                    place and orientation (checks, section 11)
-   function of the base             ``make top-equiv-base``: the routed base equal
-                                    to the RTL at the base's level
-   function of the change           ``make top-equiv``: the RTL equal to its own
-                                    synthesis, and that netlist equal to the final
-                                    one, gate for gate
-   sign-off                         the top's configuration names the base as the
-                                    start of its frozen check (base layers,
-                                    placement, pins, pin order, outline, ports)
+   base layers and instances        ``make eco-base-compare`` with the base and the
+                                    change as inputs: every layer below M1 equal by
+                                    XOR, every instance with its master, place and
+                                    orientation (checks, section 11)
+   function of the base             ``make top-equiv``: the routed base equal to
+                                    the RTL at the base's level
+   function of the change           the RTL at its own level equal to its own
+                                    synthesis, and that netlist equal to the
+                                    changed one, gate for gate, as release 1.2
+                                    did
+   sign-off                         a ``[frozen]`` section in the top's
+                                    configuration that names the base as its start
+                                    (base layers, placement, pins, pin order,
+                                    outline, ports), as release 1.2 did
    timing                           the stage's routed figures and sign-off's
    scan and BIST                    ``make gate`` on the final netlist
    ================================ ================================================
+
+A change near a clock gate must keep three things. A spare flop takes
+its clock from a register of the same gated clock as the logic it serves:
+on a gated net it clocks only when the gate opens, and on the free tree it
+clocks on every cycle. No load is added to a gate's output, since each
+memory gate's strength and its place in the tree were chosen for the one
+macro pin that it drives. A gate's enable keeps its path from registers,
+and a changed enable is timed at SS and FF in every mode before it is
+released, since the gate is clocked one buffer ahead of the registers that
+launch its enable.
 
 A spare flop that a change uses stays off the scan chains, so its register
 is not tested by scan. The lane's spares were reached by a trial change

@@ -286,7 +286,7 @@ writes.
    ========= ================ ====== ==================================================
    Address   Register         Access Contents
    ========= ================ ====== ==================================================
-   0x000     ``ID``           RO     ``0x42455802``: [31:8] ``0x424558``, [7:0] revision (section 16)
+   0x000     ``ID``           RO     ``0x42455803``: [31:8] ``0x424558``, [7:0] revision (section 16)
    0x004     ``CTRL``         RW     [0] ``CFG_VALID``: write 1 to set, writing 0 has no effect
    0x008     ``EDGE1``        RW     [19:0] strip edge 1
    0x00C     ``EDGE2``        RW     [19:0] strip edge 2
@@ -412,7 +412,7 @@ in this block.
    ============= ====== ======== ============================================================
    Instruction   Code   Register Effect
    ============= ====== ======== ============================================================
-   IDCODE        0001   32 bits  reads ``0x20BE0001``: [31:28] version (section 16); selected after reset
+   IDCODE        0001   32 bits  reads ``0x30BE0001``: [31:28] version (section 16); selected after reset
    SCAN_MODE     0010   bypass   test mode high while this is the instruction
    BIST_RUN      0011   bypass   on Update-IR: BIST mode high and one BIST run starts
    BIST_STATUS   0100   71 bits  bit 0 BIST done, bits 70:1 per-macro fail bits (below)
@@ -623,9 +623,10 @@ clean, also a second run loaded while BIST mode is still high.
 ============
 
 The revision is read in the low byte of ``ID`` and in the version field of
-the IDCODE. It changes with the function, so a metal-only change that keeps
-the function keeps the revision too. The revisions of the releases are
-listed below.
+the IDCODE. It counts every release that software may need to tell apart:
+a new base on all layers takes the next revision, and so does a metal-only
+change of function, while a metal-only change that keeps the function
+keeps the revision. The revisions of the releases are listed below.
 
 .. table:: Revisions
 
@@ -635,4 +636,5 @@ listed below.
    1.0      1        ``0x42455801`` ``0x10BE0001`` first release
    1.1      1        ``0x42455801`` ``0x10BE0001`` the function of 1.0
    1.2      2        ``0x42455802`` ``0x20BE0001`` ``STATUS`` bit 9 (``BIST_MODE``) added
+   1.3      3        ``0x42455803`` ``0x30BE0001`` the function of 1.2 on a new base with gated clocks
    ======== ======== ============== ============== ==========================================
