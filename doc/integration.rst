@@ -177,9 +177,9 @@ the requirements' fixed figure, each lane at its own run's power.
    ================== =========== =========== ===============================
    Level              Release 1.2 Release 1.3 Run
    ================== =========== =========== ===============================
-   ``bex_lane``       156.2 mW    @LANE_MW@    release-1.3 (lane sign-off)
-   ``bex_top``, own   39.0 mW     @TOP_OWN_MW@ release-1.3 (top sign-off)
-   ``bex_top``, all   663.7 mW    @TOP_MW@    release-1.3 (top sign-off)
+   ``bex_lane``       156.2 mW    68.7 mW     release-1.3 (lane sign-off)
+   ``bex_top``, own   39.0 mW     32.3 mW     release-1.3 (top sign-off)
+   ``bex_top``, all   663.7 mW    307.2 mW    release-1.3 (top sign-off)
    ================== =========== =========== ===============================
 
 From release 1.3 every macro clock is gated on the macro's own access,
