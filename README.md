@@ -10,72 +10,79 @@ ASAP7 as two levels: the lane partition `bex_lane`, placed four times, and the
 top `bex_top` with the input buffer, dealer, crossbar, AHB-Lite registers,
 TAP and memory BIST. It holds 70 SRAM macros and full scan.
 
-![Routed top of release 1.2: input buffer macros in the west column, four lanes, crossbar and output stage in the north band, spare islands in the channels](runs/release-1.2-top.png)
+![Routed top of release 1.3: input buffer macros in the west column, four lanes, crossbar and output stage in the north band, spare islands in the channels](runs/release-1.3-top.png)
 
 Releases are named by their commit and their run record. A release's
 layouts are built from its commit; later commits that change the design
-belong to the next release.
+belong to the next release. An earlier release is rebuilt and signed off
+from its own commit (`git checkout <commit>`, then `make signoff
+SIGNOFF_FLAGS=--release` on a clean build), since its make files hold the
+ECO levels and stages of its time.
 
 | Release | Commit | Run record | Content |
 | --- | --- | --- | --- |
 | 1.0 | 3e0ab4c | release-1.0 | first signed-off release |
 | 1.1 | 449f70e | release-1.1 | the function of 1.0 with spare cell islands in both levels and metal-programmable revision cells (spares-01-plan) |
 | 1.2 | a4d4776 (layouts of 1796ff7) | release-1.2 | STATUS bit 9 (BIST mode) and revision 2, made on the 1.1 base by metal alone (eco-01-status-bist); the lane unchanged |
+| 1.3 | see release-1.3 | release-1.3 | the function of 1.2 on a new base: every macro clock gated on its access and three register banks gated on their load, sign-off power 56% below 1.2 at the lane and 54% at the top (power-01-split, power-02-gating), revision 3, a trial metal-only change on the new base (eco-03-top-trial) |
 
-Release 1.1 is **signed off**: `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone of commit 449f70e gave **SIGNOFF PASS** at both levels, `bex_lane`
-with 29 checks passed and `bex_top` with 31, its LVS catching the planted
-exchange of two lane output bits (run release-1.1). For release 1.2 the
-same command on a clean clone of commit 1796ff7 gave **SIGNOFF PASS** for
-`bex_lane` (29 passed); its `make top` left the RTL-level synthesis unbuilt,
-which commit a4d4776 mends, and on the same checkout, with that file built
-by its own target, the top's release run gave **SIGNOFF PASS**, `bex_top`
-with 32 checks passed: its frozen check found no change of base layers,
-placement, pins or outline against the 1.1 base, and its LVS caught the
-planted fault (run release-1.2). Release 1.2 is therefore named by commit
-a4d4776, whose layouts are those of 1796ff7 byte for byte. **Both releases
-are signed off.**
+Releases 1.1 and 1.2 are **signed off** under the release bars (runs
+release-1.1 and release-1.2): `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone gave SIGNOFF PASS for `bex_lane` (29 passed) and `bex_top` (31
+and 32 passed, the release LVS fault caught), release 1.2's top after its
+RTL-level synthesis was built by its own target (commit a4d4776 mends
+that).
 
-The RTL changed twice after the freeze of release 1.0 (commit 4ad7718):
-the revision wrapper of release 1.1 (specification, section 9.5) and the
-STATUS bit 9 of release 1.2 behind the package's ECO level (interface
-specification, sections 8 and 16). `tools/README.rst` lists the tools and which of
-them runs each step.
+Release 1.3 was built and signed off in the development build of commit
+beba4ec's design (runs power-02-gating and eco-03-top-trial): every check
+passed at both levels but `record`, whose rows it renews, and `levels`,
+which reads the lane's verdict. Its release run on a clean checkout is
+recorded in run release-1.3.
+
+The RTL changed three times after the freeze of release 1.0 (commit
+4ad7718): the revision wrapper of release 1.1 (specification, section 9.5),
+the STATUS bit 9 of release 1.2 behind the package's ECO level (interface
+specification, sections 8 and 16), and the clock gates of release 1.3
+(specification, section 10.1), made with run power-01-split as its reason.
+`tools/README.rst` lists the tools and which of them runs each step.
 
 ## Targets and results
 
 Each target of the specification stands against its figure in the newest
-release run, with the run record in `runs/`. The lane of release 1.2 is
-the lane of release 1.1, byte for byte in its DEF, netlist, views and
-extraction (run release-1.2). Figures that rest on the SRAMs' typical-only
-views are estimates.
+run, with the run record in `runs/`; the figures of release 1.3 come from
+the development build of commit beba4ec (run power-02-gating). Figures
+that rest on the SRAMs' typical-only views are estimates.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock, lane | 714 ps, setup and hold at SS and FF, every mode | setup +4.4 ps at SS in func and bist (+981.7 ps in shift and capture), +73.7 ps at TT, +92.4 ps at FF; hold +19.9 ps at SS, +13.5 ps at TT, +5.5 ps at FF in every mode | release-1.1, release-1.2 (lane sign-off) |
-| Core clock, top | 714 ps, setup and hold at SS and FF, every mode | setup +21.8 ps at SS in func and bist (lockup latches in shift and capture 0.0 ps), +86.7 ps at TT, +119.2 ps at FF; hold +30.2 ps at SS, +15.1 ps at TT, +7.4 ps at FF; 84 of 84 slack items | release-1.2 (top sign-off; release-1.1 the same but hold +15.0 ps at TT) |
-| Top setup apart from lockup latches | reported per mode | func and bist at SS: registers +23.1 ps (dealer product), latches +22.4 ps with none borrowing; at FF registers +179.1 ps, latches +128.2 ps; shift and capture: 60 of 69 latches borrow, registers +1,267 ps | release-1.1 (`make top-setup-split`) |
-| Flat timing | positive slack across the hierarchy, every mode, SS and FF | every mode passes: setup +14.3 ps at SS in func and bist (latches 0.0 ps in shift and capture), +128.2 ps at FF; hold +24.0 ps at SS, +5.7 ps at FF; every boundary path +48.3 ps setup and +33.6 ps hold or more | release-1.1 (`make flat-check`) |
-| Throughput | at most 2.0 cycles per trapezoid | 2.000 on every strip | release-1.2 (sign-off bench) |
-| Lane cells | 140,000 locked ceiling, 110,000 reach | 65,724 synthesized; 73,686 placed with the spares, 72,444 without | release-1.1 |
-| Top cells | 40,000 planned, 60,000 size check | 42,907 synthesized at ECO level 1 (43,129 at level 2); 64,321 placed with the spares, 62,737 without | release-1.1, release-1.2 |
-| Spare cells | about 1 to 2% of cell area | lane 69 islands, 1,242 cells, 131.8 um2 (1.20% of the other cells); top 88 islands, 1,584 cells, 168.1 um2 (1.81%); revision ties 24 | spares-01-plan |
-| Outline | near 2:1, lanes start at 63%; die area goals 30,920 and 186,810 um2 | die 585 x 319.32 um (1.83:1, 186,802 um2), lane 125 x 247.32 um (30,915 um2) at 63% to start, 69.1% final | release-1.1 |
-| Top channels | at most 12 um | 10.02 um between lanes, 10.92 um south | release-1.1 (`make checks`) |
-| Layers | lanes to M6, top to M7 | nothing above M6 in the lane; top routed to M7, M8 and M9 supply only | release-1.1 (sign-off routing) |
-| Scan | 60 chains within 2%, hops at most 60 um | 60 chains of 1,177 to 1,178 cells (0.08%), longest hop 57.9 um, 129 lockup latches; lane 15 chains of 988; spares and the 1.2 synchronizer off the chains | release-1.1, release-1.2 |
-| Scan flush, BIST on final netlists | every chain, 70 pass bits, planted faults | lane 15 of 15 chains and top 60 of 60 chains flushed; BIST passes with all 70 pass bits; the planted fault sets exactly bit 51; with every macro model failing BIST_STATUS reads 7fffffffffffffffff; at ECO level 2 the same on the changed netlist | release-1.1 (`make gate`), eco-01-status-bist |
-| Metal-only change | base layers and instances unchanged | 15 base layers equal by XOR, 276,556 instances with the same master, place and orientation; sign-off's frozen check passes | eco-01-status-bist, release-1.2 |
-| Four-state run | no control output unknown after reset | pass, top and lane, RTL and final netlists | release-1.1 (`make xcheck`) |
-| SLVT share | at most 25% of cells | whole block 16.57% | release-1.1 (`make checks`) |
-| Hold buffers | under 7% of cell area | whole block 1.19% (lane 1,670 hold buffers) | release-1.1 (`make checks`) |
-| Clock slew | at most 60 ps (sign-off, TT) | lane 26.2 ps; top 23.9 ps (was 57.8 ps in 1.0); the input buffer banks' clock pins on leaves of their own | release-1.1, 23.9 ps (was 57.8 ps in 1.0)_RUN |
-| Static IR drop, lane | 0.4% at the workload | 0.289% VDD, 0.286% VSS at 156.2 mW | release-1.1 (lane sign-off) |
-| Static IR drop, top | 2.0% at the workload | 1.526% VDD, 1.656% VSS with the lanes at 156.2 mW each, 663.7 mW in all; summed with the lane at the workload's power 0.84% VDD and 0.90% VSS against 2.4% (`make check-ir-sum`) | release-1.1, release-1.2 (top sign-off) |
-| Equivalence | final netlists equal to the RTL | lane EQUIVALENT; top final netlist equal to the level-2 RTL through its synthesis, the base equal to the level-1 RTL | eco-01-status-bist, release-1.2 |
-| Mutants | 85% of 30, 70% of 20 control | lane 28/30 (93.3%), control 20/20; top 30/30 (100%), control 19/20; survivors argued in verify-03-bist-faults | verify-03-bist-faults, release-1.1, release-1.2 |
-| Coverage | 90% of lines and branches | lane 100% lines and branches; top 99.84% lines, 99.68% branches | release-1.1 |
-| Sign-off | SIGNOFF PASS at both levels | release 1.1: lane SIGNOFF PASS, 29 passed; top SIGNOFF PASS, 31 passed, release LVS fault caught (81 min in all, `make signoff`); release 1.2: lane SIGNOFF PASS, 29 passed, top SIGNOFF PASS, 32 passed, frozen on the 1.1 base, release LVS fault caught (44 min) | release-1.1, release-1.2 |
+| Target | Limit | Release 1.3 | Release 1.2 | Run |
+| --- | --- | --- | --- | --- |
+| Power, lane | 124.9 mW (20% below 1.2) | 68.7 mW | 156.2 mW | power-02-gating (lane sign-off) |
+| Power, top with its lanes | 531.0 mW (20% below 1.2) | 307.2 mW (32.3 mW its own) | 663.7 mW (39.0 mW) | power-02-gating (top sign-off) |
+| Core clock, lane | 714 ps, setup and hold at SS and FF, every mode | setup +19.7 ps at SS in func and bist (+1,002.6 ps in shift and capture), +89.1 ps at TT, +104.9 ps at FF; hold +24.4 ps at SS, +14.7 ps at TT, +5.5 ps at FF in every mode | setup +4.4 ps at SS, hold +5.5 ps at FF | power-02-gating (lane sign-off) |
+| Core clock, top | 714 ps, setup and hold at SS and FF, every mode | registers +8.7 ps at SS in func and bist, +122.0 ps at TT, +179.9 ps at FF; lockup latches 0.0 ps (borrowing); hold +24.7 ps at SS, +10.9 ps at TT, +5.0 ps at FF; 84 of 84 slack items | registers +21.8 ps at SS, hold +7.4 ps at FF | power-02-gating (top sign-off, `scripts/timing_split.py`) |
+| Clock gate enables | setup and hold at SS and FF, every mode | lane setup +55.6 ps at SS, hold +73.3 ps at FF; top setup +72.6 ps at SS, hold +84.1 ps at FF | no memory gates | power-02-gating (`scripts/timing_split.py`) |
+| Top setup apart from lockup latches | reported per mode | func and bist at SS: registers +9.8 ps (dealer `queue_full`), 34 of 70 latches borrowing; at FF registers +173.3 ps, latches +52.1 ps with none borrowing; shift and capture: 60 of 130 latches borrow, registers +1,243.6 ps | registers +23.1 ps, no latch borrowing in func and bist | power-02-gating (`make top-setup-split`) |
+| Flat timing | positive slack across the hierarchy, every mode, SS and FF | every mode passes: setup 0.0 ps at SS (latches), +52.1 ps at FF in func and bist; hold +24.7 ps at SS, +6.5 ps at FF; every boundary data path +28.5 ps setup and +25.8 ps hold or more | setup +14.3 ps, hold +5.7 ps at FF | power-02-gating (`make flat-check`) |
+| Throughput | at most 2.0 cycles per trapezoid | 2.000 on every strip | 2.000 | power-02-gating (sign-off bench) |
+| Lane cells | 140,000 locked ceiling, 110,000 reach | 65,406 synthesized; 74,575 placed with the spares | 65,724; 73,686 | power-02-gating |
+| Top cells | 40,000 planned, 60,000 size check | 43,406 synthesized; 65,105 placed with the spares | 43,129; 64,321 | power-02-gating |
+| Clock gates | as the plan gives | lane 53 (29 memory, 12 register banks, 12 heap levels), top 2 memory | lane 12 | power-02-gating |
+| Spare cells | about 1 to 2% of cell area | lane 69 islands, 1,242 cells, 131.8 um2; top 88 islands, 1,584 cells, 168.1 um2; revision ties 24 | the same | spares-01-plan, power-02-gating |
+| Outline | near 2:1, lanes start at 63%; die area goals 30,920 and 186,810 um2 | die 585 x 319.32 um (186,802 um2), lane 125 x 247.32 um (30,915 um2) at 62.9% to start, 69.9% final | 69.1% final | power-02-gating (`make checks`) |
+| Top channels | at most 12 um | widest 10.92 um | 10.92 um | power-02-gating (`make checks`) |
+| Scan | 60 chains within 2%, hops at most 60 um | 60 chains of 1,168 to 1,187 cells (1.60%), longest hop 46.1 um, 130 lockup latches; lane 15 chains of 988 | 0.08%, 57.9 um | power-02-gating |
+| Scan flush, BIST on final netlists | every chain, 70 pass bits, planted faults | lane 15 of 15 and top 60 of 60 chains flushed; BIST passes with the planted fault at bit 51, with every macro failing and with the fault chosen by the seed | the same | power-02-gating (`make gate`) |
+| Memory clock gates | an edge exactly on each access | 102,619 accesses and 102,619 edges on 118 macro clock pins, RTL and final netlists | no gates | power-02-gating (`make cgate`) |
+| Metal-only change | base layers and instances unchanged | trial on the 1.3 base: 15 base layers equal by XOR, 276,341 instances unchanged, 0 router violations | 276,556 instances (release 1.2's change) | eco-03-top-trial |
+| Four-state run | no control output unknown after reset | pass, top and lane, RTL and final netlists | pass | power-02-gating (`make xcheck`) |
+| SLVT share | at most 25% of cells | whole block 20.55% | 16.57% | power-02-gating (`make checks`) |
+| Hold buffers | under 7% of cell area | whole block 1.48% (lane 2,427 hold buffers) | 1.19% | power-02-gating (`make checks`) |
+| Clock slew | at most 60 ps (sign-off, TT) | lane 25.9 ps, top 23.4 ps | 26.2 ps, 23.9 ps | power-02-gating (sign-off) |
+| Static IR drop, lane | 0.4% at the workload | 0.255% VDD, 0.262% VSS at 68.7 mW | 0.289%, 0.286% | power-02-gating (lane sign-off) |
+| Static IR drop, top | 2.0% at the workload | 0.676% VDD, 0.878% VSS at 307.2 mW; summed with the lane at the workload's power 0.89% VDD and 1.09% VSS against 2.4% (`make check-ir-sum`) | 1.526%, 1.656%; summed 0.84%, 0.90% | power-02-gating (top sign-off) |
+| Equivalence | final netlists equal to the RTL | lane and top EQUIVALENT to the RTL at level 3 | lane; top through its level-2 synthesis | power-02-gating (`make lane-equiv`, `make top-equiv`, sign-off) |
+| Mutants | 85% of 30, 70% of 20 control | lane 27/30 (90%), control 20/20; top 30/30, control 19/20 | lane 28/30, top 30/30 and 19/20 | power-02-gating (sign-off), release-1.3 |
+| Coverage | 90% of lines and branches | lane 100% lines and branches; top 99.84% lines, 99.68% branches | the same | power-02-gating (sign-off) |
+| Hand-off views | built from the release layouts | built and checked for 1.3 (`make handoff`, `make handoff-check`, 29 files) | last built for 1.0 | release-1.3 |
 
 ## Status
 
@@ -83,39 +90,40 @@ Closed:
 
 - Specification, interface, design review table and integration notes in
   `doc/`, with every review finding tied to the test or run that covers it;
-  the integration notes are written as the hand-off datasheet and say how a
-  metal-only change is made and checked (section 7).
+  the integration notes are written as the hand-off datasheet, give the
+  power and clock gates of each level and say how a metal-only change is
+  made and checked (sections 2.1 and 7).
 - RTL of every unit at full size; the Python reference model, the generated
   test cases, and two Murphi models of the band protocol and the heap
   pipeline.
-- The self-checking testbench: twelve runs, passing at RTL and on both
-  netlists of each level, two of them with faults planted in every macro
-  model or in one chosen by the seed (run verify-03-bist-faults), with
-  coverage and mutant scores and every surviving mutant argued.
-- Both levels through synthesis, floorplan, power grid, scan, spare cell
-  islands, clock trees, routing and GDS, each held to its route gate, with
-  the final netlists equal to their RTL (run spares-01-plan).
-- Release 1.1 signed off under the release bars by `make signoff` on a
-  clean checkout (run release-1.1).
-- Release 1.2 made on the base of 1.1 by metal alone, with the base-layer
-  comparison, the equivalence of the base and of the change, and the
-  final-netlist scan and BIST runs (run eco-01-status-bist). 
-- A trial metal-only change in the lane, not released, routed through its
-  supply straps with no overflow or DRC (run eco-02-lane-trial).
-- The findings of the review of 1.0: the scan_out false path proved on the
-  final netlist (`make check-scan-out-paths`), setup apart from the lockup
-  latches (`make top-setup-split`), the clock slew by pin and driver
-  (`make top-clock-slew`, the banks' clock pins since on leaves of their
-  own), the placed lane picture without its straps (run review-1.0), and
-  releases named by commit and run record.
+- The self-checking testbench (locked): twelve runs, passing at RTL and on
+  both netlists of each level, two of them with faults planted in every
+  macro model or in one chosen by the seed (run verify-03-bist-faults),
+  with coverage and mutant scores and every surviving mutant argued; the
+  memory clock gate check beside it (`make cgate`).
+- Releases 1.1 and 1.2 signed off under the release bars (runs release-1.1
+  and release-1.2).
+- Release 1.3's power: the split of release 1.2 (run power-01-split), and
+  memory and register clock gating that takes the lane from 156.2 to 68.7
+  mW and the top with its lanes from 663.7 to 307.2 mW (run
+  power-02-gating), with the gates' enables timed apart and every macro
+  clock shown to tick exactly on its accesses.
+- A trial metal-only change on the 1.3 base, not released, with the
+  base-layer comparison (run eco-03-top-trial); the lane's trial of 1.2
+  (run eco-02-lane-trial).
+- The hand-off views of release 1.3.
 - The project's own checks, each seen to fail on a bad input.
 
 Open:
 
-- Surviving mutants that no port-level test can show: lane 2 of 30 and top
-  1 of 20 control, argued in run verify-03-bist-faults.
-- The hand-off views (`make handoff`) were last built from the layouts of
-  release 1.0 and not again for 1.1 or 1.2.
+- Surviving mutants: lane 3 of 30 and top 1 of 20 control. Two lane
+  survivors and the top's are argued in run verify-03-bist-faults. The new
+  lane survivor holds one memory gate's test enable at 1, which leaves the
+  gate open on every cycle and the function unchanged; the bench cannot
+  see it, and `make cgate` kills it (3,024 cycles open without an access,
+  run release-1.3).
+- The top's lockup latches at the lanes' scan inputs borrow in func and
+  bist (34 of 70 at SS), where none did in release 1.2.
 - Figures that rest on the SRAMs' typical-only views remain estimates.
 
 ## Building
@@ -127,13 +135,14 @@ named in `tools/README.rst`, which also says which tool runs each step.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command (green from a clean clone of commit 106813b through `.ci/run` with its own HOME, in 32 minutes on cores shared with a release run): RTL lint, cases, bench, coverage and mutants at both levels, four-state runs, both levels through detailed routing and the ECO stage with their route gates, early sign-off and equivalence, the layout checks with their bad inputs, scan flush and BIST on the final netlists, and flat timing |
-| `make lane`, `make top` | one level through its last stage; the top's route gives the base in `build/top/base` and the ECO stage the final layout |
-| `make signoff` | both levels from a clean build, one whole sign-off run each, then the project's scripts; `SIGNOFF_FLAGS=--release` for the release bars (81 min with `SIGNOFF_J=12`, run release-1.1) |
-| `make checks`, `make check-gate`, `make gate`, `make xcheck`, `make flat-check`, `make ir-layers`, `make eco-base-compare` | the project's own checks, each with a `-bad` target that must fail |
-| `make top-equiv`, `make top-equiv-base`, `make top-setup-split`, `make top-clock-slew` | equivalence of the change and of the base, setup apart from the lockup latches, clock slew by pin |
-| `make lane-spare-map`, `make top-spare-map`, `make lane-trial-eco` | the spare maps, and the lane's trial metal-only change |
+| `make ci` | the test command: RTL lint, cases, bench, coverage and mutants at both levels, four-state runs, both levels through detailed routing with their route gates, early sign-off and equivalence, the layout checks with their bad inputs, scan flush, BIST and the memory clock gate check on the final netlists, and flat timing |
+| `make lane`, `make top` | one level through its last stage (`build/lane/final`, `build/top/final`) |
+| `make signoff` | both levels from a clean build, one whole sign-off run each, then the project's scripts; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make checks`, `make check-gate`, `make gate`, `make cgate`, `make xcheck`, `make flat-check`, `make ir-layers`, `make eco-base-compare` | the project's own checks, each with a `-bad` target that must fail |
+| `make top-equiv`, `make top-setup-split`, `make top-clock-slew` | equivalence of the routed top, setup apart from the lockup latches, clock slew by pin |
+| `make top-trial-eco`, `make lane-trial-eco`, `make lane-spare-map`, `make top-spare-map` | the trial metal-only changes on each level's base, and the spare maps |
 | `make handoff`, `make handoff-check` | the hand-off views with their manifest, and the port check across them |
+| `python3 scripts/power_split.py`, `python3 scripts/timing_split.py` | power by class and access duty, and slack by endpoint kind, from a sign-off run's folders |
 | `make model` | the Murphi models (outside CI) |
 | `tb/run_bench.sh` | the twelve bench runs |
 
