@@ -29,3 +29,5 @@ top,eco-01-status-bist,1796ff7,eco,22.4,0.0,8.6,0,0,9243
 lane,eco-02-lane-trial,54998ae,trial eco,2.8,0.0,5.4,0,0,20635
 lane,release-1.2,1796ff7,sign-off,4.4,0.0,5.5,0,0,20635
 top,release-1.2,1796ff7,sign-off,0.0,0.0,7.4,0,0,9243
+lane,release-1.3,b385d27,sign-off,19.7,0.0,5.5,0,0,20875
+top,release-1.3,b385d27,sign-off,0.0,0.0,5.0,0,0,9282

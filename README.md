@@ -24,20 +24,19 @@ ECO levels and stages of its time.
 | 1.0 | 3e0ab4c | release-1.0 | first signed-off release |
 | 1.1 | 449f70e | release-1.1 | the function of 1.0 with spare cell islands in both levels and metal-programmable revision cells (spares-01-plan) |
 | 1.2 | a4d4776 (layouts of 1796ff7) | release-1.2 | STATUS bit 9 (BIST mode) and revision 2, made on the 1.1 base by metal alone (eco-01-status-bist); the lane unchanged |
-| 1.3 | see release-1.3 | release-1.3 | the function of 1.2 on a new base: every macro clock gated on its access and three register banks gated on their load, sign-off power 56% below 1.2 at the lane and 54% at the top (power-01-split, power-02-gating), revision 3, a trial metal-only change on the new base (eco-03-top-trial) |
+| 1.3 | b385d27 | release-1.3 | the function of 1.2 on a new base: every macro clock gated on its access and three register banks gated on their load, sign-off power 56% below 1.2 at the lane and 54% at the top (power-01-split, power-02-gating), revision 3, a trial metal-only change on the new base (eco-03-top-trial) |
 
-Releases 1.1 and 1.2 are **signed off** under the release bars (runs
-release-1.1 and release-1.2): `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone gave SIGNOFF PASS for `bex_lane` (29 passed) and `bex_top` (31
-and 32 passed, the release LVS fault caught), release 1.2's top after its
-RTL-level synthesis was built by its own target (commit a4d4776 mends
-that).
+Releases 1.1, 1.2 and 1.3 are **signed off** under the release bars (runs
+release-1.1, release-1.2 and release-1.3): `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone gave SIGNOFF PASS for `bex_lane`
+(29 passed) and `bex_top` (31 or 32 passed, the release LVS fault caught),
+release 1.2's top after its RTL-level synthesis was built by its own target
+(commit a4d4776 mends that). Release 1.3's run on commit b385d27 built both
+levels from an empty build folder and passed every step at its first run,
+`make signoff-scripts`, `make handoff` and `make handoff-check` included:
 
-Release 1.3 was built and signed off in the development build of commit
-beba4ec's design (runs power-02-gating and eco-03-top-trial): every check
-passed at both levels but `record`, whose rows it renews, and `levels`,
-which reads the lane's verdict. Its release run on a clean checkout is
-recorded in run release-1.3.
+    SIGNOFF PASS bex_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bex_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 The RTL changed three times after the freeze of release 1.0 (commit
 4ad7718): the revision wrapper of release 1.1 (specification, section 9.5),
@@ -49,9 +48,12 @@ specification, sections 8 and 16), and the clock gates of release 1.3
 ## Targets and results
 
 Each target of the specification stands against its figure in the newest
-run, with the run record in `runs/`; the figures of release 1.3 come from
-the development build of commit beba4ec (run power-02-gating). Figures
-that rest on the SRAMs' typical-only views are estimates.
+run, with the run record in `runs/`. The figures of release 1.3 were first
+made in the development build of commit beba4ec's design (run
+power-02-gating) and made again, equal to the last digit that sign-off
+writes, by the release run on a clean clone of commit b385d27 (run
+release-1.3). Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | Target | Limit | Release 1.3 | Release 1.2 | Run |
 | --- | --- | --- | --- | --- |
@@ -82,7 +84,7 @@ that rest on the SRAMs' typical-only views are estimates.
 | Equivalence | final netlists equal to the RTL | lane and top EQUIVALENT to the RTL at level 3 | lane; top through its level-2 synthesis | power-02-gating (`make lane-equiv`, `make top-equiv`, sign-off) |
 | Mutants | 85% of 30, 70% of 20 control | lane 27/30 (90%), control 20/20; top 30/30, control 19/20 | lane 28/30, top 30/30 and 19/20 | power-02-gating (sign-off), release-1.3 |
 | Coverage | 90% of lines and branches | lane 100% lines and branches; top 99.84% lines, 99.68% branches | the same | power-02-gating (sign-off) |
-| Hand-off views | built from the release layouts | built and checked for 1.3 (`make handoff`, `make handoff-check`, 29 files) | last built for 1.0 | release-1.3 |
+| Hand-off views | built from the release layouts | built from the release clone of b385d27 and checked (`make handoff`, `make handoff-check`, 29 files, SHA-256 in the record) | last built for 1.0 | release-1.3 |
 
 ## Status
 
@@ -101,8 +103,8 @@ Closed:
   macro model or in one chosen by the seed (run verify-03-bist-faults),
   with coverage and mutant scores and every surviving mutant argued; the
   memory clock gate check beside it (`make cgate`).
-- Releases 1.1 and 1.2 signed off under the release bars (runs release-1.1
-  and release-1.2).
+- Releases 1.1, 1.2 and 1.3 signed off under the release bars (runs
+  release-1.1, release-1.2 and release-1.3).
 - Release 1.3's power: the split of release 1.2 (run power-01-split), and
   memory and register clock gating that takes the lane from 156.2 to 68.7
   mW and the top with its lanes from 663.7 to 307.2 mW (run
@@ -111,7 +113,7 @@ Closed:
 - A trial metal-only change on the 1.3 base, not released, with the
   base-layer comparison (run eco-03-top-trial); the lane's trial of 1.2
   (run eco-02-lane-trial).
-- The hand-off views of release 1.3.
+- The hand-off views of release 1.3, built from its release clone.
 - The project's own checks, each seen to fail on a bad input.
 
 Open:
