@@ -227,8 +227,27 @@ written in a session of its own corner. First 16 digits of each SHA-256:
 ========================
 
 ``.ci/run`` on a clean clone of commit b385d27 with an empty HOME
-ended with exit status 0 in 1,230 s; its log was not kept. The run on
-the commit of this record follows in the next revision of this section.
+ended with exit status 0 in 1,230 s; its log was not kept. ``.ci/run``
+on a clean clone of commit 26ca38d (this record's first commit, which
+changes only records and the README) with an empty HOME ended with exit
+status 0 in 1,116 s; the project checks' bad inputs in it (SLVT, hold
+buffers, utilization, channels, a swapped scan chain) failed, as each
+must. Lines from its log:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 98 s          (lane)
+   PASS  mutants      2 of 2 items passed, 232 s           (lane)
+   PASS  bench        17 of 17 items passed, 83 s          (top)
+   bex_lane route gate passed
+   bex_top route gate passed
+   Verdict: EQUIVALENT (exit 0)                            (lane and top)
+   PASS  sdc          38 of 38 items passed, 234 s         (lane)
+   PASS  sdc          40 of 40 items passed, 263 s         (top)
+   SCAN PASS
+   BIST PASS
+   CGATE PASS: 118 clock pins of 70 macros over 4004 cycles, 0 mismatches   (RTL, netlists)
+   bench-scan-bad: the late scan_in fails the strobe window and clock edge rules, as it must
 
 7 Not checked
 =============
