@@ -3,7 +3,7 @@
   "files": ["rtl/bex_pkg.sv", "rtl/bex_[!p]*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk_core",   "period_ns": 0.714, "target_ns": 0.714},
+    {"port": "clk_core",   "period_ns": 0.667, "target_ns": 0.667},
     {"port": "clk_fabric", "period_ns": 1.25,  "target_ns": 1.25},
     {"port": "tck",        "period_ns": 20.0,  "target_ns": 20.0}
   ],

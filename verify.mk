@@ -68,8 +68,11 @@ $(BENCH_RTL)/obj/bench: $(RTL_FILES) $(wildcard tb/*.sv) tb/bench.f
 	  $(RTL_FILES) $(shell cat tb/bench.f) $(addprefix -v ,$(KIT_CELL_MODELS)) \
 	  > $(BENCH_RTL)/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_RTL)/build.log; exit 1; }
 
+# The core period of the grade, as sign-off's bench takes it
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(*[c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_core"])')
+
 bench-scan-bad: $(BENCH_RTL)/obj/bench
-	$< +verilator+seed+1 +test=tap_bist +scan_late +period_ns=0.714 > $(BENCH_RTL)/scan_bad.log 2>&1 || true
+	$< +verilator+seed+1 +test=tap_bist +scan_late +period_ns=$(CORE_PERIOD_NS) > $(BENCH_RTL)/scan_bad.log 2>&1 || true
 	grep -m 3 '^ERROR' $(BENCH_RTL)/scan_bad.log || true
 	grep -E '^scan shift:|^BENCH' $(BENCH_RTL)/scan_bad.log || tail -n 20 $(BENCH_RTL)/scan_bad.log
 	grep -q '^scan shift: scan_out changed 128 times, 64 of them in the strobe window, 64 away from a clock edge' $(BENCH_RTL)/scan_bad.log
@@ -91,7 +94,7 @@ ci:
 	$(MAKE) -j2 -k ci-function ci-layout
 
 ci-function:
-	$(MAKE) -j1 rtl-lint cases function xcheck-top xcheck-lane xcheck-bad bench-scan-bad
+	$(MAKE) -j1 check-grade check-grade-bad rtl-lint cases function xcheck-top xcheck-lane xcheck-bad bench-scan-bad
 
 # The top starts as soon as the lane's views exist, and the lane's own
 # checks run beside it on the lane's cores. The project's checks then run

@@ -16,12 +16,22 @@ set lane_mode flow
 if {[info exists ::env(FLOW_MODE)]}    { set lane_mode $::env(FLOW_MODE) }
 if {[info exists ::env(SIGNOFF_MODE)]} { set lane_mode $::env(SIGNOFF_MODE) }
 
-set core_period 714.0
-set core_setup  21.5
+# Core grade, written by scripts/grade.py from constraints/grade.json.
+# Sign-off times the grade's period; layout and synthesis aim at the
+# flow's own period.
+set core_grade_period 667.0
+set core_flow_period  667.0
+set core_period $core_grade_period
+if {$lane_mode in {flow synth}} {
+  set core_period $core_flow_period
+}
 if {$lane_mode in {shift capture}} {
   set core_period 5000.0
-  set core_setup  150.0
 }
+
+# Setup uncertainty is 3% of the period, rounded up to 0.5 ps, and
+# never below 21.5 ps.
+set core_setup [expr {max(21.5, ceil(0.03 * $core_period * 2.0) / 2.0)}]
 
 # ======================================================================
 # clk_core

@@ -17,14 +17,19 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 
-#                core   fabric  test  bist  scan_en
-set mode_table {
-    func         714    1250    0     0     0
-    shift        5000   5000    1     0     1
-    capture      5000   5000    1     0     0
-    bist         714    1250    0     1     0
-    flow         714    1250    -     -     -
-}
+# Core grade, written by scripts/grade.py from constraints/grade.json.
+# Sign-off times the grade's period; layout and synthesis aim at the
+# flow's own period.
+set core_grade_period 667.0
+set core_flow_period  667.0
+#                    core                fabric  test  bist  scan_en
+set mode_table [list \
+    func             $core_grade_period  1250    0     0     0 \
+    shift            5000                5000    1     0     1 \
+    capture          5000                5000    1     0     0 \
+    bist             $core_grade_period  1250    0     1     0 \
+    flow             $core_flow_period   1250    -     -     - \
+]
 set found 0
 foreach {name core fabric test bist scan_enable} $mode_table {
     if {$name eq $mode} {
@@ -50,10 +55,11 @@ create_clock -name clk_core   -period $core_period   [get_ports clk_core]
 create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
 create_clock -name tck        -period $tck_period    [get_ports tck]
 
-# Setup uncertainty 3% of the period, rounded up to 0.5 ps
+# Setup uncertainty 3% of the period, rounded up to 0.5 ps, and never
+# below 21.5 ps
 foreach clock {clk_core clk_fabric tck} {
     set period [get_property [get_clocks $clock] period]
-    set_clock_uncertainty -setup [expr {ceil(0.03 * $period * 2.0) / 2.0}] [get_clocks $clock]
+    set_clock_uncertainty -setup [expr {max(21.5, ceil(0.03 * $period * 2.0) / 2.0)}] [get_clocks $clock]
     set_clock_uncertainty -hold  8.0 [get_clocks $clock]
 }
 

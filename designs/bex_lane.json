@@ -6,7 +6,7 @@
             "rtl/bex_heap.sv", "rtl/bex_sorter.sv", "rtl/bex_lane.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.714, "target_ns": 0.714}
+    {"port": "clk_core", "period_ns": 0.667, "target_ns": 0.667}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {

@@ -33,10 +33,29 @@ def_head = awk '{ print } /^END $(2)/ { exit }' $(1)
         check-slvt-bad check-hold-buffers-bad check-utilization-bad check-channels-bad \
         check-pin-order-bad check-ir-sum-bad check-gate-bad
 
-checks: check-slvt check-hold-buffers check-utilization check-channels check-pin-order check-ir-sum check-lane-ties \
-        check-scan-out-paths
-checks-bad: check-slvt-bad check-hold-buffers-bad check-utilization-bad check-channels-bad \
+checks: check-grade check-slvt check-hold-buffers check-utilization check-channels check-pin-order check-ir-sum \
+        check-lane-ties check-scan-out-paths
+checks-bad: check-grade-bad check-slvt-bad check-hold-buffers-bad check-utilization-bad check-channels-bad \
             check-pin-order-bad check-ir-sum-bad check-gate-bad check-lane-ties-bad check-scan-out-paths-bad
+
+# ======================================================================
+# Core grade: both SDCs and both design descriptions
+# ======================================================================
+GRADE_FILES := constraints/grade.json constraints/bex_lane.sdc constraints/bex_top.sdc \
+               design.json designs/bex_lane.json
+
+.PHONY: check-grade check-grade-bad
+check-grade:
+	python3 scripts/grade.py check
+
+# The top's sign-off period left at the 1.40 GHz grade
+check-grade-bad:
+	rm -rf $(CHECKS_BAD)/grade
+	mkdir -p $(CHECKS_BAD)/grade
+	tar cf - $(GRADE_FILES) | tar xf - -C $(CHECKS_BAD)/grade
+	sed -i -E 's/^(set core_grade_period +)[0-9.]+/\1714.0/' $(CHECKS_BAD)/grade/constraints/bex_top.sdc
+	$(call expect_failure,$(CHECKS_BAD)/grade.log,GRADE FAIL, \
+	  python3 scripts/grade.py check --root $(CHECKS_BAD)/grade)
 
 # ======================================================================
 # Cells: SLVT share and hold buffer area, each level and the whole
