@@ -106,7 +106,7 @@ top-pins: scripts/north_pin_order.py
 
 # The layout is built at the base's ECO level, whatever level the RTL
 # stands at; a later level reaches the layout by a metal-only change.
-TOP_BASE_LEVEL := 3
+TOP_BASE_LEVEL := 4
 
 # The dealer's products set the top's clock, and one build of them can
 # miss it by 50 ps more than another from a small change of the lanes'
@@ -178,11 +178,11 @@ $(TOP_FINAL): $(TOP)/stamps/route
 TOP_TRIAL_PORT ?= irq
 
 $(TOP)/stamps/trial: $(TOP_FINAL) FORCE
-	@$(call content_stamp,$@,$(TOP_FINAL) $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/eco.tcl flow/top/trial_plan.tcl,$(TOP_TRIAL_PORT))
+	@$(call content_stamp,$@,$(TOP_FINAL) $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/eco.tcl flow/top/trial_plan.tcl,$(TOP_TRIAL_PORT) $(TOP_BASE_LEVEL))
 
 $(TOP_TRIAL_ODB): $(TOP)/stamps/trial
 	mkdir -p $(@D)
-	CORNERS="SS FF" TRIAL_PORT=$(TOP_TRIAL_PORT) $(call top_layout_env,$(@D)) TOP_BASE=$(TOP_FINAL) \
+	CORNERS="SS FF" TRIAL_PORT=$(TOP_TRIAL_PORT) TRIAL_BASE_REVISION=$(TOP_BASE_LEVEL) $(call top_layout_env,$(@D)) TOP_BASE=$(TOP_FINAL) \
 	  TOP_ECO_PLAN=flow/top/trial_plan.tcl $(call pnr_stage,flow/top/eco.tcl,$(@D)/eco.log)
 
 $(TOP_TRIAL_GDS): $(TOP_TRIAL_ODB) flow/top/gds.py $(TOP)/stamps/lane_gds

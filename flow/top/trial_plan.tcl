@@ -2,8 +2,8 @@
 # trial_plan.tcl            Trial metal-only change on the top's base
 # ----------------------------------------------------------------------
 # Sourced by eco.tcl on the routed base. The trial inverts one top output
-# through the nearest free spare inverter and moves the revision from 3
-# to 4 on the revision cells. It is not released.
+# through the nearest free spare inverter and moves the revision from the
+# base's to the next on the revision cells. It is not released.
 
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
@@ -54,13 +54,20 @@ set eco_connections [list \
     [list [$buffer getName] A $inverted]]
 
 # ======================================================================
-# Revision 3 to 4
+# Revision of the base to the next
 # ======================================================================
-# Bits 0 to 2 of the ID's revision byte and of the IDCODE's version each
-# change, so each pair's two ties exchange their wires.
+# Each bit that differs between the two revisions, in the ID's revision
+# byte and in the IDCODE's version, has its two ties exchange their wires.
+set base_revision  $::env(TRIAL_BASE_REVISION)
+set trial_revision [expr {$base_revision + 1}]
+set changed_bits {}
+for {set bit 0} {$bit < 4} {incr bit} {
+    if {(($base_revision ^ $trial_revision) >> $bit) & 1} { lappend changed_bits $bit }
+}
+puts "trial: revision $base_revision to $trial_revision, bits $changed_bits"
 set eco_tie_swaps {}
 foreach group {u_ahb_regs.g_revision u_tap.g_version} {
-    foreach bit {0 1 2} {
+    foreach bit $changed_bits {
         set high [$block findInst "$group\[$bit\].u_bit.u_high"]
         set low  [$block findInst "$group\[$bit\].u_bit.u_low"]
         if {$high eq "NULL" || $low eq "NULL"} {
