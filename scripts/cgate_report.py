@@ -174,6 +174,49 @@ def gates(args):
     return 0
 
 
+def stuck(args):
+    """A run with gates' SE held at 1: it must fail at those gates' pins alone."""
+    faults = []
+    report = Path(args.report)
+    if not report.is_file():
+        sys.exit(f"cgate_report: no report {report}")
+    rows, probes, verdicts, unread = read_report(report)
+    faults += [f"unread line: {line[:100]}" for line in unread]
+    if len(rows) != PIN_COUNT:
+        faults.append(f"{len(rows)} clock pins, not {PIN_COUNT}")
+    log = Path(args.log).read_text()
+    stuck_gates = re.findall(r"^CGATE MUTANT: SE stuck at 1 at bex_tb\.dut\.(\S+)\.u_icg$", log, re.M)
+    if len(stuck_gates) != args.gates:
+        faults.append(f"SE stuck at {len(stuck_gates)} gates, not {args.gates}")
+
+    # Each stuck gate's pin open on every cycle without an access
+    stuck_rows = [forced_row(rows, gate) for gate in stuck_gates]
+    for row in stuck_rows:
+        print(f"{row['path']} {row['pin']}: accesses {row['accesses']}, edges {row['edges']}, "
+              f"open {row['open']}, shut {row['shut']}")
+        if not (row["open"] == row["cycles"] - row["settling"] - row["accesses"] > 0 and row["shut"] == 0):
+            faults.append(f"stuck {row['path']} {row['pin']}: open {row['open']}, shut {row['shut']}")
+    for row in rows:
+        if any(row is other for other in stuck_rows):
+            continue
+        if row["open"] or row["shut"] or row["unknown"] or row["edges"] != row["accesses"]:
+            faults.append(f"{row['path']} {row['pin']}: accesses {row['accesses']}, edges {row['edges']}, "
+                          f"open {row['open']}, shut {row['shut']}, unknown {row['unknown']}")
+    if len(verdicts) != 1 or verdicts[-1].group(1) != "FAIL":
+        faults.append("no single CGATE FAIL verdict in the report")
+    print(f"bench: {bench_verdict(args.log)}")
+
+    for fault in faults[:20]:
+        print(f"  {fault}")
+    if faults:
+        print(f"CGATE STUCK CHECK FAIL: {len(faults)} faults")
+        return 1
+    opened = sum(row["open"] for row in stuck_rows)
+    print(f"CGATE STUCK CHECK PASS: the report fails at the {len(stuck_rows)} stuck gates' pins alone, "
+          f"{opened} edges without an access")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     sub = parser.add_subparsers(dest="command", required=True)
@@ -183,6 +226,10 @@ def main():
     check.add_argument("--status", type=int, required=True, help="the simulator's exit status")
     check.add_argument("--open", help="gate whose latch input was forced high")
     check.add_argument("--shut", help="gate whose latch input was forced low")
+    mutant = sub.add_parser("stuck")
+    mutant.add_argument("report")
+    mutant.add_argument("--log", required=True)
+    mutant.add_argument("--gates", type=int, required=True, help="how many gates the run must name as stuck")
     runs = sub.add_parser("plusargs")
     runs.add_argument("design")
     force = sub.add_parser("gates")
@@ -191,7 +238,7 @@ def main():
     force.add_argument("--shut", required=True)
     force.add_argument("--netlist", action="store_true", help="name the cells of the netlists")
     args = parser.parse_args()
-    return {"check": judge, "plusargs": plusargs, "gates": gates}[args.command](args)
+    return {"check": judge, "plusargs": plusargs, "gates": gates, "stuck": stuck}[args.command](args)
 
 
 if __name__ == "__main__":
