@@ -194,12 +194,21 @@ $(LANE)/views/$(LANE_TOP)_%.lib: $(LANE)/$(LANE_VIEW_STAGE)/$(LANE_TOP).odb flow
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_STAGE=$(LANE_VIEW_STAGE) $(call pnr_stage,flow/lane/views.tcl,$(@D)/views_$*.log)
 
-$(LANE_PICTURE): $(LANE_PLACED) flow/lane/picture.tcl
-	LANE_DEF=$(LANE_PLACED_DEF) LANE_PICTURE=$@ $(call picture,flow/lane/picture.tcl,$(LANE)/place/picture.log)
+# Macros, cells and clock gates, without the grid. The viewer writes a
+# PPM, kept as a palette PNG some ten times smaller than its own.
+# $(call lane_picture,DEF,PNG,LOG)
+lane_picture = rm -f $(2) $(basename $(2)).ppm; \
+               LANE_DEF=$(1) LANE_IMAGE=$(abspath $(basename $(2))).ppm $(call picture,flow/lane/picture.tcl,$(3)) \
+                 || { tail -n 2 $(3); exit 1; }; \
+               grep '^clock gates:' $(3); \
+               python3 scripts/picture_palette.py $(basename $(2)).ppm $(2); \
+               rm $(basename $(2)).ppm
 
-$(LANE_ROUTED_PICTURE): $(LANE_FINAL) flow/lane/picture.tcl
-	LANE_DEF=$(LANE_FINAL_DEF) LANE_PICTURE=$@ LANE_PICTURE_SCALE=0.5 LANE_PICTURE_ROUTED=1 \
-	  $(call picture,flow/lane/picture.tcl,$(LANE)/final/picture.log)
+$(LANE_PICTURE): $(LANE_PLACED) flow/lane/picture.tcl scripts/picture_palette.py
+	$(call lane_picture,$(LANE_PLACED_DEF),$@,$(LANE)/place/picture.log)
+
+$(LANE_ROUTED_PICTURE): $(LANE_FINAL) flow/lane/picture.tcl scripts/picture_palette.py
+	$(call lane_picture,$(LANE_FINAL_DEF),$@,$(LANE)/final/picture.log)
 
 # The placed lane with every net hidden, so that the macros and the cell
 # density show through the supply straps. It reads the placement as it
