@@ -18,9 +18,9 @@ CGATE_OPEN         ?= u_lane2.u_sorter.g_heap[1].g_present.u_heap.g_macro_level[
 CGATE_SHUT         ?= u_lane1.u_sorter.g_heap[0].g_present.u_heap.g_payload[0].u_sram.u_clock_gate
 CGATE_FORCED        = --open '$(CGATE_OPEN)' --shut '$(CGATE_SHUT)'
 
-.PHONY: cgate cgate-rtl cgate-rtl-bad cgate-mutant cgate-gate cgate-gate-bad cgate-netlists
+.PHONY: cgate cgate-rtl cgate-rtl-bad cgate-mutant cgate-mutant-bad cgate-gate cgate-gate-bad cgate-netlists
 
-cgate: cgate-rtl cgate-rtl-bad cgate-mutant cgate-gate cgate-gate-bad
+cgate: cgate-rtl cgate-rtl-bad cgate-mutant cgate-mutant-bad cgate-gate cgate-gate-bad
 
 # $(call cgate_files,FOLDER,DESIGN FILES)
 cgate_files = { for file in $(2) $(CGATE_BENCH); do echo $$file; done; \
@@ -58,7 +58,7 @@ cgate-rtl-bad:
 # The same change is patched into a copy of the RTL, and this check must
 # fail at those four write clock pins alone. An empty CGATE_STUCK_GATE
 # leaves the copy unchanged, and the target must then fail.
-CGATE_MUTANT     := $(CGATE)/mutant
+CGATE_MUTANT     ?= $(CGATE)/mutant
 CGATE_STUCK_GATE ?= .u_sorter.g_heap[1].g_present.u_heap.g_macro_level[6].g_side[0].u_sram.u_write_gate
 
 define cgate_mutant_patch
@@ -104,6 +104,11 @@ cgate-mutant:
 	  cat $(CGATE_MUTANT)/check.log; echo "$(CGATE_MUTANT): the check passed on lane mutant 11"; exit 1; fi; \
 	cat $(CGATE_MUTANT)/check.log; grep -q '^CGATE CHECK FAIL' $(CGATE_MUTANT)/check.log
 	$(CGATE_PIN) python3 scripts/cgate_report.py stuck $(CGATE_MUTANT)/report.txt --log $(CGATE_MUTANT)/run.log --gates 4
+
+cgate-mutant-bad:
+	mkdir -p $(CGATE)
+	$(call expect_failure,$(CGATE)/mutant-bad.log,the check passed on lane mutant 11, \
+	  $(MAKE) --no-print-directory cgate-mutant CGATE_STUCK_GATE= CGATE_MUTANT=$(CGATE)/mutant-bad)
 
 # ======================================================================
 # Final netlists
