@@ -121,9 +121,11 @@ Open:
 - Surviving mutants: lane 3 of 30 and top 1 of 20 control. Two lane
   survivors and the top's are argued in run verify-03-bist-faults. The new
   lane survivor holds one memory gate's test enable at 1, which leaves the
-  gate open on every cycle and the function unchanged; the bench cannot
-  see it, and `make cgate` kills it (3,024 cycles open without an access,
-  run release-1.3).
+  gate open on every cycle and the function unchanged. The bench cannot
+  see it. The memory clock gate check fails on sign-off's own change of it,
+  made in a copy of the RTL, at that gate's write clock in each of the
+  four lanes (`make cgate-mutant`, 3,024 edges without an access in each,
+  run verify-04-mutant11).
 - The top's lockup latches at the lanes' scan inputs borrow in func and
   bist (34 of 70 at SS), where none did in release 1.2.
 - Figures that rest on the SRAMs' typical-only views remain estimates.
