@@ -12,7 +12,7 @@ Grazingland-BEX specification
 Grazingland-BEX is the band expander and sorter of the reticle-inspection
 renderer. It expands the host's per-band reference lists into trapezoids and
 returns them on four 128-bit strip outputs in scanline order, band by band.
-Each strip output sends one trapezoid every two cycles of the 1.40 GHz core
+Each strip output sends one trapezoid every two cycles of the 1.50 GHz core
 clock. The ports, records, registers and ordering rules are given in the
 interface specification. This document describes how the design meets them
 on ASAP7.
@@ -299,8 +299,10 @@ signal pins lie on the macro's west edge in R0.
 ----------
 
 The three clocks are asynchronous to each other. Setup uncertainty is 3% of
-the period and hold uncertainty 8 ps. The core frequency is the sensor's
-22.4 Gpixel/s divided by 16 pixels a cycle.
+the period, and never below 21.5 ps, and hold uncertainty 8 ps. The core
+frequency is the sensor's 24.0 Gpixel/s divided by 16 pixels a cycle, the
+1.50 GHz grade of section 14. Releases 1.0 to 1.3 ran at 1.40 GHz (714 ps,
+22.4 Gpixel/s).
 
 .. table:: Clocks
 
@@ -308,7 +310,7 @@ the period and hold uncertainty 8 ps. The core frequency is the sensor's
    Clock          Frequency Period    Setup        Shift and capture     Domain
                                       uncertainty
    ============== ========= ========= ============ ===================== =========================
-   ``clk_core``   1.40 GHz  714 ps    21.4 ps      200 MHz, 5 ns, 150 ps lanes, input buffer,
+   ``clk_core``   1.50 GHz  667 ps    21.5 ps      200 MHz, 5 ns, 150 ps lanes, input buffer,
                                                                          dealer, crossbar, output
                                                                          stage, MBIST
    ``clk_fabric`` 800 MHz   1.25 ns   37.5 ps      200 MHz, 5 ns, 150 ps AHB-Lite slave and
@@ -398,10 +400,10 @@ The sign-off modes and their case analysis are listed below.
    =========== ====================================== =========================================
    Mode        Clocks                                 Held by case analysis
    =========== ====================================== =========================================
-   ``func``    core 714 ps, fabric 1.25 ns, tck 20 ns test mode 0, BIST mode 0, ``scan_en`` 0
+   ``func``    core 667 ps, fabric 1.25 ns, tck 20 ns test mode 0, BIST mode 0, ``scan_en`` 0
    ``shift``   core 5 ns, fabric 5 ns, tck 20 ns      test mode 1, ``scan_en`` 1
    ``capture`` core 5 ns, fabric 5 ns, tck 20 ns      test mode 1, ``scan_en`` 0
-   ``bist``    core 714 ps, fabric 1.25 ns, tck 20 ns BIST mode 1, test mode 0, ``scan_en`` 0
+   ``bist``    core 667 ps, fabric 1.25 ns, tck 20 ns BIST mode 1, test mode 0, ``scan_en`` 0
    =========== ====================================== =========================================
 
 7 Levels and ports
@@ -437,8 +439,9 @@ the four lasts, and then the data bits (``out0_data[0]``, ``out1_data[0]``,
 writes this order, with each pin's position and layer, to
 ``flow/top/north_pins.txt``, which pin placement reads and which ships with
 the views. After the external delay and the setup uncertainty, an input leaves
-714 - 320 - 21 = 373 ps to its first register and an output leaves
-714 - 285 - 21 = 408 ps from its last register.
+667 - 320 - 21.5 = 325.5 ps to its first register and an output leaves
+667 - 285 - 21.5 = 360.5 ps from its last register (714 - 320 - 21 = 373 ps
+and 408 ps at the 1.40 GHz grade).
 
 7.2 Lane
 --------
@@ -475,8 +478,9 @@ level l, with s = 0 for the left siblings and 1 for the right.
 Every lane data port is registered within 20 um of its pin inside the lane,
 and the top registers each lane link within 20 um on its side, so each
 crossing runs from register to register. The lane's constraints give the top
-55% of the period on every data port (393 ps), which leaves the lane
-714 - 393 - 21 = 300 ps from pin to register. Flat timing across the hierarchy
+55% of the period on every data port (366.9 ps), which leaves the lane
+667 - 366.9 - 21.5 = 278.6 ps from pin to register (300 ps at the 1.40 GHz
+grade). Flat timing across the hierarchy
 confirms the split.
 
 8 Test
@@ -1176,3 +1180,218 @@ worse, and the throughput target is missed. The port widths do not change,
 and the fail bits of the absent heap's macros read 0. One heap is used only
 if the lane synthesizes above 110,000 cells. The first synthesis gave 55,848
 cells and the later RTL 66,235, so the lane keeps two heaps.
+
+14 Speed grade of 1.50 GHz
+==========================
+
+14.1 Grade
+----------
+
+Release 1.4 runs the core clock at 1.50 GHz, a period of 667 ps, for a
+sensor of 24.0 Gpixel/s at 16 pixels a cycle, in the functional and BIST
+modes. The fabric clock, the TAP clock, the scan clock, the I/O delays in
+picoseconds, the throughput in cycles and every other target stay as in
+section 6 and the interface specification. Setup uncertainty is the larger
+of 3% of the period and 21.5 ps, so 21.5 ps at 667 ps, and hold
+uncertainty stays at 8 ps.
+
+The grade is one setting, ``core_period_ps`` in ``constraints/grade.json``.
+``scripts/grade.py`` writes it into both constraint files and into
+``period_ns`` and ``target_ns`` of ``clk_core`` in both design
+descriptions, and ``make check-grade`` fails when any of them disagrees.
+The sign-off bench and power run take their period from the design
+descriptions, so power and drop are judged at the grade. A second value,
+``flow_period_ps``, is the period that synthesis and layout aim at. It
+equals the grade unless the grade is missed (section 14.5).
+
+14.2 Paths at 667 ps
+--------------------
+
+The routed layouts of release 1.3 were timed with the core clock at 667
+ps, with sign-off's extraction, and the lane's RTL was synthesized and
+placed at 667 ps with no other change (run speed-01-paths). Every figure
+below rests on the SRAMs' typical-only views and is an estimate. The
+failing endpoints of each class at SS in the functional mode are listed
+below; the BIST mode gives the same classes.
+
+.. table:: Failing classes of release 1.3 at 667 ps, SS (run speed-01-paths)
+
+   ====== =============================== ========= ======= =====================================
+   Level  Class                           Endpoints Worst   Path of the worst endpoint
+                                          below 0   (ps)
+   ====== =============================== ========= ======= =====================================
+   lane   heap level 6, register file     95        -27.3   level 7 read data to level 6 write
+                                                            data (pop)
+   lane   heap level 7, register file     20        -18.1   level 7 read data to its own write
+                                                            data (insert)
+   lane   heap level 8, register file     39        -17.4   insert entry register to level 8
+                                                            write data
+   lane   heap level 5, flops             408       -15.5   level 6 read data to level 5 node
+                                                            registers (pop)
+   lane   strip cutter                    1         -8.2    turned buffer to left base
+   top    dealer                          24        -38.3   strip edge through the lane filter to
+                                                            ``queue_full``
+   top    output stage                    339       -34.9   ``out2_ready`` to the pin register's
+                                                            data enables
+   top    input buffer                    170       -30.6   ``in_data`` to its pin register,
+                                                            through six hold buffers
+   top    crossbar                        71        -10.4   one source queue to the next
+   ====== =============================== ========= ======= =====================================
+
+Every other class keeps positive slack: in the lane the ports (+6.5 ps),
+heap levels 0 to 4 (+7.3 ps and more), the clock gate enables (+8.6 ps),
+the definition cache (+14.2 ps), the payload (+15.8 ps), orientation,
+stepper, collars and lockup latches; in the top the lane ports (+21.4 ps),
+the clock gate enables (+25.6 ps) and the AHB-Lite, TAP, BIST and reset
+paths. At the fast corner hold keeps +5.5 ps in the lane and +5.0 ps in the
+top. The top's lockup latches at the lanes' scan inputs borrow (section
+14.6).
+
+The worst path of each failing class splits as below. Clock is the capture
+clock's latency less the launch clock's, both derated, with the common
+path's pessimism given back.
+
+.. table:: Worst path of each failing class (ps, run speed-01-paths)
+
+   ================ ====== ===== =========== ============ ===== ===== ===========
+   Class            Slack  Clock Launch      Cells        Wire  Setup Port delay
+                                 (clock to   (levels)
+                                 output)
+   ================ ====== ===== =========== ============ ===== ===== ===========
+   heap level 6     -27.3  -21.1 239.8 macro 343.7 (13)   13.0  55.0
+   heap level 7     -18.1  -6.9  239.8 macro 350.8 (16)   10.9  55.0
+   heap level 8     -17.4  -21.2 121.9       459.7 (21)   5.1   55.0
+   heap level 5     -15.5  -35.8 239.8 macro 352.0 (16)   12.1  21.6
+   strip cutter     -8.2   -13.3 73.0        527.7 (17)   7.3   32.4
+   dealer           -38.3  -23.1 89.3        517.0 (20)   24.0  30.7
+   output stage     -34.9  -62.1             273.8 (11)   27.3  32.3  285.0
+   input buffer     -30.6  -87.0             244.9 (8)    4.8   19.6  320.0
+   crossbar         -10.4  -37.3 96.9        475.8 (17)   13.1  33.0
+   ================ ====== ===== =========== ============ ===== ===== ===========
+
+The lane's RTL synthesized and placed at 667 ps, with ideal clocks, misses
+by 8.5 ps at one end (level 6's read data to its own write data, 239.8 ps
+of macro and 359.2 ps of logic and wire), while level 5's node registers
+keep +14.0 ps and level 7's read address +21.2 ps. Synthesis and repair
+that aim at 667 ps thus recover most of the lane's loss, and the heap's
+register-file write data is what remains.
+
+14.3 Heap compare budget at 667 ps
+----------------------------------
+
+The compare-and-replace of a register-file level (section 11.1) stays in
+one cycle. At 667 ps its budget is the following.
+
+.. table:: Heap compare path at 667 ps
+
+   ================================================ ======= =======
+   Item                                             ps      Source
+   ================================================ ======= =======
+   period                                           667
+   setup uncertainty                                -21.5
+   macro clock to output, 218 + 10%                 -239.8
+   macro setup, 50 + 10%                            -55.0
+   clock, derate less the common path, same leaf    -21.1   measured
+   compare, select, collar and wire, room           329.6
+   write clock skew                                 +40.0   planned
+   compare, select, collar and wire, room with skew 369.6
+   compare, select, collar and wire, as placed      359.2   measured
+   ================================================ ======= =======
+
+Without skew the room of 329.6 ps lies about 30 ps below what the placed
+lane needs, and sizing cannot recover it, since the path is already in
+SLVT. The skew closes it. Each register file has its own read and write
+clock gates, and nothing starts at a write clock pin, so the write clocks
+run 40 ps after the registers' clock while the read clocks stay on it.
+Every path from a read port to a write port then gains 40 ps: level k's
+read data to level k's write data (insert) and level k+1's read data to
+level k's write data (pop). The read ports need no skew of their own. Level
+k+1's read data to level k+2's read address kept +21.2 ps placed, and
+level 5's node registers to level 6's read address and level 6's read data
+back to level 5's node registers form a two-cycle loop, which no skew can
+change; each side of that loop keeps positive slack in the placed lane at
+667 ps. So the skew does not build up from level to level, and the same
+offset serves levels 6 to 8.
+
+The tree takes the skew without buffers. A write clock gate is fed from
+the register leaf's own net, after its buffer, in place of that buffer's
+input, which brings the macro's write clock about one buffer and one gate
+after the registers. The skew costs hold on the write ports. The
+macros' inputs need 55 ps of hold at FF with the derate, and the write
+address, write enable and the data paths that start at registers (an
+insert's own entry, the clear sweep and the collars' background) now need
+40 ps more. The lane has about 800 such write port pins (12 register
+files, 42 data, 7 address and 1 enable bits, and the collars' upper data
+bits). At 15 to 20 ps a hold buffer at FF, two more a pin give about 1,700
+hold buffers, about 100 um2 a lane, which keeps the whole block well under
+the 7% bar (1.48% in release 1.3).
+
+The collars' drive is already merged into the register files' inputs as
+an OR behind the functional select (``MERGE_BIST``), so no collar mux lies
+on the path. Folding the write side and the operation into the candidates
+ahead of the winner select would take two gate levels off the path (about
+40 ps in the placed lane). It is held in reserve for a later attempt, since
+the skew closes the budget on its own.
+
+14.4 Plan by class
+------------------
+
+The plan for each class of section 14.2 is given below, with the lever
+that each uses.
+
+.. table:: Speed plan by class
+
+   ==================== ===========================================================================
+   Class                Plan
+   ==================== ===========================================================================
+   heap levels 5 to 8   synthesis and repair at 667 ps; write clocks of the register files 40 ps
+                        after the registers' clock (section 14.3)
+   strip cutter         synthesis and repair at 667 ps, which closed it in the placed lane
+   lane ports           a skid register that is empty takes the input word whether or not it is
+                        valid, so the port's valid bit no longer drives the data enables of
+                        ``u_ref_port`` and ``u_xin_port`` (RTL, ``bex_skid``, no change at the port)
+   dealer               ``queue_full`` is found for both outcomes of the write and picked by it, and
+                        the lane filter compares the sum of the last column's x with the edges
+                        directly, its saturation folded into an OR (RTL, no change in behaviour)
+   output stage         the strip's ready pin moves only a read select and two valid bits: the
+                        output register pair is written and read in turn (``bex_skid_select``), with
+                        the select ahead of the data pins (+33 ps at the outputs in release 1.3)
+   input buffer         the routed repair takes off hold buffers on a failing input path wherever
+                        hold at FF keeps its margin without them (+46.8 ps of hold at FF in release
+                        1.3 on the worst endpoint)
+   crossbar             the skid change above takes the source valid off the queue's data enables
+   lockup latches       each chain's head ends at a register near its lane's scan input (section
+                        14.6)
+   boundary paths       the lane ports above, and repair at 667 ps on both sides
+   ==================== ===========================================================================
+
+The SLVT budget stays 25% of cells. Release 1.3 used 20.55% of the whole
+block. The lane synthesized at 667 ps holds 15.8% SLVT after the tree with
+the write clock skew and 20.6% without it, so the skew also keeps the
+SLVT share near that of release 1.3.
+
+14.5 Fallback period
+--------------------
+
+If three different, well-founded attempts miss 667 ps, the release period
+P is found on the routed databases of the best attempt as 667 ps less the
+worst negative setup slack of either level in the functional and BIST
+modes at SS, flat timing included, rounded up to the next picosecond. The
+flow keeps 667 ps as ``flow_period_ps``, while ``core_period_ps``, sign-off,
+the hand-off constraints, the integration notes and the README take P. One
+full sign-off of both levels at P confirms it. The power bar is then read
+per cycle: power times P at most 75.6 mW times 667 ps for the lane and
+337.9 mW times 667 ps for the top with its lanes.
+
+14.6 Lockup latches
+-------------------
+
+A top lockup latch at a lane's scan input opens on the falling edge, so a
+path from the chain's last head register that arrives after half the
+period borrows from the latch's transparent phase. In release 1.3 at 667 ps
+the latch of chain 31 borrows 181 ps: its head ends at a register beside
+lane 2's north ports, and eight slew buffers (about 360 ps) carry the bit
+to the latch below the lane's scan input on its south edge. The borrowing
+is legal, since the latch's window is the whole low phase, but it spends
+half a period of margin on a wire that chain order can shorten. Each
+chain's head therefore ends at a register near its lane's scan input.
