@@ -6,7 +6,7 @@
 
 'pairs' writes the worst start and end of each class from a sign-off
 run's endpoint rows (as scripts/path_classes.py sorts them), for
-flow/common/path_split.tcl. 'split' reads that script's full reports and
+scripts/path_split.tcl. 'split' reads that script's full reports and
 gives, for each class, the clock skew (capture less launch latency), the
 macro's clock to output where a macro launches, the cells and their
 count, the wire, setup and uncertainty. A report that can't be read
