@@ -155,18 +155,22 @@ proc top_scan_stitch {chains lane_chains max_hop work report} {
             [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
             [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
     }
-    # Each chain's lane output pin, where its tail starts
-    set pins [open $work/scan_pins.tsv w]
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set lane [lindex $lanes [expr {$chain / 15}]]
-        set box [[lane_pin $lane "scan_out\[[expr {$chain % 15}]\]"] getBBox]
-        puts $pins [format "%d %.3f %.3f" $chain \
-            [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    # Each chain's lane output pin, where its tail starts, and input pin,
+    # where its head ends
+    foreach {file pin} {scan_pins.tsv scan_out scan_inputs.tsv scan_in} {
+        set pins [open $work/$file w]
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            set lane [lindex $lanes [expr {$chain / 15}]]
+            set box [[lane_pin $lane "$pin\[[expr {$chain % 15}]\]"] getBBox]
+            puts $pins [format "%d %.3f %.3f" $chain \
+                [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        }
+        close $pins
     }
-    close $pins
 
     puts [exec python3 flow/top/scan_plan.py $work/scan_flops.tsv $lane_chains $work/scan_plan.tsv \
-        --pins $work/scan_pins.tsv --chains $chains --max-hop $max_hop --lanes {*}$lane_boxes]
+        --pins $work/scan_pins.tsv --inputs $work/scan_inputs.tsv --chains $chains --max-hop $max_hop \
+        --lanes {*}$lane_boxes]
 
     set lane_length {}
     set file [open $lane_chains]

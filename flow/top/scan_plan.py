@@ -4,14 +4,16 @@
 # ----------------------------------------------------------------------
 """Order the top's scan flops into the head and tail shares of each chain.
 
-Reads the placed scan flops (name, x, y, clock), each chain's lane output
-pin and the lanes' boxes, and writes one line a flop: chain, share (head
-or tail) and name, in chain order. Tails are the registers near each
-lane's output pins. Heads follow one path through the rest of the top,
-so that the long hops fall at the lane ports and the top's pins.
+Reads the placed scan flops (name, x, y, clock), each chain's lane input
+and output pins and the lanes' boxes, and writes one line a flop: chain,
+share (head or tail) and name, in chain order. Tails are the registers near
+each lane's output pins. Heads are cut from one path through the rest of
+the top, and each then ends on a register near its lane's input pin, so
+that the long hops fall at the top's pins.
 """
 
 import argparse
+import re
 import sys
 
 CHAINS_PER_LANE = 15
@@ -19,9 +21,12 @@ SOUTH_REACH     = 30.0      # registers this far above the lanes' south edge may
 ISOLATED        = 40        # a group of fewer flops cut off from the rest is a tail of its own
 SPREAD          = 0.008     # a head may differ from its share by this much of a chain
 MIN_TAIL        = 3         # fewest flops of a tail near the lane's pins
-HEAD_TAIL       = 20        # a tail taken from the end of its chain's own head
+HEAD_TAIL       = 20        # a tail taken from its chain's own share of the path
 CLOCK_CHANGE    = 20.0      # um that a change of clock weighs in a tail's order
 CHANNEL_DEPTHS  = (40.0, 60.0, 80.0, 100.0, 120.0, 160.0)   # channel registers this far below the north band are swept with it
+LANDING_ROUNDS  = 20        # recuts allowed while the approaches settle
+APPROACH_REACH  = 0.8       # of the hop limit, for the hops of a head's approach to its lane
+SYNCHRONIZER    = re.compile(r"_sync\.stage")
 
 
 def read_flops(path):
@@ -42,6 +47,16 @@ def read_lane_chains(path):
             words = line.split()
             lengths.append(int(words[words.index("cells") + 1]))
     return lengths
+
+
+def read_pins(path, chains):
+    pins = {}
+    for line in open(path):
+        chain, x, y = line.split()
+        pins[int(chain)] = (float(x), float(y))
+    if sorted(pins) != list(range(chains)):
+        sys.exit(f"scan_plan.py: {path} does not give one pin for each of {chains} chains")
+    return pins
 
 
 def hop(a, b):
@@ -257,8 +272,121 @@ def cut_path(rest, lanes, pins, pools, centres, flops, lane_lengths, chains, max
     return main, breaks, tails, heads, need
 
 
+# ======================================================================
+# Head landing
+# ======================================================================
+# A lane's input pin is met by a lockup latch that opens on the falling
+# edge, so the wire from the head's last register to it has half a period
+# before the latch borrows. Each head therefore ends on the free register
+# nearest its lane's input pin, and runs to it from its own share of the
+# path over a few registers taken on the way, each hop within the limit.
 
-def plan(flops, lanes, pins, lane_lengths, chains, max_hop, radius):
+class Grid:
+    """Flops bucketed by max_hop squares, for the neighbours within a hop."""
+
+    def __init__(self, flops, size):
+        self.size = size
+        self.cells = {}
+        for flop in flops:
+            self.cells.setdefault(self.key(flop[1], flop[2]), []).append(flop)
+
+    def key(self, x, y):
+        return int(x // self.size), int(y // self.size)
+
+    def near(self, flop):
+        column, row = self.key(flop[1], flop[2])
+        for dx in (-1, 0, 1):
+            for dy in (-1, 0, 1):
+                yield from self.cells.get((column + dx, row + dy), ())
+
+
+def land_heads(main, tails, need, inputs, max_hop, spread):
+    """Heads that end near their lanes' input pins, as {chain: (head, tail)},
+    or None where the shares can't be cut or an approach can't be found."""
+    chains = len(need)
+    position = {flop[0]: index for index, flop in enumerate(main)}
+    taken = set()
+
+    def to_pin(flop, chain):
+        return abs(flop[1] - inputs[chain][0]) + abs(flop[2] - inputs[chain][1])
+
+    # A register may leave the path only where the path closes the gap
+    # over it within the limit. Core registers alone are taken, so that the
+    # latch at the lane stays on the lane's clock, and no synchronizer stage.
+    def free(flop):
+        if flop[0] in taken or flop[3] != "clk_core" or SYNCHRONIZER.search(flop[0]):
+            return False
+        index = position[flop[0]]
+        before, after = index - 1, index + 1
+        while before >= 0 and main[before][0] in taken:
+            before -= 1
+        while after < len(main) and main[after][0] in taken:
+            after += 1
+        return before < 0 or after >= len(main) or hop(main[before], main[after]) <= max_hop
+
+    # last registers, the free ones nearest each pin
+    ends = {}
+    for chain in range(chains):
+        end = min((flop for flop in main if free(flop)), key=lambda flop: to_pin(flop, chain), default=None)
+        if end is None:
+            return None
+        ends[chain] = end
+        taken.add(end[0])
+
+    grid = Grid(main, max_hop)
+
+    # Registers from the end back towards the exit of the chain's share.
+    # Their hops keep the margin that the path's own hops leave for
+    # legalizing.
+    reach = APPROACH_REACH * max_hop
+
+    def approach(exit_flop, end):
+        steps, here = [], end
+        while hop(here, exit_flop) > reach:
+            options = [flop for flop in grid.near(here) if hop(flop, here) <= reach and free(flop)]
+            step = min(options, key=lambda flop: hop(flop, exit_flop), default=None)
+            if step is None or hop(step, exit_flop) >= hop(here, exit_flop):
+                return None
+            steps.append(step)
+            taken.add(step[0])
+            here = step
+        return steps[::-1]
+
+    approaches = {chain: [] for chain in range(chains)}
+    for _ in range(LANDING_ROUNDS):
+        path = [flop for flop in main if flop[0] not in taken]
+        breaks = {index for index in range(1, len(path)) if hop(path[index - 1], path[index]) > max_hop}
+        wanted = [need[chain] - 1 - len(approaches[chain]) for chain in range(chains)]
+        cuts = cut_heads(len(path), breaks, wanted, spread)
+        if cuts is None:
+            return None
+        heads, settled = {}, True
+        for chain, (first, last) in enumerate(cuts):
+            share = path[first:last]
+            # the share leaves from its end nearer the last register
+            if hop(share[0], ends[chain]) < hop(share[-1], ends[chain]):
+                share = share[::-1]
+            steps = [share[-1]] + approaches[chain] + [ends[chain]]
+            if any(hop(a, b) > reach for a, b in zip(steps, steps[1:])):
+                taken.difference_update(flop[0] for flop in approaches[chain])
+                found = approach(share[-1], ends[chain])
+                if found is None:
+                    return None
+                approaches[chain] = found
+                settled = False
+            # A chain without a run near the lane's pins takes its tail
+            # from the far end of its own share.
+            if tails[chain]:
+                heads[chain] = (share + approaches[chain] + [ends[chain]], tails[chain])
+            else:
+                heads[chain] = (share[HEAD_TAIL:] + approaches[chain] + [ends[chain]],
+                                share[:HEAD_TAIL][::-1])
+        if settled:
+            return heads
+    return None
+
+
+def plan(flops, lanes, pins, inputs, lane_lengths, chains, max_hop, radius):
     centres = lane_centres(pins, lanes)
     pools = pools_near_pins(flops, lanes, centres, radius)
     pooled = {flop[0] for pool in pools.values() for flop in pool}
@@ -282,11 +410,22 @@ def plan(flops, lanes, pins, lane_lengths, chains, max_hop, radius):
         heads = list(zip(edges, edges[1:]))
     print(f"scan_plan: channel registers within {depth:.0f} um of the north band swept with it")
 
+    landed = None
+    if not missed:
+        total = len(flops) + sum(lane_lengths[chain % CHAINS_PER_LANE] for chain in range(chains))
+        landed = land_heads(main, tails, need, inputs, max_hop, max(1, int(SPREAD * total / chains)))
+    if landed is None:
+        missed.append((None, "heads end where the path is cut, not near the lanes' input pins"))
+        landed = {}
+        for chain, (first, last) in enumerate(heads):
+            split = last - HEAD_TAIL if not tails[chain] else last
+            landed[chain] = (main[first:split], main[split:last] + tails[chain])
+
     rows = []
-    for chain, (first, last) in enumerate(heads):
-        split = last - HEAD_TAIL if not tails[chain] else last
-        rows += [(chain, "head", flop) for flop in main[first:split]]
-        rows += [(chain, "tail", flop) for flop in main[split:last] + tails[chain]]
+    for chain in range(chains):
+        head, tail = landed[chain]
+        rows += [(chain, "head", flop) for flop in head]
+        rows += [(chain, "tail", flop) for flop in tail]
     return rows, breaks, missed
 
 
@@ -299,6 +438,7 @@ def main():
     parser.add_argument("--chains", type=int, default=60)
     parser.add_argument("--max-hop", type=float, default=60.0)
     parser.add_argument("--pins", required=True, help="each chain's lane output pin: chain, x, y (um)")
+    parser.add_argument("--inputs", required=True, help="each chain's lane input pin: chain, x, y (um)")
     parser.add_argument("--radius", type=float, default=100.0)
     args = parser.parse_args()
 
@@ -307,12 +447,9 @@ def main():
     lane_lengths = read_lane_chains(args.lane_chains)
     if len(lane_lengths) != CHAINS_PER_LANE:
         sys.exit(f"scan_plan.py: {args.lane_chains} holds {len(lane_lengths)} chains, not {CHAINS_PER_LANE}")
-    pins = {}
-    for line in open(args.pins):
-        chain, x, y = line.split()
-        pins[int(chain)] = (float(x), float(y))
+    pins, inputs = read_pins(args.pins, args.chains), read_pins(args.inputs, args.chains)
 
-    rows, breaks, missed = plan(flops, lanes, pins, lane_lengths, args.chains, args.max_hop, args.radius)
+    rows, breaks, missed = plan(flops, lanes, pins, inputs, lane_lengths, args.chains, args.max_hop, args.radius)
     with open(args.output, "w") as handle:
         for chain, share, flop in rows:
             handle.write(f"{chain}\t{share}\t{flop[0]}\n")
@@ -324,6 +461,19 @@ def main():
     tails = sum(1 for row in rows if row[1] == "tail")
     print(f"scan_plan: {len(flops)} top flops, {tails} in tails, {len(breaks)} long hops on the path, "
           f"chains of {min(totals)} to {max(totals)} cells")
+
+    # Head ends against the lanes' input pins, and the longest hop between
+    # two of the top's flops of one share
+    shares, distances = {}, []
+    for chain, share, flop in rows:
+        shares.setdefault((chain, share), []).append(flop)
+    for chain in range(args.chains):
+        head = shares.get((chain, "head"), [])
+        if head:
+            distances.append(abs(head[-1][1] - inputs[chain][0]) + abs(head[-1][2] - inputs[chain][1]))
+    longest = max((hop(a, b) for share in shares.values() for a, b in zip(share, share[1:])), default=0.0)
+    print(f"scan_plan: heads end {min(distances):.1f} to {max(distances):.1f} um from their lanes' input pins, "
+          f"longest hop {longest:.1f} um")
     for chain, reason in missed:
         print(f"scan_plan: chain {chain}: {reason}")
     return 0
