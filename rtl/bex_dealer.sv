@@ -166,7 +166,6 @@ module bex_dealer
   array_ref_t           pass_reference;
   logic [32:0]          last_sum;
   logic                 last_beyond;
-  coord_t               last_x;
 
   assign held_reference    = array_ref_t'(held_payload);
   assign pass_reference    = array_ref_t'(pass_word[1][REF_W-5:0]);
@@ -202,7 +201,6 @@ module bex_dealer
   // A sum past the coordinate range is taken as the top of the range, so
   // the filter never drops a lane that the lane's own walk would reach.
   assign last_beyond = |last_sum[32:20];
-  assign last_x      = last_beyond ? {COORD_W{1'b1}} : last_sum[COORD_W-1:0];
 
   // ==================================================================
   // Lane filter
@@ -234,11 +232,13 @@ module bex_dealer
 
   assign filter_edge[0] = '0;
 
+  // A saturated sum reaches every edge, so the compare takes the sum
+  // itself and no saturation mux lies ahead of the queue's full flag.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       logic reach_low;
       logic reach_high;
-      reach_low  = (last_x >= filter_edge[k]);
+      reach_low  = last_beyond | (last_sum[COORD_W-1:0] >= filter_edge[k]);
       reach_high = 1'b1;
       if (k < LANES - 1) begin
         reach_high = (pass_origin < filter_edge[k+1]) & (filter_edge[k] < filter_edge[k+1]);
@@ -257,7 +257,8 @@ module bex_dealer
   // word keeps its lane mask, and a lane passes a word that is not its
   // own in one cycle without offering it. A word leaves when the last
   // lane has passed it. The full flag is registered, so the input
-  // handshake does not wait for the pointer compare.
+  // handshake does not wait for the pointer compare. The flag is found
+  // for both outcomes of the write, which the lane filter decides last.
   localparam int QUEUE_DEPTH = 8;
   localparam int POINTER_W   = $clog2(QUEUE_DEPTH) + 1;
 
@@ -268,6 +269,8 @@ module bex_dealer
   logic [LANES-1:0][POINTER_W-1:0]  read_pointer;
   logic [LANES-1:0][POINTER_W-1:0]  read_next;
   logic                             full_next;
+  logic                             full_hold;
+  logic                             full_push;
   logic [LANES-1:0]                 lane_waiting;
   logic [LANES-1:0]                 lane_own;
   logic [LANES-1:0]                 lane_valid;
@@ -276,15 +279,18 @@ module bex_dealer
 
   always_comb begin
     write_next = write_pointer + POINTER_W'(write);
-    full_next  = 1'b0;
+    full_hold  = 1'b0;
+    full_push  = 1'b0;
     for (int k = 0; k < LANES; k++) begin
       lane_waiting[k] = (write_pointer != read_pointer[k]);
       lane_own[k]     = queue_mask[read_pointer[k][POINTER_W-2:0]][k];
       lane_valid[k]   = lane_waiting[k] & lane_own[k];
       lane_pass[k]    = lane_waiting[k] & (skid_ready[k] | !lane_own[k]);
       read_next[k]    = read_pointer[k] + POINTER_W'(lane_pass[k]);
-      full_next       = full_next | ((write_next - read_next[k]) == POINTER_W'(QUEUE_DEPTH));
+      full_hold       = full_hold | ((write_pointer - read_next[k]) == POINTER_W'(QUEUE_DEPTH));
+      full_push       = full_push | ((write_pointer + POINTER_W'(1) - read_next[k]) == POINTER_W'(QUEUE_DEPTH));
     end
+    full_next = write ? full_push : full_hold;
   end
 
   always_ff @(posedge clk) begin
