@@ -33,7 +33,8 @@ module bex_out_stage
     logic held_valid;
     logic held_last;
 
-    bex_skid #(
+    // The strip's ready pin reaches only the read select and valid bits
+    bex_skid_select #(
       .WIDTH (TRAP_W + 1)
     ) u_pins (
       .clk       (clk),
