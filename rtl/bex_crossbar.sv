@@ -36,7 +36,7 @@ module bex_crossbar
   logic [LANES-1:0][LANES-1:0]   head_dest;
 
   for (genvar s = 0; s < LANES; s++) begin : g_source
-    bex_skid #(
+    bex_skid_open #(
       .WIDTH (XLINK_W)
     ) u_near (
       .clk       (clk),
