@@ -57,7 +57,10 @@ module bex_mbist_ctrl
   // ==================================================================
   // March C- sequence
   // ==================================================================
-  // Elements: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0)
+  // Elements: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0),
+  // up(r0), down(r0). The second read of the zeros background finds a
+  // read that disturbs its word while returning the right value, which a
+  // single read element passes.
   typedef enum logic [1:0] {
     IDLE,
     MARCH,
@@ -81,8 +84,8 @@ module bex_mbist_ctrl
   localparam int END_WAIT = 32;
 
   always_comb begin
-    descending   = (element == 3'd3) | (element == 3'd4);
-    single_op    = (element == 3'd0) | (element == 3'd5);
+    descending   = (element == 3'd3) | (element == 3'd4) | (element == 3'd6);
+    single_op    = (element == 3'd0) | (element == 3'd5) | (element == 3'd6);
     last_address = descending ? (address == 8'd0) : (address == 8'd255);
     element_done = last_address & (single_op | second_op);
 
@@ -140,8 +143,8 @@ module bex_mbist_ctrl
             second_op <= 1'b0;
             if (element_done) begin
               element <= element + 3'd1;
-              address <= (element == 3'd2 || element == 3'd3) ? 8'd255 : 8'd0;
-              if (element == 3'd5) begin
+              address <= (element == 3'd2 || element == 3'd3 || element == 3'd5) ? 8'd255 : 8'd0;
+              if (element == 3'd6) begin
                 state <= FINISH;
               end
             end else begin

@@ -104,6 +104,7 @@ module tb_mbist;
       expected.push_back(command(1, 0, a));
     end
     for (int a = 0; a < 256; a++) expected.push_back(command(0, 0, a));
+    for (int a = 255; a >= 0; a--) expected.push_back(command(0, 0, a));
     expected.push_back(12'h800);
   endtask
 
@@ -239,7 +240,7 @@ module tb_mbist;
       cycles++;
     end
     $display("start level a cycle ahead of the mode: %0d commands, done after %0d cycles", commands, cycles);
-    if (!done || commands != 2562 || expected.size() != 0) begin
+    if (!done || commands != 2818 || expected.size() != 0) begin
       $display("ERROR run not started with the start level ahead of the mode");
       errors++;
     end
