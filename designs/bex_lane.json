@@ -12,7 +12,7 @@
   "bench": {
     "top": "bex_tb",
     "files": ["rtl/bex_sync.sv", "rtl/bex_reset_sync.sv", "rtl/bex_status_snap.sv",
-              "rtl/bex_in_buffer.sv", "rtl/bex_dealer.sv", "rtl/bex_crossbar.sv", "rtl/bex_out_stage.sv",
+              "rtl/bex_in_buffer.sv", "rtl/bex_dealer.sv", "rtl/bex_skid_open.sv", "rtl/bex_crossbar.sv", "rtl/bex_skid_select.sv", "rtl/bex_out_stage.sv",
               "rtl/bex_rev_bit.sv", "rtl/bex_ahb_regs.sv", "rtl/bex_tap.sv", "rtl/bex_mbist_ctrl.sv", "rtl/bex_top.sv",
               "tb/*.sv"],
     "inc": [],

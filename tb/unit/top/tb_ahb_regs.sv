@@ -222,7 +222,7 @@ module tb_ahb_regs;
     #1;
     check(hreadyout === 1'b1 && hresp === 1'b0, "not OKAY in the first cycle after power-up");
     check(!$isunknown({hreadyout, hresp, irq, u_dut.phase_pending}), "control output unknown after power-up");
-    read(12'h000, 32'h4245_5801);
+    read(12'h000, {24'h42_4558, REVISION});
     single_slave = 1'b0;
 
     // Register map
@@ -237,9 +237,9 @@ module tb_ahb_regs;
     read(12'h01C, 32'h1);
     write(12'h100, 32'hDEAD_BEEF, 1'b0);
     read(12'h100, 32'h0);
-    read(12'h000, 32'h4245_5801);
+    read(12'h000, {24'h42_4558, REVISION});
     write(12'h000, 32'h0, 1'b0);
-    read(12'h000, 32'h4245_5801);
+    read(12'h000, {24'h42_4558, REVISION});
 
     // Size and alignment errors
     access(1'b0, 12'h000, 32'h0, 3'b001, rdata, error);

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------
 
 module tb_tap;
+  import bex_pkg::*;
 
   logic        tck;
   logic        trst_n;
@@ -135,14 +136,14 @@ module tb_tap;
     check(data_out[7:0] == 8'h4A, $sformatf("bypass gave %h", data_out[7:0]));
     load_ir(4'b0001, captured);
     scan_dr(32, '0, data_out);
-    check(data_out[31:0] == 32'h10BE_0001, $sformatf("IDCODE %h", data_out[31:0]));
+    check(data_out[31:0] == {REVISION[3:0], 28'h0BE_0001}, $sformatf("IDCODE %h", data_out[31:0]));
 
     // IDCODE again after a TAP reset through TMS
     load_ir(4'b1111, captured);
     for (int i = 0; i < 5; i++) move(1);
     move(0);
     scan_dr(32, '0, data_out);
-    check(data_out[31:0] == 32'h10BE_0001, $sformatf("IDCODE after TMS reset %h", data_out[31:0]));
+    check(data_out[31:0] == {REVISION[3:0], 28'h0BE_0001}, $sformatf("IDCODE after TMS reset %h", data_out[31:0]));
 
     // BIST run and status
     load_ir(4'b0011, captured);
@@ -166,7 +167,7 @@ module tb_tap;
     #10;
     move(0);
     scan_dr(32, '0, data_out);
-    check(data_out[31:0] == 32'h10BE_0001, "IDCODE after trst_n in Shift-IR");
+    check(data_out[31:0] == {REVISION[3:0], 28'h0BE_0001}, "IDCODE after trst_n in Shift-IR");
 
     $display("errors %0d", errors);
     if (errors == 0) $display("PASS tb_tap");
