@@ -150,10 +150,11 @@ dict for {name iterms} $macro_pins_by_inst {
 
 # Each memory clock gate drives a macro clock pin of about 25 fF, which a
 # gate of x1 reaches in 190 ps at SS, so it takes the strongest gate (41
-# ps). It is fed from the net that feeds the register leaf whose buffer
-# stands nearest the macro's clock pin, or from the net one buffer above
-# that, whichever brings the macro's clock nearer to the clock of that
-# leaf's registers, and it moves beside the pin; the legalizer settles it.
+# ps). It is fed from the register leaf nearest the macro's clock pin:
+# the leaf net itself, the net that feeds its buffer, or the net one
+# buffer above, whichever brings the macro's clock nearest the clock of
+# that leaf's registers, plus the write clock skew on a write clock pin.
+# The gate moves beside the pin; the legalizer settles it.
 set macro_gate_master ICGx8DC_ASAP7_75t_L
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
@@ -211,8 +212,13 @@ foreach entry $macro_gates {
       break
     }
   }
+  set skew 0.0
+  if {[[$macro_pin getMTerm] getName] eq "wclk"} {
+    set skew $write_clock_skew
+  }
+  set target [expr {$target + $skew}]
   set feed [input_net [[net_driver $best] getInst]]
-  set choices [list $feed]
+  set choices [list $best $feed]
   set upper [net_driver $feed]
   if {$upper ne "NULL" && [input_net [$upper getInst]] ne "NULL"} {
     lappend choices [input_net [$upper getInst]]
@@ -232,7 +238,7 @@ foreach entry $macro_gates {
   $gate_clock disconnect
   $gate_clock connect $chosen
   estimate_parasitics -placement
-  puts [format "clock: %s fed from %s, macro clock %.1f ps against its leaf's %.1f ps" [$gate getName] \
+  puts [format "clock: %s fed from %s, macro clock %.1f ps against its target of %.1f ps" [$gate getName] \
     [$chosen getName] [pin_arrival $macro_pin] $target]
 }
 

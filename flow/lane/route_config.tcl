@@ -14,6 +14,11 @@ set clock_cluster_size   24
 set clock_cluster_span   40
 set clock_min_layer      M4
 set macro_clock_pins     {clk wclk rclk}
+# A register file's write clock runs this much after the registers'
+# clock, so that the heap compare from a read port to a write port gains
+# it (specification, section 11.1). Read and single-port clocks stay on
+# the registers' clock, since paths both start and end there.
+set write_clock_skew     40
 
 # ======================================================================
 # Repair
