@@ -145,6 +145,56 @@ for {set pass 0} {$pass < 4} {incr pass} {
 puts [format "route: %d hold buffers made faster, SS setup %.1f ps, FF hold %.1f ps" $swapped \
     [worst_slack -corner SS -max] [worst_slack -corner FF -min]]
 
+# A hold buffer that is already of the fastest flavour and still stands on
+# a path that misses setup is taken out where the hold slack at its output,
+# less its own fast delay, keeps twice the margin. At 667 ps six of them
+# stood on in_data into the input buffer's pin registers, 170 ps at SS,
+# while hold at FF kept 47 ps.
+proc fast_delay {name} {
+    set delay 1e9
+    foreach edge {rise fall} {
+        set out [get_property [get_pins $name/Y] arrival_min_$edge]
+        set in  [get_property [get_pins $name/A] arrival_min_$edge]
+        if {$out ne "" && $in ne "" && $out ne "INF" && $in ne "INF"} {
+            set delay [expr {min($delay, $out - $in)}]
+        }
+    }
+    return $delay
+}
+set removed 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    # One buffer a failing path each pass, the one with most hold to
+    # spare, so that each removal is judged with the earlier ones gone
+    set batch {}
+    foreach path [find_timing_paths -path_delay max -corner SS -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+        set best ""
+        set best_spare 0.0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_property $pin instance]
+            set name [get_full_name $cell]
+            if {![string match hold* $name] || [dict exists $faster [get_property $cell ref_name]]} continue
+            set hold [get_property [get_pins $name/Y] slack_min]
+            set delay [fast_delay $name]
+            if {$hold eq "" || $hold eq "INF" || $delay >= 1e9} continue
+            set spare [expr {$hold - $delay - 2.0 * $hold_margin}]
+            if {$spare >= $best_spare} {
+                set best $name
+                set best_spare $spare
+            }
+        }
+        if {$best ne "" && [lsearch -exact $batch $best] < 0} {
+            lappend batch $best
+        }
+    }
+    if {![llength $batch]} break
+    remove_buffers {*}$batch
+    incr removed [llength $batch]
+}
+puts [format "route: %d hold buffers taken off failing paths, SS setup %.1f ps, FF hold %.1f ps" $removed \
+    [worst_slack -corner SS -max] [worst_slack -corner FF -min]]
+
 # A register whose clock comes early and whose own paths have slack to
 # spare takes a buffer ahead of its clock pin. The dealer's queue_full
 # was clocked 100 ps before the registers that feed it and missed setup
