@@ -32,7 +32,7 @@ in its column and follows the timing budget of the specification.
    =================== ===== ====== =========== ==========================================
    Port                Dir   Width  Clock       Function
    =================== ===== ====== =========== ==========================================
-   ``clk_core``        in    1                  core clock, 1.40 GHz
+   ``clk_core``        in    1                  core clock, 1.50 GHz
    ``clk_fabric``      in    1                  fabric clock, 800 MHz
    ``rst_core_n``      in    1      async       core reset, active low
    ``rst_fabric_n``    in    1      async       fabric reset, active low
@@ -239,8 +239,9 @@ A band with no piece on strip k leaves as one empty band record (section 3).
 A record moves when ``outN_valid`` and ``outN_ready`` are both high at a
 rising edge of ``clk_core``. Apart from a core reset and the entry into BIST
 mode, ``outN_valid`` never falls before its record has moved, and the record
-does not change while it waits. Each output can send one record every two
-cycles while its band is draining.
+does not change while it waits. ``outN_data`` carries no meaning while
+``outN_valid`` is low and may change then. Each output can send one record
+every two cycles while its band is draining.
 
 Over a run of bands the outputs reach one record every two cycles when, for
 every band b+1 and with n\ :sub:`b` the record count of band b on each strip,

@@ -521,16 +521,22 @@ runs at up to 200 MHz on both ``clk_core`` and ``clk_fabric``.
 The MBIST controller in the south band drives a pipelined command bus to each
 lane's ``bist_`` ports and to the input buffer in the west column. Each collar
 muxes its macro's inputs, compares read data with the background at speed and
-keeps a sticky fail bit. The controller runs March C- over every macro's own
-depth and width with solid backgrounds, one command a cycle at 1.40 GHz. A
-collar ignores commands whose address lies beyond its macro's depth, so all
-70 macros are tested in one pass. Every run starts with a clear command,
-which clears every fail bit and done flag, so a second run loaded while BIST
-mode is still high reports its own result only. March C- takes 10 operations
-a word, or 2,560 commands for 256 words, and with the clear and the end
-command a run takes 2,596 cycles from the start to done, within the 3,000
-cycles of the interface specification, section 10. The command format is
-given in section 14 of that document.
+keeps a sticky fail bit. The controller runs March C- followed by a second
+read of the zeros background in descending order, over every macro's own
+depth and width with solid backgrounds, one command a cycle at 1.50 GHz.
+The second read finds a read that disturbs its word while returning the
+right value, which a single read element passes. A collar ignores commands
+whose address lies beyond its macro's depth, so all 70 macros are tested in
+one pass. Every run starts with a clear command, which clears every fail bit
+and done flag, so a second run loaded while BIST mode is still high reports
+its own result only. The sequence takes 11 operations a word, or 2,816
+commands for 256 words, and with the clear and the end command a run takes
+2,852 cycles from the start to done (1.90 us at 1.50 GHz, 2.04 us at 1.40
+GHz), within the 3,000 cycles of the interface specification, section 10.
+Releases 1.0 to 1.3 ran March C- alone in 2,596 cycles; at 1.50 GHz that
+run ended before the TAP's first read of the done bit that the testbench
+expects to find it still running. The command format is given in section
+14 of that document.
 
 BIST mode enters the core through one two-flop ``bex_sync``, whose output
 serves every core user. While it is high ``in_ready`` and every
@@ -1204,6 +1210,14 @@ descriptions, so power and drop are judged at the grade. A second value,
 ``flow_period_ps``, is the period that synthesis and layout aim at. It
 equals the grade unless the grade is missed (section 14.5).
 
+Power on the workload at SS may rise at most 10% above release 1.3: 75.6
+mW for the lane (68.73 mW) and 337.9 mW for the top with its lanes (307.2
+mW). Dynamic power scales with the frequency, so the same design at 667 ps
+would draw about 73.6 mW and 328.8 mW, which leaves about 2.7% for what the
+grade adds (hold buffers, faster cells and the register files' write clocks
+on leaf nets). The grade therefore changes no data path that switches on
+idle cycles beyond the few ports named in section 14.4.
+
 14.2 Paths at 667 ps
 --------------------
 
@@ -1300,38 +1314,62 @@ one cycle. At 667 ps its budget is the following.
 
 Without skew the room of 329.6 ps lies about 30 ps below what the placed
 lane needs, and sizing cannot recover it, since the path is already in
-SLVT. The skew closes it. Each register file has its own read and write
-clock gates, and nothing starts at a write clock pin, so the write clocks
-run 40 ps after the registers' clock while the read clocks stay on it.
-Every path from a read port to a write port then gains 40 ps: level k's
-read data to level k's write data (insert) and level k+1's read data to
-level k's write data (pop). The read ports need no skew of their own. Level
-k+1's read data to level k+2's read address kept +21.2 ps placed, and
-level 5's node registers to level 6's read address and level 6's read data
-back to level 5's node registers form a two-cycle loop, which no skew can
-change; each side of that loop keeps positive slack in the placed lane at
-667 ps. So the skew does not build up from level to level, and the same
-offset serves levels 6 to 8.
+SLVT. Each register file has its own read and write clock gates, and
+nothing starts at a write clock pin, so the write clocks run 40 ps after
+the registers' clock while the read clocks stay on it. Every path from a
+read port to a write port then gains the skew, less the late derate on
+the skewed branch (about 37 ps of the 40 at SS): level k's read data to
+level k's write data (insert) and level k+1's read data to level k's write
+data (pop).
+
+The same compare also ends at registers on the registers' clock, which the
+skew does not help: the bypass entry of the level above, the next insert
+entry, level 5's node registers and the next level's read address. Each of
+these ends at a flop's setup of 20 to 45 ps rather than the macro's 55 ps,
+so its room is 10 to 35 ps larger than that of the write data. Level 5's
+node registers to level 6's read address and level 6's read data back to
+level 5's node registers form a two-cycle loop, whose two sides share one
+sum of slack; a skew on level 6's read clock would only move slack from
+one side to the other, so the read clocks keep no skew. The skew does not
+build up from level to level, and the same offset serves levels 6 to 8.
+Every endpoint class of the compare, timed on the lane of the 1.3 RTL
+routed at 667 ps with the skew (run speed-01-paths, build D), is given
+below.
+
+.. table:: Endpoints of the compare from a read port at 667 ps (run speed-01-paths, build D, SS)
+
+   ==================================================== ========= =========
+   Endpoint, from a register file's read data           Endpoints Worst (ps)
+   ==================================================== ========= =========
+   level 5 node registers, from level 6                 2,624     +8.0
+   write data of level k, from level k+1 (pop)          128       +8.9
+   write data of level k, from level k (insert)         257       +9.5
+   bypass entry, from level 6                           56        +9.7
+   read address of level 7, from level 6                4         +10.0
+   insert entry, from level 6                           84        +11.2
+   read address of level 8, from level 7                4         +12.4
+   bypass entry, from level 7 and 8                     174       +12.8
+   ==================================================== ========= =========
 
 The tree takes the skew without buffers. A write clock gate is fed from
-the register leaf's own net, after its buffer, in place of that buffer's
-input, which brings the macro's write clock about one buffer and one gate
-after the registers. The skew costs hold on the write ports. The
-macros' inputs need 55 ps of hold at FF with the derate, and the write
-address, write enable and the data paths that start at registers (an
-insert's own entry, the clear sweep and the collars' background) now need
-40 ps more. The lane has about 800 such write port pins (12 register
-files, 42 data, 7 address and 1 enable bits, and the collars' upper data
-bits). At 15 to 20 ps a hold buffer at FF, two more a pin give about 1,700
-hold buffers, about 100 um2 a lane, which keeps the whole block well under
-the 7% bar (1.48% in release 1.3).
+the register leaf's own net, after the leaf buffer, where release 1.3 fed
+it from that buffer's input, so the macro's write clock comes one buffer
+later than in release 1.3. The skew costs hold on the write ports, whose
+inputs need 55 ps of hold at FF with the derate. At FF the offset is the
+leaf buffer's fast delay, about 20 ps, and only the write address, write
+enable and data paths that start at registers (an insert's own entry, the
+clear sweep and the collars' background) can be short. The lane has 780
+write port pins (696 data, 72 address, 12 enable). Build D placed 3,793
+hold buffers (245 um2, 2.15% of the lane's cell area) against 2,124 in
+build C without the skew, which keeps the whole block well under the 7%
+bar.
 
 The collars' drive is already merged into the register files' inputs as
 an OR behind the functional select (``MERGE_BIST``), so no collar mux lies
 on the path. Folding the write side and the operation into the candidates
 ahead of the winner select would take two gate levels off the path (about
 40 ps in the placed lane). It is held in reserve for a later attempt, since
-the skew closes the budget on its own.
+the skew closes every endpoint class above.
 
 14.4 Plan by class
 ------------------
@@ -1347,28 +1385,36 @@ that each uses.
    heap levels 5 to 8   synthesis and repair at 667 ps; write clocks of the register files 40 ps
                         after the registers' clock (section 14.3)
    strip cutter         synthesis and repair at 667 ps, which closed it in the placed lane
-   lane ports           a skid register that is empty takes the input word whether or not it is
-                        valid, so the port's valid bit no longer drives the data enables of
-                        ``u_ref_port`` and ``u_xin_port`` (RTL, ``bex_skid``, no change at the port)
+   lane ports           synthesis and repair at 667 ps, no RTL change (+6.3 ps in build D)
    dealer               ``queue_full`` is found for both outcomes of the write and picked by it, and
                         the lane filter compares the sum of the last column's x with the edges
                         directly, its saturation folded into an OR (RTL, no change in behaviour)
    output stage         the strip's ready pin moves only a read select and two valid bits: the
                         output register pair is written and read in turn (``bex_skid_select``), with
-                        the select ahead of the data pins (+33 ps at the outputs in release 1.3)
-   input buffer         the routed repair takes off hold buffers on a failing input path wherever
-                        hold at FF keeps its margin without them (+46.8 ps of hold at FF in release
-                        1.3 on the worst endpoint)
-   crossbar             the skid change above takes the source valid off the queue's data enables
+                        the select ahead of the data pins. The outputs kept +33 ps in release 1.3
+                        at 667 ps; the select flop drives 129 mux selects along 252 um of pins,
+                        about 100 ps with its buffer tree, against the 360.5 ps of an output
+   input buffer         the routed repair takes off hold buffers of the fastest flavour on a
+                        failing path wherever hold at FF keeps twice its margin without them (+46.8
+                        ps of hold at FF in release 1.3 on the worst endpoint)
+   crossbar             the register pair behind each lane's crossbar output takes the input word
+                        whenever it is empty (``bex_skid_open``), so the lane's valid bit no
+                        longer drives its data enables (-18.5 ps through the lane boundary in
+                        flat timing); other queues keep ``bex_skid``
    lockup latches       each chain's head ends at a register near its lane's scan input (section
                         14.6)
-   boundary paths       the lane ports above, and repair at 667 ps on both sides
+   boundary paths       the crossbar's source registers above, and repair at 667 ps on both sides
    ==================== ===========================================================================
 
 The SLVT budget stays 25% of cells. Release 1.3 used 20.55% of the whole
-block. The lane synthesized at 667 ps holds 15.8% SLVT after the tree with
-the write clock skew and 20.6% without it, so the skew also keeps the
-SLVT share near that of release 1.3.
+block. The lane synthesized at 667 ps holds 15.6% SLVT at its final stage
+with the write clock skew (build D) and 20.6% after the tree without it,
+so the skew also keeps the SLVT share near that of release 1.3.
+
+The memory BIST runs at speed, in BIST mode at 667 ps, through the
+collars and the gated memory clocks. A run now takes 2,852 cycles (section
+8.2), so that its done bit, read through the TAP at 50 MHz, comes at the
+same point of the TAP's sequence at 1.40 and 1.50 GHz.
 
 14.5 Fallback period
 --------------------
@@ -1378,10 +1424,18 @@ P is found on the routed databases of the best attempt as 667 ps less the
 worst negative setup slack of either level in the functional and BIST
 modes at SS, flat timing included, rounded up to the next picosecond. The
 flow keeps 667 ps as ``flow_period_ps``, while ``core_period_ps``, sign-off,
-the hand-off constraints, the integration notes and the README take P. One
-full sign-off of both levels at P confirms it. The power bar is then read
-per cycle: power times P at most 75.6 mW times 667 ps for the lane and
-337.9 mW times 667 ps for the top with its lanes.
+the hand-off constraints, the integration notes and the README take P.
+
+A lane port path gains only 45% of a longer period (its outside delay is
+55% of the period), a lockup latch's path half of it, and the uncertainty
+stays 21.5 ps up to 716.7 ps. So the same databases are timed again at P
+(``signoff run --only slack``), and where a path still misses, P grows by
+its miss divided by its share of the period (0.45 for a lane port, 0.5 for
+a half-period path, 1 otherwise) until every path passes. One full sign-off
+of both levels at P confirms it. The power bar is then read per cycle:
+power times P at most 75.6 mW times 667 ps for the lane and 337.9 mW times
+667 ps for the top with its lanes. The 667 ps grade then stays in the
+pending list with its best slack and what limits it.
 
 14.6 Lockup latches
 -------------------

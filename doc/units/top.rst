@@ -258,8 +258,9 @@ earliest, once every lane's ``bist_done`` and the buffer's done are high.
 Done and the fail bits stay until BIST mode falls or the next run starts.
 
 The clear command (bits [11:9] zero) takes the place of the idle cycle
-between the start and the first write, so a run takes 2,596 cycles from
-the start level to done. Each collar carries the clear down its own
+between the start and the first write, so a run takes 2,852 cycles from
+the start level to done (March C- and a second descending read of the
+zeros background, 2,816 commands). Each collar carries the clear down its own
 compare pipeline and clears its fail bit four edges after the command, in
 command order, so a compare of an earlier read can never set the bit again
 after the clear. The lane drops its ``bist_done`` and empties its done delay
@@ -334,7 +335,7 @@ and unused data bits).
                       the first edge after trst_n, instruction and modes unchanged at
                       the rising edge into Update-IR and updated at the falling edge,
                       IDCODE, BYPASS, BIST_RUN, BIST_STATUS
-   ``tb_mbist``       exact command sequence (2,562 commands), done 2,596 cycles after   pass
+   ``tb_mbist``       exact command sequence (2,818 commands), done 2,852 cycles after   pass
                       the start level, fault injected in the odd bank, then a clean run
                       and a run with a fault in the even bank, both in BIST mode, no
                       restart after a core reset with the start level held high, and a
