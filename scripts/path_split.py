@@ -35,8 +35,15 @@ def pairs(args):
     for side, name, value, end, start in path_classes.read(path, []):
         if side != "max":
             continue
+        if args.latches:
+            # every lockup latch, each its own class
+            if name != "lockup latches":
+                continue
+            name = end.rsplit("/", 1)[0]
         if name not in worst or value < worst[name][0]:
             worst[name] = (value, start, end)
+    if args.latches and not worst:
+        die(f"{path}: no lockup latch endpoints")
     with open(args.out, "w") as fh:
         for name, (value, start, end) in sorted(worst.items(), key=lambda item: item[1][0]):
             if value > args.below:
@@ -129,6 +136,7 @@ def split(args):
     blocks = text.split("class: ")[1:]
     if not blocks:
         die(f"{args.report}: no paths")
+    borrows = []
     print(f"{'class':22} {'slack':>7} {'skew':>7} {'crpr':>5} {'clk-q':>6} {'cells':>6} {'levels':>6} "
           f"{'wire':>6} {'setup':>6} {'io':>6}")
     for block in blocks:
@@ -148,9 +156,21 @@ def split(args):
             notes.append("macro launch")
         if item["borrow"] is not None:
             notes.append(f"borrows {item['borrow']:.1f}")
+        if args.window is not None and item["borrow"] is not None:
+            borrows.append((item["borrow"], name))
         print(f"{name:22} {item['slack']:7.1f} {skew:7.1f} {item['crpr']:5.1f} {item['clock_to_output']:6.1f} "
               f"{item['cells']:6.1f} {item['levels']:6d} {item['wire']:6.1f} {setup:6.1f} {port:6.1f} "
               f"{' '.join(notes)}")
+    if args.window is not None:
+        if not borrows:
+            die(f"{args.report}: no latch path with a borrow line")
+        borrowing = [b for b in borrows if b[0] > 0.0]
+        worst = max(borrows)
+        outside = [b for b in borrows if b[0] > args.window]
+        print(f"latches: {len(borrows)} timed, {len(borrowing)} borrow, most {worst[0]:.1f} ps ({worst[1]}), "
+              f"window {args.window:.1f} ps, {len(outside)} beyond it")
+        if outside:
+            sys.exit(1)
 
 
 def main():
@@ -162,9 +182,11 @@ def main():
     one.add_argument("--corner", default="SS")
     one.add_argument("--below", type=float, default=1e9, help="only classes whose worst slack is at most this")
     one.add_argument("--out", required=True)
+    one.add_argument("--latches", action="store_true", help="one pair for each lockup latch")
     two = sub.add_parser("split")
     two.add_argument("report")
     two.add_argument("--period", type=float, required=True, help="core period in ps")
+    two.add_argument("--window", type=float, help="latest borrow a latch may take, in ps; fails beyond it")
     args = parser.parse_args()
     if args.action == "pairs":
         pairs(args)
