@@ -1,29 +1,29 @@
 name,figure,value
 bex_lane,bench_cycles_per_trapezoid,2
-bex_lane,cell_area_um2,11383.7
+bex_lane,cell_area_um2,11388.2
 bex_lane,core_area_um2,30104.7
 bex_lane,die_area_um2,30915
 bex_lane,excepted_endpoints,328
 bex_lane,exceptions,12
-bex_lane,hold_slack_ns,0.00548
+bex_lane,hold_slack_ns,0.006967
 bex_lane,multicycles,3
-bex_lane,period_ns,0.714
-bex_lane,power_mw,68.7341
-bex_lane,setup_slack_ns,0.019674
-bex_lane,synth_cells,65406
+bex_lane,period_ns,0.667
+bex_lane,power_mw,71.5893
+bex_lane,setup_slack_ns,0.006301
+bex_lane,synth_cells,65699
 bex_lane,timed_endpoints,126098
-bex_lane,wire_length_um,545895
+bex_lane,wire_length_um,550616
 bex_top,bench_cycles_per_trapezoid,2
-bex_top,cell_area_um2,9281.88
+bex_top,cell_area_um2,9220.71
 bex_top,core_area_um2,184743
 bex_top,die_area_um2,186802
-bex_top,excepted_endpoints,4196
+bex_top,excepted_endpoints,4238
 bex_top,exceptions,25
-bex_top,hold_slack_ns,0.004965
-bex_top,max_delays_ns,19.642
-bex_top,period_ns,0.714
-bex_top,power_mw,307.205
+bex_top,hold_slack_ns,0.008745
+bex_top,max_delays_ns,19.501
+bex_top,period_ns,0.667
+bex_top,power_mw,34.5801
 bex_top,setup_slack_ns,0
-bex_top,synth_cells,43400
+bex_top,synth_cells,43028
 bex_top,timed_endpoints,100276
-bex_top,wire_length_um,744134
+bex_top,wire_length_um,752902
