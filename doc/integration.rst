@@ -328,6 +328,49 @@ rules below.
    loading BIST_RUN, and reset the core after a BIST run.
    ======================================================= ==========================================
 
+3.5 Speed grades
+----------------
+
+Release 1.4 is the 1.50 GHz grade: ``clk_core`` at 667 ps in the
+functional and BIST modes, for a sensor of 24.0 Gpixel/s at 16 pixels a
+cycle. Releases 1.0 to 1.3 are the 1.40 GHz grade (714 ps). The grade is
+one setting, ``core_period_ps`` in ``constraints/grade.json``, which
+``scripts/grade.py write`` puts into both constraint files (the Tcl
+variable ``core_grade_period``, in ps) and into ``period_ns`` and
+``target_ns`` of ``clk_core`` in both design descriptions; ``make
+check-grade`` fails when any of them disagrees. The hand-off constraint
+files are written from it, so ``make handoff`` gives 667 ps in
+``sdc/*_func.sdc`` and ``sdc/*_bist.sdc``.
+
+The external delays at the pins stay in picoseconds as in section 3.1, so
+the block's own share of each port path shrinks with the period: an input
+of the stream leaves 667 - 320 - 21.5 = 325.5 ps to its first register, a
+strip output 667 - 285 - 21.5 = 360.5 ps from its last. Setup uncertainty
+is 21.5 ps at both grades (3% of the period but never below 21.5 ps). Hold
+is unchanged.
+
+.. table:: The block at the two grades
+
+   ================================== ======================== ========================
+   Item                               1.50 GHz (release 1.4)   1.40 GHz (release 1.3)
+   ================================== ======================== ========================
+   ``clk_core`` period                667 ps                   714 ps
+   setup uncertainty                  21.5 ps                  21.5 ps
+   power, lane, workload at SS        {LANE_MW} mW             68.7 mW
+   power, block, workload at SS       {TOP_MW} mW              307.2 mW
+   BIST run, start to done            2,852 cycles, 1.90 us    2,596 cycles, 1.85 us
+   ================================== ======================== ========================
+
+An integrator who runs release 1.4 at 1.40 GHz sets ``core_period_ps``
+to 714 and runs ``scripts/grade.py write``, or sets ``core_grade_period``
+to 714 in the hand-off constraint files. Every setup check then loosens
+by 47 ps, or by its share of 47 ps where a port budget or a half period
+scales with the period; hold, the uncertainty of 21.5 ps and the clock
+gates' checks do not change, so the 1.50 GHz sign-off covers the 1.40 GHz
+grade. The BIST run then takes 2,852 cycles, 2.04 us. Dynamic power
+scales with the frequency, so at 1.40 GHz the block draws about 667/714 of
+its dynamic power at 1.50 GHz.
+
 4 Test access
 =============
 
@@ -344,7 +387,7 @@ interface specification, section 10.
    ============= ====== ======== ============================================================
    Instruction   Code   Register Effect
    ============= ====== ======== ============================================================
-   IDCODE        0001   32 bits  reads ``0x30BE0001`` in release 1.3; selected after reset
+   IDCODE        0001   32 bits  reads ``0x40BE0001`` in release 1.4; selected after reset
    SCAN_MODE     0010   bypass   test mode high while this is the instruction
    BIST_RUN      0011   bypass   on Update-IR: BIST mode high and one BIST run starts
    BIST_STATUS   0100   71 bits  bit 0 BIST done, bits 70:1 per-macro fail bits (section 4.3)
