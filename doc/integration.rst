@@ -356,8 +356,8 @@ is unchanged.
    ================================== ======================== ========================
    ``clk_core`` period                667 ps                   714 ps
    setup uncertainty                  21.5 ps                  21.5 ps
-   power, lane, workload at SS        {LANE_MW} mW             68.7 mW
-   power, block, workload at SS       {TOP_MW} mW              307.2 mW
+   power, lane, workload at SS        71.6 mW                  68.7 mW
+   power, block, workload at SS       320.9 mW                 307.2 mW
    BIST run, start to done            2,852 cycles, 1.90 us    2,596 cycles, 1.85 us
    ================================== ======================== ========================
 

@@ -31,3 +31,9 @@ lane,release-1.2,1796ff7,sign-off,4.4,0.0,5.5,0,0,20635
 top,release-1.2,1796ff7,sign-off,0.0,0.0,7.4,0,0,9243
 lane,release-1.3,b385d27,sign-off,19.7,0.0,5.5,0,0,20875
 top,release-1.3,b385d27,sign-off,0.0,0.0,5.0,0,0,9282
+lane,speed-01-paths,f5a6aba,sign-off slack at 667 ps,-27.3,,5.5,,,20875
+top,speed-01-paths,f5a6aba,sign-off slack at 667 ps,-38.3,,5.0,,,9282
+lane,speed-01-paths,0031bd4,sign-off slack at 667 ps (build D),6.3,0.0,7.0,0,,20879
+lane,speed-02-grade,1854e51,sign-off slack,6.3,0.0,7.0,0,,20879
+top,speed-02-grade,1854e51,sign-off slack,0.0,0.0,8.7,0,,9221
+top,eco-04-top-trial,1854e51,trial eco,-0.0,0.0,8.2,0,0,9221

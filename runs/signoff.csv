@@ -22,7 +22,7 @@ bex_top,exceptions,25
 bex_top,hold_slack_ns,0.008745
 bex_top,max_delays_ns,19.501
 bex_top,period_ns,0.667
-bex_top,power_mw,34.5801
+bex_top,power_mw,320.937
 bex_top,setup_slack_ns,0
 bex_top,synth_cells,43028
 bex_top,timed_endpoints,100276
