@@ -110,8 +110,10 @@ FLAT_BAD_OUT     = $(FLAT)/bad-period/$(FLAT_BAD_CORNER)/$(FLAT_BAD_MODE)
 FLAT_BAD_SPEF    = $(FLAT_COPY)/$(LANE_TOP)_$(FLAT_BAD_CORNER).spef
 flat-check-bad-period: $(FLAT_TOP_SPEF)
 	mkdir -p $(FLAT)/bad-period
-	awk '$$1 ~ /^(func|shift|capture|bist|flow)$$/ && $$2 ~ /^[0-9]+$$/ { $$2 *= 0.9; $$3 *= 0.9 } { print }' \
+	awk '$$1 == "set" && $$2 ~ /^core_(grade|flow)_period$$/ { $$3 *= 0.9 } \
+	     $$1 ~ /^(func|shift|capture|bist|flow)$$/ { for (i = 2; i <= 3; i++) if ($$i ~ /^[0-9.]+$$/) $$i *= 0.9 } { print }' \
 	  $(FLAT_SDC) > $(FLAT)/bad-period/bex_top.sdc
+	! cmp -s $(FLAT_SDC) $(FLAT)/bad-period/bex_top.sdc
 	-@$(call flat_run,$(FLAT_BAD_OUT),$(FLAT_BAD_CORNER),$(FLAT_BAD_MODE),$(FLAT_BAD_SPEF),$(FLAT)/bad-period/bex_top.sdc)
 	! python3 scripts/check_flat.py --reports $(FLAT)/bad-period --modes $(FLAT_BAD_MODE) --corners $(FLAT_BAD_CORNER)
 
