@@ -37,3 +37,5 @@ lane,speed-01-paths,0031bd4,sign-off slack at 667 ps (build D),6.3,0.0,7.0,0,,20
 lane,speed-02-grade,1854e51,sign-off slack,6.3,0.0,7.0,0,,20879
 top,speed-02-grade,1854e51,sign-off slack,0.0,0.0,8.7,0,,9221
 top,eco-04-top-trial,1854e51,trial eco,-0.0,0.0,8.2,0,0,9221
+lane,release-1.4,5656ea5,sign-off,6.3,0.0,7.0,0,0,20879
+top,release-1.4,5656ea5,sign-off,0.0,0.0,8.7,0,0,9221
