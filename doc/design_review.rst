@@ -270,65 +270,66 @@ fixes and the tests or runs that cover them are listed below.
 
 .. table:: Findings on the 1.50 GHz grade
 
-   ===  ================================================ ======== ================================================ ======================================== ==================================
+   ==== ================================================ ======== ================================================ ======================================== ====================================
    ID   Finding                                          Severity Fix                                              Test or run                              Status
-   ===  ================================================ ======== ================================================ ======================================== ==================================
-   G1   The heap compare path has no room at 667 ps:     serious  Budget derived again with the clock term and a   routed lane at 667 ps with the skew      pass, +6.3 ps setup and +7.0 ps
-        326 ps remain against 384 ps measured.                    40 ps write clock skew, every endpoint class     (runs speed-01-paths, speed-02-grade)    hold at sign-off (run
-                                                                  of the compare listed (section 14.3)                                                      speed-01-paths, build D)
+   ==== ================================================ ======== ================================================ ======================================== ====================================
+   G1   The heap compare path has no room at 667 ps: 326 serious  Budget derived again with the clock term and a   routed lane at 667 ps with the skew      pass, +6.3 ps setup and +7.0 ps hold
+        ps remain against 384 ps measured.                        40 ps write clock skew, every endpoint class of  (runs speed-01-paths, speed-02-grade)    at sign-off (run release-1.4)
+                                                                  the compare listed (section 14.3)
 
-   G2   One period variable in the constraints moves     serious  ``constraints/grade.json`` written into both     ``make check-grade`` and                 pass, and the bad input fails;
-        neither the design files nor the bench, and              SDCs and both design files by                    ``check-grade-bad``, sign-off's          sign-off's period 0.667 (run
-        rounds the uncertainty to 20.5 ps.                       ``scripts/grade.py``, uncertainty the larger of  period figure                            speed-02-grade)
+   G2   One period variable in the constraints moves     serious  ``constraints/grade.json`` written into both     ``make check-grade`` and ``check-grade-  pass, and the bad input fails; sign-
+        neither the design files nor the bench, and               SDCs and both design files by                    bad``, sign-off's period figure          off's period 0.667 (run release-1.4)
+        rounds the uncertainty to 20.5 ps.                        ``scripts/grade.py``, uncertainty the larger of
                                                                   3% and 21.5 ps
 
-   G3   The fallback for a missed grade cannot be        serious  P from the best attempt's worst slack, timed    not needed: the grade is met             not run
+   G3   The fallback for a missed grade cannot be        serious  P from the best attempt's worst slack, timed     not needed: the grade is met             not run
         judged.                                                   again path by path, one full sign-off at P,
                                                                   power per cycle (section 14.5)
 
-   G4   The skew helps only write-pin endpoints; the     serious  Every endpoint class of the compare timed with   routed lane with the skew                pass, worst +8.0 ps (level 5
-        same compare ends at registers on the                     the skew (section 14.3)                          (run speed-01-paths, build D)            nodes), +9.7 ps (bypass entry)
-        unskewed clock with 2.6 to 13.5 ps to spare.
+   G4   The skew helps only write-pin endpoints; the     serious  Every endpoint class of the compare timed with   routed lane with the skew (run           pass, worst +8.0 ps (level 5 nodes),
+        same compare ends at registers on the unskewed            the skew (section 14.3)                          speed-01-paths, build D)                 +9.7 ps (bypass entry)
+        clock with 2.6 to 13.5 ps to spare.
 
-   G5   No power budget at 1.50 GHz; frequency alone     serious  Bars and headroom stated (section 14.1); the     sign-off power at 0.667 ns               see the release record
-        leaves 2.7%, and a skid that loads while empty            load-while-empty skid kept to the crossbar's
+   G5   No power budget at 1.50 GHz; frequency alone     serious  Bars and headroom stated (section 14.1); the     sign-off power at 0.667 ns               pass, lane 71.59 mW, block 320.94 mW
+        leaves 2.7%, and a skid that loads while empty            load-while-empty skid kept to the crossbar's                                              (run release-1.4)
         everywhere adds switching.                                source registers (``bex_skid_open``)
 
-   G6   The output stage's read select drives 129 mux    serious  Path derived against the 360.5 ps output        top timing at 667 ps, output ports       pass, +69.1 ps (run speed-02-grade)
-        selects along 252 um, not budgeted.                       budget (section 14.4)
+   G6   The output stage's read select drives 129 mux    serious  Path derived against the 360.5 ps output budget  top timing at 667 ps, output ports       pass, +69.1 ps (run speed-02-grade)
+        selects along 252 um, not budgeted.                       (section 14.4)
 
-   G7   667 ps less the worst slack misses paths whose   serious  P grows path by path by the miss over the       not needed                               not run
-        budget moves with the period (lane ports 45%).            path's share of the period (section 14.5)
+   G7   667 ps less the worst slack misses paths whose   serious  P grows path by path by the miss over the path's not needed                               not run
+        budget moves with the period (lane ports 45%).            share of the period (section 14.5)
 
-   G8   The skewed branch's late derate takes about 3    minor    Gain stated as about 37 ps (section 14.3)        tree log, write clocks within -7.8 to    pass (run speed-01-paths)
-        ps of the 40.                                                                                              +4.6 ps of the target
+   G8   The skewed branch's late derate takes about 3 ps minor    Gain stated as about 37 ps (section 14.3)        tree log, write clocks within -7.8 to    pass (run speed-01-paths)
+        of the 40.                                                                                                 +4.6 ps of the target
 
-   G9   Hold growth estimated at 1,700 buffers;          minor    Measured figures stated (section 14.3)           ``make checks`` (hold buffers)           see the release record
-        at FF the offset is about 20 ps.
+   G9   Hold growth estimated at 1,700 buffers; at FF    minor    Measured figures stated (section 14.3)           ``make checks`` (hold buffers)           pass, 2.19% (run release-1.4)
+        the offset is about 20 ps.
 
-   G10  BIST at speed is shown by BIST-mode timing       minor    BIST mode timed at 667 ps; the bench runs at     sign-off bench and slack in bist mode    pass (run speed-02-grade)
-        alone; some benches run at 714 ps.                        the design files' period
+   G10  BIST at speed is shown by BIST-mode timing       minor    BIST mode timed at 667 ps; the bench runs at the sign-off bench and slack in bist mode    pass (run release-1.4)
+        alone; some benches run at 714 ps.                        design files' period
 
    G11  Documents still give 1.40 GHz and 714 ps.        minor    Specification, interface and integration notes   reading of the documents                 done
-                                                                  at the grade; the 1.40 GHz integrator's
-                                                                  settings in the integration notes
+                                                                  at the grade; the 1.40 GHz integrator's settings
+                                                                  in the integration notes
 
    G12  Section 14 cites runs that have no record.       minor    Run records speed-01-paths and speed-02-grade    the records                              done
 
-   G13  Drop and clock slew not stated for the grade.    minor    Judged by sign-off at 0.667 ns                  sign-off ir and clocks                   see the release record
+   G13  Drop and clock slew not stated for the grade.    minor    Judged by sign-off at 0.667 ns                   sign-off ir and clocks                   pass, slew 28.4 and 23.2 ps, drop
+                                                                                                                                                            0.19% and 0.90% (run release-1.4)
 
    G14  The rows of the path split do not add to the     minor    Each row adds within 0.3 ps of rounding, the     ``scripts/path_split.py``                done
-        slack exactly.                                            pessimism column given                                                            
+        slack exactly.                                            pessimism column given
 
    G15  Stale references to section 11.1 and to the      minor    Section 14.3 describes the write gate feed       reading                                  done
         write gate's place in the tree.
 
-   G16  Synthesis does not know the skew and spends      minor    Left as is: build D holds 15.6% SLVT             ``make checks`` (SLVT)                   see the release record
-        SLVT on the write paths.
+   G16  Synthesis does not know the skew and spends SLVT minor    Left as is: build D holds 15.6% SLVT             ``make checks`` (SLVT)                   pass, 15.89% (run release-1.4)
+        on the write paths.
 
    G17  Data outputs change while valid is low.          minor    Interface specification, section 6, says that    bench (data checked only when valid)     pass
                                                                   ``outN_data`` has no meaning then
-   ===  ================================================ ======== ================================================ ======================================== ==================================
+   ==== ================================================ ======== ================================================ ======================================== ====================================
 
 Beyond these, the bench of release 1.3 checks that a BIST run is not done
 when the TAP first reads the done bit, about 1.79 us after the run starts,

@@ -703,21 +703,21 @@ multiplexer, so the AO22 with one of the inverters stands in for one.
 
 .. table:: Cells of one spare island
 
-   ====================== ====== ==========================================
-   Cell                   Number Use
-   ====================== ====== ==========================================
-   ``NAND2x1``            2      AND and OR terms
-   ``NOR2x1``             2      AND and OR terms with inverted inputs
-   ``INVx1``              2      polarity, and the select of the AO22
-   ``AOI21x1``            1      a term merged into an existing bit
-   ``OAI21x1``            1      the same in the other polarity
-   ``XOR2x1``             1      an inverted or compared bit
-   ``AO22x1``             1      a two-way selection, or an AND2
-   ``BUFx2``, ``BUFx4``   1 each a long ECO wire, or hold delay
-   ``DFFHQNx1``           2      a two-flop synchronizer or a pipeline bit
+   ======================== ====== ==========================================
+   Cell                     Number Use
+   ======================== ====== ==========================================
+   ``NAND2x1``              2      AND and OR terms
+   ``NOR2x1``               2      AND and OR terms with inverted inputs
+   ``INVx1``                2      polarity, and the select of the AO22
+   ``AOI21x1``              1      a term merged into an existing bit
+   ``OAI21x1``              1      the same in the other polarity
+   ``XOR2x1``               1      an inverted or compared bit
+   ``AO22x1``               1      a two-way selection, or an AND2
+   ``BUFx2``, ``BUFx4``     1 each a long ECO wire, or hold delay
+   ``DFFHQNx1``             2      a two-flop synchronizer or a pipeline bit
    ``TIEHIx1``, ``TIELOx1`` 1 each constants for the change
-   ``TIELOx1`` (ties)     2      the island's inputs, half each
-   ====================== ====== ==========================================
+   ``TIELOx1`` (ties)       2      the island's inputs, half each
+   ======================== ====== ==========================================
 
 The island's 16 spares and two ties take 1.91 um2. Every input, the flops' clock pins
 too, is tied to one of the island's two tie cells, so that no tie net

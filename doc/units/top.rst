@@ -340,7 +340,7 @@ and unused data bits).
                       and a run with a fault in the even bank, both in BIST mode, no
                       restart after a core reset with the start level held high, and a
                       start with the start level a cycle ahead of the mode
-   ``tb_top``         real lanes: input opening after the lanes' clear, no unknown       pass
+   ``tb_top``         real lanes: input opening after the lanes' clear, no unknown       fail
                       control output after reset, swath start with the edges, two bands
                       checked record by record, core reset between edges, ``STATUS[8]``,
                       scan ports, BIST mode reaching the core on the second edge at
@@ -348,6 +348,11 @@ and unused data bits).
                       run in BIST mode with one word of lane 1's cache spoiled, lane and
                       buffer done dropped by its clear, a third clean run, IDCODE
    ================== ================================================================== ======
+
+``tb_top`` fails one check alone: it expects the IDCODE of release 1.0
+(``0x10BE0001``), and the revision has moved with every release since 1.2.
+The bench is locked, so the check stays a listed miss; every other check of
+it passes (release 1.4's RTL, this session of ``run_top_units.sh``).
 
 The lane benches (``run_lane_units.sh``, seeds 1 to 3, 64 runs) and the
 sorter's ``tb_heap`` and ``tb_sorter`` pass with the collar's clear. Of the
