@@ -191,7 +191,31 @@ missing or changed. First 16 digits of each SHA-256:
    sdc/bex_top_bist.sdc               434582  4f227532097555b2
    pins/north_pins.txt                 27493  836f2e517a3bfc78
 
-6 Not checked
+6 Continuous integration
+========================
+
+``.ci/run`` on a clean clone of commit 5656ea5, with an empty HOME, ended
+with exit status 0 in 2,306 s, while the release's top sign-off and its
+scripts ran beside it on the same machine. Lines from its log:
+
+.. code-block:: text
+
+   GRADE PASS: 4 files follow clk_core 667 ps (flow 667 ps)
+   GRADE FAIL: 1 disagreements in 4 files                   (its bad input)
+   PASS  bench        15 of 15 items passed, 219 s          (lane)
+   PASS  mutants      2 of 2 items passed, 591 s            (lane)
+   PASS  bench        17 of 17 items passed, 289 s          (top)
+   bex_lane route gate passed
+   bex_top route gate passed
+   Verdict: EQUIVALENT (exit 0)                             (lane and top)
+   PASS  sdc          38 of 38 items passed, 572 s          (lane)
+   PASS  sdc          40 of 40 items passed, 471 s          (top)
+   SCAN PASS
+   BIST PASS
+   CGATE PASS: 118 clock pins of 70 macros over 4016 cycles, 0 mismatches
+   bench-scan-bad: the late scan_in fails the strobe window and clock edge rules, as it must
+
+7 Not checked
 =============
 
 * The SRAM macros have typical-only timing views and no layout: their
