@@ -40,9 +40,10 @@ module bex_in_buffer
   logic              pin_valid;
   logic [REF_W-1:0]  pin_data;
 
-  // The raw reset pin and BIST mode close the input at once. The raw pin
-  // stays on the port, since the registers behind it are in reset anyway.
-  assign in_ready = ready_q & rst_pin_n & !bist_mode;
+  // The raw pin closes the input at once and the synchronized reset keeps
+  // it closed until the releasing edge, so that a short pulse between two
+  // edges never leaves in_ready high while the registers are cleared.
+  assign in_ready = ready_q & rst_pin_n & rst_n & !bist_mode;
   assign accept   = in_valid & ready_q & !bist_mode;
 
   // The handshake goes only into the pin registers. The occupancy counts

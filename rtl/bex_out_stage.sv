@@ -21,12 +21,14 @@ module bex_out_stage
   output logic [LANES-1:0][TRAP_W-1:0] out_data
 );
 
-  // The raw reset pin and BIST mode hide a waiting record, and the
-  // record stays in its register until the port is open again. Only BIST
-  // mode holds the skid, since the raw pin finds it in reset.
+  // The raw reset pin, the synchronized reset and BIST mode hide a waiting
+  // record. The synchronized reset holds the outputs low until the
+  // releasing edge, because a pulse between two edges has left the pin
+  // high by the edge that clears the registers. Only BIST mode keeps the
+  // record for later.
   logic open;
 
-  assign open = rst_pin_n & !bist_mode;
+  assign open = rst_pin_n & rst_n & !bist_mode;
 
   // Last is low while no record is offered, so that it is known from reset
   for (genvar k = 0; k < LANES; k++) begin : g_strip
