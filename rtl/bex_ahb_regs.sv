@@ -8,6 +8,7 @@ module bex_ahb_regs
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       rst_pin_n,
+  input  logic                       core_pin_n,
 
   // AHB-Lite slave
   input  logic                       hsel,
@@ -77,16 +78,30 @@ module bex_ahb_regs
   // This flag remembers an address phase that this slave accepted while
   // the fabric reset was asserted, or one whose data phase the reset cut
   // off, so that it can be answered with ERROR. The fabric reset alone
-  // must not clear it. It is cleared while the core domain is in reset as
-  // well, as at power-up, because a single-slave bus holds hready low
-  // through the reset and the flag would otherwise stay unknown.
+  // must not clear it. It is cleared while the core reset pin is asserted
+  // as well, as at power-up, because a single-slave bus holds hready low
+  // through the reset and the flag would otherwise stay unknown. The pin
+  // is used rather than the core's own state, since clk_core need not run
+  // at power-up.
   logic phase_pending;
   logic phase_next;
   logic address_phase;
+  logic core_pin_in_reset;
   logic both_in_reset;
 
+  // No reset, so that the pin is seen while the fabric reset is asserted
+  bex_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_core_pin_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (!core_pin_n),
+    .q     (core_pin_in_reset)
+  );
+
   assign address_phase = hsel & hready & htrans[1];
-  assign both_in_reset = !rst_n & core_in_reset;
+  assign both_in_reset = !rst_n & core_pin_in_reset;
   assign phase_next    = !both_in_reset & (address_phase | (phase_pending & !hready));
 
   always_ff @(posedge clk) begin
@@ -213,8 +228,7 @@ module bex_ahb_regs
     .q     (request_sync)
   );
 
-  // No reset here, so that the pending flag above sees the core reset
-  // while the fabric reset is asserted too.
+  // Core reset state for STATUS and the counts' copy
   bex_sync #(
     .WIDTH  (1),
     .STAGES (2)

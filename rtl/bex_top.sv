@@ -162,6 +162,18 @@ module bex_top
     end
   end
 
+  // Core reset state for STATUS. BIST mode also clears the heaps, but is
+  // no reset, so only a core reset sets it.
+  logic core_resetting;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      core_resetting <= 1'b1;
+    end else if (lanes_ready) begin
+      core_resetting <= 1'b0;
+    end
+  end
+
   bex_in_buffer u_in_buffer (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
@@ -280,6 +292,7 @@ module bex_top
     .clk                (clk_fabric),
     .rst_n              (fabric_rst_n),
     .rst_pin_n          (rst_fabric_n),
+    .core_pin_n         (rst_core_n),
     .hsel               (ahb_hsel),
     .haddr              (ahb_haddr),
     .htrans             (ahb_htrans),
@@ -297,7 +310,7 @@ module bex_top
     .status_request     (status_request),
     .status_counts      (status_counts),
     .status_acknowledge (status_acknowledge),
-    .core_ready         (lanes_ready),
+    .core_ready         (!core_resetting),
     .bist_mode          (bist_mode)
   );
 

@@ -186,9 +186,9 @@ reason = "fabric registers at the ends of chains drive scan_out, which the teste
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["lanes_ready", "u_ahb_regs.cfg_request", "u_ahb_regs.status_acknowledge", "u_dealer.cfg_acknowledge",
+from   = ["core_resetting", "u_ahb_regs.cfg_request", "u_ahb_regs.status_acknowledge", "u_dealer.cfg_acknowledge",
           "u_status_snap.status_request", "u_tap.bist_run", "u_mbist_ctrl.done"]
-reason = "handshake requests and acknowledges, core status in reset, BIST start and done, each through a two-flop bex_sync"
+reason = "handshake requests and acknowledges, the core reset state, BIST start and done, each through a two-flop bex_sync"
 
 # BIST mode reaches STATUS bit 9 in clk_fabric through a two-flop
 # synchronizer reset by the fabric reset (spare_r00_c01_dff_0 and _1 of the
