@@ -204,7 +204,10 @@ def slice_polygon(corners, tag):
 def orient(trap, code, origin_x, origin_y):
     """Turn a cell trapezoid about the cell origin and translate it.
     Coordinates are formed modulo 2^20. The host keeps final coordinates
-    free of wrap, so the shape is split on the final values."""
+    free of wrap, so the shape is split on the final values. A definition
+    of zero height has no area and gives no piece."""
+    if trap.yt == trap.yb:
+        return []
     corners = []
     for x, y in polygon_of(trap):
         mapped_x, mapped_y = orient_point(code, x, y)

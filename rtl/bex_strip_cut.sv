@@ -545,12 +545,14 @@ module bex_strip_cut
   coord_t     clip_bottom_right;
   coord_t     clip_top_right;
 
-  // A part is sent only when one of its bases has positive length.
+  // A part is sent only when its height and one of its bases are positive
   assign clip_bottom_left  = (e_left_low > e_low_edge) ? e_left_low : e_low_edge;
   assign clip_top_left     = (e_left_high > e_low_edge) ? e_left_high : e_low_edge;
   assign clip_bottom_right = (e_right_low < e_high_edge) ? e_right_low : e_high_edge;
   assign clip_top_right    = (e_right_high < e_high_edge) ? e_right_high : e_high_edge;
-  assign part_send         = e_marker | (clip_bottom_right > clip_bottom_left) | (clip_top_right > clip_top_left);
+  assign part_send         = e_marker
+                           | ((e_y_top != e_y_bottom)
+                              & ((clip_bottom_right > clip_bottom_left) | (clip_top_right > clip_top_left)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
