@@ -106,7 +106,7 @@ top-pins: scripts/north_pin_order.py
 
 # The layout is built at the base's ECO level, whatever level the RTL
 # stands at; a later level reaches the layout by a metal-only change.
-TOP_BASE_LEVEL := 4
+TOP_BASE_LEVEL := 5
 
 # The dealer's products set the top's clock, and one build of them can
 # miss it by 50 ps more than another from a small change of the lanes'
