@@ -86,17 +86,10 @@ switch $lane_mode {
     # functional use, chains not shifting
     set_case_analysis 0 [get_ports scan_en]
   }
-  shift {
-    # scan shift, test mode on
+  shift - capture {
+    # scan shift and capture, test mode on; scan_en is left free, so that
+    # its half period to the scan enables is timed in both
     set_case_analysis 1 [get_ports scan_test_mode]
-    # scan shift, chains shifting
-    set_case_analysis 1 [get_ports scan_en]
-  }
-  capture {
-    # scan capture, test mode on
-    set_case_analysis 1 [get_ports scan_test_mode]
-    # scan capture, chains not shifting
-    set_case_analysis 0 [get_ports scan_en]
   }
   bist {
     # memory BIST at speed, collars own the macros

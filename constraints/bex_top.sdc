@@ -22,11 +22,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # flow's own period.
 set core_grade_period 667.0
 set core_flow_period  667.0
+# Shift and capture leave scan_en free, so that its half period from the
+# pin to every scan enable and clock gate test pin is timed in both, with
+# hold. Each times every path at the scan clock.
 #                    core                fabric  test  bist  scan_en
 set mode_table [list \
     func             $core_grade_period  1250    0     0     0 \
-    shift            5000                5000    1     0     1 \
-    capture          5000                5000    1     0     0 \
+    shift            5000                5000    1     0     - \
+    capture          5000                5000    1     0     - \
     bist             $core_grade_period  1250    0     1     0 \
     flow             $core_flow_period   1250    -     -     - \
 ]
@@ -107,7 +110,10 @@ if {$test ne "-"} {
     hold_mode_register {u_bist_mode_sync.stage[1]*} $bist
     hold_mode_register {u_mbist_ctrl.u_mode_sync.stage[1][1]*} $bist
 
-    # Shift and capture are told apart by the scan enable pin alone
+}
+
+if {$scan_enable ne "-"} {
+    # Scan enable is low outside the scan modes
     set_case_analysis $scan_enable [get_ports scan_en]
 }
 
@@ -172,6 +178,12 @@ if {$scan_timed} {
     set_max_delay -ignore_clock_latency [expr {$scan_period / 2.0}] -from [get_ports {scan_in[*]}]
     if {$mode eq "flow"} {
         set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
+
+        # Scan enable keeps the hold of the scan modes, counted from the
+        # pin, so that the layout delays it past the clock tree. Its setup
+        # is the half scan period there.
+        set_max_delay -ignore_clock_latency [expr {$scan_period / 2.0}] -from [get_ports scan_en]
+        set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
     } else {
         set_false_path -hold -from [get_ports {scan_in[*]}]
     }
