@@ -4,10 +4,10 @@
 # ----------------------------------------------------------------------
 """Write each bump of bex_top as feed points on the M9 straps under its pad.
 
-The bumps of each rail stand on their own 50 um grid, the VSS grid offset by
-25 um in x and y from the VDD grid. A pad is 16 um square, and every M9 strap
-of its own rail that runs under the pad gets points along its centre line.
-The points replace the marked block of the sign-off configuration.
+Every bump stands on one 50 um grid, with the rails alternating along rows and
+columns, and each 16 um pad lies wholly inside the die. Every M9 strap of the
+pad's rail that runs under it gets points along its centre line. The points
+replace the marked block of the sign-off configuration.
 """
 
 import argparse
@@ -18,7 +18,8 @@ BUMP_PITCH  = 50.0
 PAD_SIZE    = 16.0
 POINT_STEP  = 5.0           # along a strap, within the pad
 LAYER       = "M9"
-ORIGINS     = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+GRID_ORIGIN = (25.0, 10.0)   # the lower left bump, VDD
+RAILS       = ("VDD", "VSS")
 
 BEGIN = "# Bump feed points, written by scripts/bump_sources.py from the placed DEF"
 END   = "# End of bump feed points"
@@ -34,7 +35,7 @@ def read_def(path):
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S).group(1)
     straps = {}
     for net, body in re.findall(r"^\s*- (\S+)(.*?);\s*$", section, re.M | re.S):
-        if net not in ORIGINS:
+        if net not in RAILS:
             continue
         pattern = rf"(?:ROUTED|NEW) {LAYER} (\d+)[^(]*\( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)"
         for width, x0, y0, x1, y1 in re.findall(pattern, body):
@@ -47,15 +48,16 @@ def read_def(path):
 
 
 def bumps(net, die):
-    x0, y0 = ORIGINS[net]
+    x0, y0 = GRID_ORIGIN
     half = PAD_SIZE / 2.0
-    x = x0
-    while x + half <= die[2]:
-        y = y0
-        while y + half <= die[3]:
-            yield x, y
-            y += BUMP_PITCH
-        x += BUMP_PITCH
+    column = 0
+    while x0 + column * BUMP_PITCH + half <= die[2]:
+        row = 0
+        while y0 + row * BUMP_PITCH + half <= die[3]:
+            if RAILS[(column + row) % 2] == net:
+                yield x0 + column * BUMP_PITCH, y0 + row * BUMP_PITCH
+            row += 1
+        column += 1
 
 
 def feed_points(net, die, straps):
@@ -81,7 +83,7 @@ def main():
 
     die, straps = read_def(args.layout)
     lines = [BEGIN, "[power.sources]"]
-    for net in ORIGINS:
+    for net in RAILS:
         points = feed_points(net, die, straps)
         body = ",\n    ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"{net} = [\n    {body},\n]")
