@@ -191,17 +191,17 @@ def walk(drop, feeds, index, first, second, conductance):
 
 
 def shifted_sources(layout, net, shift, index):
-    """Feed boxes of the bumps with each rail's grid moved by shift (um).
+    """Feed boxes of the net's bumps with the bump grid moved by shift (um).
 
     A point becomes a square of its strap's width, kept on the strap, and a
     box that covers no grid node is stretched along its strap to the
     nearest one, as the sign-off run places its feed points.
     """
     die, straps = bump_sources.read_def(layout)
-    x0, y0 = bump_sources.ORIGINS[net]
-    bump_sources.ORIGINS[net] = (x0 + shift[0], y0 + shift[1])
+    x0, y0 = bump_sources.GRID_ORIGIN
+    bump_sources.GRID_ORIGIN = (x0 + shift[0], y0 + shift[1])
     points = bump_sources.feed_points(net, die, straps)
-    bump_sources.ORIGINS[net] = (x0, y0)
+    bump_sources.GRID_ORIGIN = (x0, y0)
     units = 1000
     text = open(layout).read()
     widths = {}

@@ -15,7 +15,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from bump_sources import LAYER, ORIGINS, PAD_SIZE, bumps  # noqa: E402
+from bump_sources import LAYER, PAD_SIZE, RAILS, bumps  # noqa: E402
 
 
 def pin_block(text, net):
@@ -63,7 +63,7 @@ def main():
     size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
     die = (0.0, 0.0, float(size.group(1)), float(size.group(2)))
 
-    for net in ORIGINS:
+    for net in RAILS:
         match = pin_block(text, net)
         block = match.group(1)
         head = [line for line in block.splitlines() if line.split()[:1] in (["DIRECTION"], ["USE"])]
