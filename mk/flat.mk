@@ -95,12 +95,21 @@ flat-check: $(FLAT_SUMMARIES)
 # ======================================================================
 # Each runs one session on a broken input, and passes only if the check
 # rejects it.
-flat-check-bad: flat-check-bad-spef flat-check-bad-period
+flat-check-bad: flat-check-bad-spef flat-check-bad-period flat-check-bad-scan-en
 
 # A lane parasitics file that is missing
 flat-check-bad-spef: $(FLAT_TOP_SPEF)
 	-@$(call flat_run,$(FLAT)/bad-spef/SS/func,SS,func,$(FLAT)/bad-spef/missing.spef,$(FLAT_SDC))
 	! python3 scripts/check_flat.py --reports $(FLAT)/bad-spef --modes func --corners SS
+
+# A shift summary whose scan enable found no path from its pin, as when
+# the constraints hold it
+flat-check-bad-scan-en: $(FLAT)/SS/shift/summary.txt
+	rm -rf $(FLAT)/bad-scan-en
+	mkdir -p $(FLAT)/bad-scan-en/SS/shift
+	sed -E 's/^(scan_en_(setup|hold) +).*/\1none/' $< > $(FLAT)/bad-scan-en/SS/shift/summary.txt
+	! cmp -s $< $(FLAT)/bad-scan-en/SS/shift/summary.txt
+	! python3 scripts/check_flat.py --reports $(FLAT)/bad-scan-en --modes shift --corners SS
 
 # Every clock period of the constraints 10% shorter, in the mode and
 # corner given

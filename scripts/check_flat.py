@@ -6,7 +6,8 @@
 negative slack, on unannotated wires and on any run that is missing or
 cannot be read. A negative slack named in the misses file, by corner,
 mode and figure, is reported as a listed miss; a line there that no
-longer fails is a fault, so that the list stays true."""
+longer fails is a fault, so that the list stays true. Scan enable must
+have timed paths from its pin in shift and capture, and none elsewhere."""
 
 import argparse
 import re
@@ -15,6 +16,8 @@ from pathlib import Path
 
 FIGURES = ["setup_wns", "setup_tns", "hold_wns", "hold_tns", "data_setup", "data_hold", "chain_setup", "chain_hold"]
 COUNTS = ["lanes", "instances", "unannotated"]
+SCAN_EN = ["scan_en_setup", "scan_en_hold"]
+SCAN_MODES = ("shift", "capture")
 
 
 def read_summary(path):
@@ -78,6 +81,17 @@ def check_run(folder, mode, corner, lanes, misses, listed):
             figures[key] = float(values[key])
         except (KeyError, ValueError):
             faults.append(f"{corner} {mode}: {key} missing or unreadable")
+    for key in SCAN_EN:
+        value = values.get(key)
+        if mode in SCAN_MODES:
+            try:
+                figures[key] = float(value)
+            except (TypeError, ValueError):
+                faults.append(f"{corner} {mode}: {key} is {value}, where scan enable must be timed from its pin")
+        elif value != "none":
+            faults.append(f"{corner} {mode}: {key} is {value}, where scan enable must be held")
+        else:
+            figures[key] = None
     if faults:
         return None, faults
     if figures["lanes"] != lanes:
@@ -116,7 +130,8 @@ def main():
     rows = []
     faults = []
     header = f"{'mode':<8} {'corner':<6} {'setup':>8} {'TNS':>9} {'hold':>7} {'TNS':>7} " \
-             f"{'d-setup':>8} {'d-hold':>7} {'c-setup':>8} {'c-hold':>7} {'time s':>7} {'mem GB':>7}"
+             f"{'d-setup':>8} {'d-hold':>7} {'c-setup':>8} {'c-hold':>7} {'se-setup':>8} {'se-hold':>7} " \
+             f"{'time s':>7} {'mem GB':>7}"
     rows.append(header)
     rows.append("-" * len(header))
     for mode in options.modes:
@@ -131,6 +146,7 @@ def main():
                         f"{figures['hold_wns']:>7.1f} {figures['hold_tns']:>7.1f} "
                         f"{figures['data_setup']:>8.1f} {figures['data_hold']:>7.1f} "
                         f"{figures['chain_setup']:>8.1f} {figures['chain_hold']:>7.1f} "
+                        f"{cell(figures['scan_en_setup'], '8.1f'):>8} {cell(figures['scan_en_hold'], '7.1f'):>7} "
                         f"{cell(figures['seconds'], '7.0f'):>7} {cell(figures['memory'], '7.2f'):>7}")
 
     for (corner, mode, key) in misses:

@@ -136,6 +136,16 @@ proc worst_through {side pins} {
     picoseconds [lindex $paths 0 0]
 }
 
+# Scan enable from its pin to the scan enables and clock gate test pins
+# of both levels, timed in shift and capture alone
+proc worst_from {side port} {
+    set paths [find_timing_paths -path_delay $side -from [get_ports $port] -group_path_count 1]
+    if {[llength $paths] == 0} {
+        return none
+    }
+    picoseconds [get_property [lindex $paths 0] slack]
+}
+
 set figures [list \
     setup_wns    [picoseconds [worst_slack -max]] \
     setup_tns    [picoseconds [total_negative_slack -max]] \
@@ -144,7 +154,9 @@ set figures [list \
     data_setup   [worst_through max $data_pins] \
     data_hold    [worst_through min $data_pins] \
     chain_setup  [worst_through max $chain_pins] \
-    chain_hold   [worst_through min $chain_pins]]
+    chain_hold   [worst_through min $chain_pins] \
+    scan_en_setup [worst_from max scan_en] \
+    scan_en_hold  [worst_from min scan_en]]
 
 # ======================================================================
 # Paths
@@ -168,6 +180,10 @@ foreach {side name} {max setup min hold} {
     close $out
     report_checks -path_delay $side -through $data_pins -group_path_count 3 -format full_clock -digits 1 >> $reports/cross_$name.txt
     report_checks -path_delay $side -through $chain_pins -group_path_count 3 -format full_clock -digits 1 >> $reports/cross_$name.txt
+}
+if {$mode in {shift capture}} {
+    report_checks -path_delay max -from [get_ports scan_en] -group_path_count 3 -format full_clock -digits 1 > $reports/scan_en_setup.txt
+    report_checks -path_delay min -from [get_ports scan_en] -group_path_count 3 -format full_clock -digits 1 > $reports/scan_en_hold.txt
 }
 
 # ======================================================================
