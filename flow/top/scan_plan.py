@@ -145,6 +145,23 @@ def nearest_first(group, start, clock=None):
     return ordered
 
 
+def run_order(run, start):
+    """A pool run in nearest neighbour order, or swept along x from the end
+    nearer to start where that keeps the longest hop shorter. Nearest
+    neighbour can leave the far end of a sparse run to the last hop (80 um
+    once, where the sweep's longest was 51 um)."""
+    def longest(order):
+        here = ("pin", start[0], start[1], None)
+        return max(hop(a, b) for a, b in zip([here] + order, order))
+
+    greedy = nearest_first(run, start, "clk_core")
+    swept = sorted(run, key=lambda flop: flop[1])
+    if abs(swept[-1][1] - start[0]) + abs(swept[-1][2] - start[1]) < \
+       abs(swept[0][1] - start[0]) + abs(swept[0][2] - start[1]):
+        swept.reverse()
+    return swept if longest(swept) < longest(greedy) else greedy
+
+
 def lane_centres(pins, lanes):
     centres = {}
     for lane in range(len(lanes)):
@@ -263,7 +280,7 @@ def cut_path(rest, lanes, pins, pools, centres, flops, lane_lengths, chains, max
         free = free[:len(pool) // MIN_TAIL]
         for number, chain in enumerate(free):
             run = pool[number * len(pool) // len(free):(number + 1) * len(pool) // len(free)]
-            tails[chain] = nearest_first(run, pins[chain], "clk_core")
+            tails[chain] = run_order(run, pins[chain]) if run else []
 
     lane_share = [lane_lengths[chain % CHAINS_PER_LANE] for chain in range(chains)]
     total = len(flops) + sum(lane_share)
