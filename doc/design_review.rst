@@ -159,7 +159,7 @@ the ports in the interface specification.
    C6  The stated behaviour of a stalled output is    serious  The interface specification, section 6, states ``+test=backpressure`` (strip 2 held for pass (``+test=backpressure``)
        wrong. Every lane's markers leave in one                the real behaviour.                            8,000 cycles, the others finish one or
        queue, strip 0 first, so one stalled output                                                            two bands, then ``in_ready`` stays low)
-       stops the other three within two bands.
+       stops the other three within eight bands.
 
    C7  On a single-slave bus ``ahb_hready`` is        serious  The flag clears once both resets have          ``tb_ahb_regs`` (power-up with the flag  pass (``tb_ahb_regs``)
        ``ahb_hreadyout``, which is low through the             overlapped for three fabric cycles, and the    set, or unknown in four states)

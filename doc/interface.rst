@@ -263,9 +263,15 @@ every output, because bands complete across all lanes.
 
 ``outN_ready`` may be held low for any time. Because a band completes only
 when every lane has sent its band-end markers, and the markers to all strips
-leave each lane in one queue, a stalled output holds back the other outputs
-within two bands, and ``in_ready`` then falls. No record is lost, and every
-output goes on when the stalled one is released.
+leave each lane in one queue, a stalled output holds back the other outputs.
+They finish at most eight bands beyond the band that waits on the stalled
+output, and at most two while that band still has records in its heap. The
+bound of eight is reached when the stalled strip's bands are empty or hold
+one record each. With ``out1_ready`` held low from reset, every band of strip 1 empty
+and pieces on the other strips in every band, strip 0 finishes band 8 and
+strips 2 and 3 band 7 while strip 1 still has band 0 to send. ``in_ready``
+then falls. No record is lost, and every output goes on when the stalled one
+is released.
 
 A heap holds 511 entries. A piece that arrives for strip k while the band's
 heap holds 511 entries is dropped and counted in lane k's overflow count
@@ -558,8 +564,8 @@ reset both heaps are free and it is 1. It moves to b+1 when the last pop of
 band b-1 has entered its heap. The crossbar passes an item of band b to a
 destination only when (b - ``xin_open_band``) modulo 4 is 0 or 3, and holds it
 at the head of its source's queue otherwise. A held item stops only its own
-source. An empty band frees its heap when its empty band record has been
-sent.
+source. An empty band frees its heap when its empty band record is issued to
+the lane's output buffer.
 
 Each destination takes at most one item a cycle, and the crossbar grants its
 sources round-robin, starting from the one after the last granted. Items from

@@ -231,10 +231,19 @@ followed by two empty bands, in which the other lanes send their band b+2
 markers before band b is complete.
 
 Bands complete across all lanes, so the strips move from band to band
-together. A stalled strip output therefore holds back the other outputs
-within two bands, and a band whose strips differ in size drains at the pace
-of its largest strip on every output (the interface specification,
-section 6).
+together, and a band whose strips differ in size drains at the pace of its
+largest strip on every output. A stalled strip output holds back the other
+outputs within eight bands (the interface specification, section 6). A lane
+frees a heap when the band's last record, or its empty band record, is
+issued to its output buffer, and six records of a strip can wait between the
+sorter and the pins: two in the sorter's output buffer, two in the lane's
+strip port and two in the output stage. With empty or one-record bands on
+the stalled strip, those six records hold six bands and the two heaps the
+next two, so the stalled strip's lane takes no item of the ninth band.
+Every lane sends its band-end markers in strip order, so the strips below
+the stalled one complete that ninth band and the strips above it stop at the
+eighth. While the waiting band still has records in its heap, the bound is
+two bands.
 
 4.1 Model checking
 ------------------
