@@ -72,8 +72,8 @@ the ports in the interface specification.
                                                                waits for it.
 
    R7  ``trst_n`` acts through a synchronizer, so     serious  ``trst_n`` clears the TAP registers directly,  ``+test=resets`` (TAP reset with ``tck`` pass (``+test=resets``,
-       with ``tck`` stopped it does nothing, and               with recovery and removal timed against        stopped), ``+test=tap_bist``, ``tb_tap`` ``+test=tap_bist``, ``tb_tap``)
-       after its release two TMS bits are lost.                ``tck``.                                       (instruction load on the first ``tck``
+       with ``tck`` stopped it does nothing, and               whether ``tck`` runs or not. Its path from the stopped), ``+test=tap_bist``, ``tb_tap`` ``+test=tap_bist``, ``tb_tap``)
+       after its release two TMS bits are lost.                pin is held to half a ``tck`` period.          (instruction load on the first ``tck``
                                                                                                               edge after ``trst_n`` rises)
 
    R8  The heap path budget leaves out the bypass mux serious  Bypass entry compared in parallel and picked   STA of the placed and then the routed    pass, an estimate: sign-off setup

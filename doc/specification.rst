@@ -364,8 +364,9 @@ implementation is summarized below.
    ``rst_fabric_n`` fabric Asserted asynchronously and released by ``bex_reset_sync`` on
                            the second rising edge of ``clk_fabric``.
    ``trst_n``       TAP    Clears the TAP controller, instruction and mode registers directly,
-                           whether ``tck`` runs or not. Recovery and removal are timed
-                           against ``tck``.
+                           whether ``tck`` runs or not. The constraints hold its path from the
+                           pin to these registers to half a ``tck`` period and do not time its
+                           removal.
    ================ ====== ===================================================================
 
 Registers take the synchronized reset synchronously so that every register
