@@ -104,7 +104,9 @@ trapezoid can take this form.
 
 Every input word carries an opcode in bits [255:252] and its payload in bits
 [135:0]. Bits [251:136] are ignored. A word with any other opcode is accepted
-and has no effect.
+and has no effect. The host may change ``in_data`` or lower ``in_valid``
+before a word is accepted, and the word taken is the one present at the
+accepting edge.
 
 .. table:: Input word opcodes
 
@@ -119,7 +121,9 @@ and has no effect.
    ======== ================ ==================================================
 
 A definition load writes one trapezoid of a cell into every lane's 256-entry
-definition cache. Its coordinates are offsets from the cell origin.
+definition cache. Its coordinates are two's-complement offsets from the cell
+origin, and the order rules of section 3 hold for their signed values. A
+definition of zero height gives no piece.
 
 .. table:: Array reference payload
 
