@@ -232,7 +232,8 @@ and with the band number of its reference.
 
 A band is the stream of references between two band ends, and bands are
 numbered from 0 after a core reset. A swath start does not end a band, so the
-host sends a band end before it. References before the first swath start after
+host sends a band end before it. A swath start may also be the first word
+after a core reset, with no band end before it. References before the first swath start after
 a core reset are expanded with all three edges at 0. Every piece of band b on strip k leaves
 on output k in band b, so a strip output carries its bands in stream order.
 
@@ -244,8 +245,8 @@ A record moves when ``outN_valid`` and ``outN_ready`` are both high at a
 rising edge of ``clk_core``. Apart from a core reset and the entry into BIST
 mode, ``outN_valid`` never falls before its record has moved, and the record
 does not change while it waits. ``outN_data`` carries no meaning while
-``outN_valid`` is low and may change then. Each output can send one record
-every two cycles while its band is draining.
+``outN_valid`` is low and may change then. While ``outN_ready`` stays high,
+the records of a draining band leave at most two cycles apart.
 
 Over a run of bands the outputs reach one record every two cycles when, for
 every band b+1 and with n\ :sub:`b` the record count of band b on each strip,
