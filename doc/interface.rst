@@ -290,8 +290,8 @@ The AHB-Lite slave runs on ``clk_fabric``. It accepts word transfers
 (``ahb_hsize`` = 2) at word-aligned addresses. Any other size gets the
 two-cycle ERROR response and changes nothing. Every response without an error
 is OKAY with no wait state, apart from the cases of section 9. Bursts are
-taken as single transfers. Addresses that are not listed read zero and ignore
-writes.
+taken as single transfers. Addresses and bits that are not listed read zero
+and ignore writes.
 
 .. table:: Register map
 
@@ -638,7 +638,9 @@ The revision is read in the low byte of ``ID`` and in the version field of
 the IDCODE. It counts every release that software may need to tell apart:
 a new base on all layers takes the next revision, and so does a metal-only
 change of function, while a metal-only change that keeps the function
-keeps the revision. The revisions of the releases are listed below.
+keeps the revision. The ECO level of the package sets the revision to the
+level and adds ``STATUS`` bit 9 from level 2, and no other function depends
+on it. The revisions of the releases are listed below.
 
 .. table:: Revisions
 
