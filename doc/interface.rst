@@ -417,7 +417,10 @@ cleared their valid bits.
 
 The TAP follows IEEE 1149.1 on ``tck``, with ``trst_n``. Its instruction
 register is 4 bits wide and captures ``0001``. There is no boundary register
-in this block.
+in this block. ``tdo`` has no enable. It is driven at all times, changes only
+on a falling edge of ``tck`` in Shift-IR and Shift-DR, and is low after
+``trst_n``. The chip's TDO pad takes its inactive state from the chip's own
+TAP controller.
 
 .. table:: TAP instructions
 
@@ -431,14 +434,15 @@ in this block.
    BYPASS        1111   1 bit    any code not listed also selects BYPASS
    ============= ====== ======== ============================================================
 
-BIST mode stays high while the instruction is BIST_RUN or BIST_STATUS and is
-cleared by any other instruction and by Test-Logic-Reset. It enters the core
-domain through a two-flop synchronizer. The host lets the input and outputs
-go idle before it loads BIST_RUN. While BIST mode is high the functional ports
-stop: ``in_ready`` and every ``outN_valid`` are low. When BIST mode falls, the
-heaps clear their valid bits as after a core reset, and the core must then be
-reset before functional use. A core reset during a BIST run ends the run with
-``done`` low, and the run must be started again.
+BIST mode is high while the instruction is BIST_RUN or BIST_STATUS, so
+loading BIST_STATUS alone stops the functional ports too. It is cleared by
+any other instruction and by Test-Logic-Reset, and it enters the core domain
+through a two-flop synchronizer. The host lets the input and outputs go idle
+before it loads either instruction. While BIST mode is high the functional
+ports stop: ``in_ready`` and every ``outN_valid`` are low. When BIST mode
+falls, the heaps clear their valid bits as after a core reset, and the core
+must then be reset before functional use. A core reset during a BIST run ends
+the run with ``done`` low, and the run must be started again.
 
 .. table:: BIST_STATUS bits (bit 0 is shifted out first)
 
@@ -453,9 +457,13 @@ reset before functional use. A core reset during a BIST run ends the run with
    54 to 70   lane 3
    ========== ==============================================================
 
-A fail bit is 1 when its macro failed. One BIST run takes the March C-
-algorithm over every macro's own depth and width, with solid backgrounds, at
-the core clock. It ends within 3,000 core cycles of its start.
+A fail bit is 1 when its macro failed. One BIST run takes March C- followed
+by a second, descending read of the zeros background (11 operations a word)
+over every macro's own depth and width, with solid backgrounds, at the core
+clock. The run starts on the falling edge of ``tck`` in Update-IR of BIST_RUN
+and ends within 3,000 core cycles, and done reaches BIST_STATUS through a
+two-flop synchronizer on ``tck``. BIST_RUN loaded while a run is in progress
+does not restart it.
 
 A complete run leaves every word of every macro at zero, because its last
 writes are of the all-zeros background. The host loads the definitions again
