@@ -329,18 +329,18 @@ The crossing is a four-phase handshake. The fabric raises its request while
 ``CFG_VALID`` is set and its synchronized copy of the core's acknowledge is
 low. The core samples the edges in the first cycle in which its synchronized
 request is high, and uses the sample only if the request is still high four
-cycles later, which is longer than the synchronizer's delay, so a fabric reset
-that cuts the request off in that window discards the sample. A swath start
-then takes the configuration and raises the acknowledge, which the core drops
-once the synchronized request has fallen. The fabric clears ``CFG_VALID`` and
-its request when it sees the acknowledge. A write of 1 made while the previous
-acknowledge is still high is kept, and its request rises once the
-acknowledge has fallen, so one write always serves exactly one swath start.
-The host sets ``CFG_VALID`` only when it reads as clear, and a write of 1
-while it is set has no effect. A core reset in the cycles around a
+cycles later, which confirms it. This is longer than the synchronizer's delay,
+so a fabric reset that cuts the request off in that window discards the
+sample. A swath start then takes the configuration and raises the acknowledge,
+which the core drops once the synchronized request has fallen. The fabric
+clears ``CFG_VALID`` and its request when it sees the acknowledge. A write of
+1 made while the previous acknowledge is still high is kept, and its request
+rises once the acknowledge has fallen, so one write always serves exactly one
+swath start. The host sets ``CFG_VALID`` only when it reads as clear, and a
+write of 1 while it is set has no effect. A core reset in the cycles around a
 consumption may or may not clear ``CFG_VALID``, so after a core reset the host
-reads ``CTRL`` once ``in_ready`` is high and sets ``CFG_VALID`` again if it
-is clear.
+reads ``CTRL`` once ``in_ready`` is high and sets ``CFG_VALID`` again if it is
+clear.
 
 ``irq`` is ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]``. ``IRQ_STATUS[0]`` is set
 when an overflow count read by the fabric domain is larger than the one read
@@ -387,15 +387,19 @@ running.
                 must be loaded again by the host before use. The fabric domain goes on: its
                 registers keep their values, ``STATUS`` reads as in section 8, and a
                 configuration that is valid is taken again once the core is out of reset.
-   fabric       Registers return to their reset values (``CFG_VALID`` clear, edges 0,
-                interrupt clear). ``ahb_hreadyout`` and ``ahb_hresp`` are
-                low while the reset is asserted. An address phase accepted by this slave
-                during the reset, including one sampled on the releasing edge, gets the
-                two-cycle ERROR response starting in the first cycle after the release,
-                and changes nothing. A data phase that began before the reset is ended
-                the same way. The core domain goes
-                on: the swath in progress finishes on the edges it holds, and the next swath
-                start waits until the host sets ``CFG_VALID`` again.
+   fabric       Registers return to their reset values (``CFG_VALID`` clear, edges 0, interrupt
+                clear). ``ahb_hreadyout`` and ``ahb_hresp`` are low while the reset is
+                asserted. An address phase accepted by this slave during the reset, including
+                one sampled on the releasing edge, gets the two-cycle ERROR response starting
+                in the first cycle after the release, and changes nothing. A data phase that
+                began before the reset is ended the same way. The core domain goes on: the
+                swath in progress finishes on the edges it holds, and the next swath start
+                waits until the host sets ``CFG_VALID`` again. A configuration request that the
+                core had already confirmed (section 7) can still be taken by a waiting swath
+                start, and one cut off sooner is discarded. Because the reset clears
+                ``CFG_VALID`` either way, whether a swath start that waited with ``CFG_VALID``
+                set took it before the reset is not known. The host then resets the core as
+                well and sends the stream again.
    TAP          The controller goes to Test-Logic-Reset at once, whether ``tck`` runs or
                 not. The instruction becomes IDCODE and the scan and BIST modes are cleared.
    ============ ===============================================================================
