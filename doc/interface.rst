@@ -25,7 +25,10 @@ wrap, and the result is not specified when it does not.
 =================
 
 The ports of ``bex_top`` are listed below. A port is synchronous to the clock
-in its column and follows the timing budget of the specification.
+in its column and follows the timing budget of the specification. The three
+clocks are asynchronous to each other, and ``clk_core`` must run faster than
+4/3 of ``clk_fabric`` (above 1.07 GHz with ``clk_fabric`` at 800 MHz) for the
+crossings between them to hold (the specification, section 6.1).
 
 .. table:: Top-level ports
 
