@@ -86,9 +86,9 @@ the ports in the interface specification.
        to 5.1%.                                                0.4% lane and 2.0% top.                                                                 top-09-grid, 5.42% in
                                                                                                                                                        top-08-signoff)
 
-   m1  A core reset asserted between clock edges      minor    The asserted reset forces them low at once.    ``+test=resets`` (reset asserted between pass (``+test=resets``)
-       leaves ``in_ready`` and the strip valids high                                                          edges)
-       at the next edge.
+   m1  A core reset asserted between clock edges      minor    The raw reset pin and the synchronized core    ``+test=resets`` (reset asserted between ``+test=resets`` pass at release
+       leaves ``in_ready`` and the strip valids high           reset together force them low, from the moment edges), ``+test=reset_pulse`` (a reset   1.4, ``+test=reset_pulse`` not run
+       at the next edge.                                       that the pin falls until the release.          pulse between two edges)
 
    m2  The scan hop exemption names lane ports and    minor    The rule reads as a hop that starts or ends at chain hop check on the stitched layout   lane: longest hop 36.8 um (run
        top pins instead of partition ports.                    a partition port.                                                                       lane-01-place). Top not stitched

@@ -374,8 +374,9 @@ it.
 
 Each domain has its own reset pin. Each is asserted asynchronously and
 released on the second rising edge of its own clock after the pin rises. The
-core and fabric domains leave their ready and valid outputs low from the
-moment that the pin falls. A reset of one domain alone leaves the others
+core and fabric domains hold their ready and valid outputs low from the
+moment that the pin falls until the release, also when the pin rises again
+before the next clock edge. A reset of one domain alone leaves the others
 running.
 
 .. table:: Reset of one domain alone

@@ -411,11 +411,13 @@ implementation is summarized below.
    ================ ====== ===================================================================
 
 Registers take the synchronized reset synchronously so that every register
-maps to a scan flop (the kit's scan flop has no asynchronous reset). The
-asynchronously asserted reset also forces the domain's ready and valid
-outputs low at once, so that a reset asserted between clock edges never leaves
-``in_ready``, an ``outN_valid`` or ``ahb_hreadyout`` high at the next edge. In
-test mode ``bex_reset_sync`` passes the reset pin straight through, so scan
+maps to a scan flop (the kit's scan flop has no asynchronous reset). The raw
+reset pin and the synchronized reset together force the domain's ready and
+valid outputs low, the pin from the moment that it falls and the
+synchronized reset until the release, so that a reset asserted between clock
+edges never leaves ``in_ready``, an ``outN_valid`` or ``ahb_hreadyout`` high
+at the next edge, even when the pin rises again before that edge. In test
+mode ``bex_reset_sync`` passes the reset pin straight through, so scan
 controls the reset. The TAP registers stay out of the scan chains.
 
 After a core reset the heaps clear their register-file levels (section 3.4)

@@ -155,18 +155,20 @@ synchronously. The two synchronizer flops of each domain, and the TAP's
 controller, instruction, mode and ``tdo`` flops, have an asynchronous clear,
 so they map to the kit's flop with asynchronous set and reset and stay out
 of the scan chains. In test mode ``bex_reset_sync`` passes its pin through,
-so the tester controls the resets during scan. The raw pins also act at
-once on the ports, as follows.
+so the tester controls the resets during scan. The raw pins act at once on
+the ports, and the synchronized resets hold them until the release, as
+follows.
 
 .. table:: Reset behaviour at the ports
 
    ============ ====================================================================================
    Reset        Behaviour
    ============ ====================================================================================
-   core         ``in_ready`` and every ``outN_valid`` fall with the pin. After the release
-                ``in_ready`` stays low until every lane's ``stat_init_done`` is high. The fabric
-                registers and a set ``CFG_VALID`` are kept, and a swath start after the release
-                takes that configuration.
+   core         ``in_ready`` and every ``outN_valid`` fall with the pin, and the pin and the
+                synchronized reset together hold them low until the release, also when the pin rises
+                again before the next edge. After the release ``in_ready`` stays low until every
+                lane's ``stat_init_done`` is high. The fabric registers and a set ``CFG_VALID`` are
+                kept, and a swath start after the release takes that configuration.
    fabric       ``ahb_hreadyout`` falls with the pin and stays low until the release, with
                 ``ahb_hresp`` low. A data phase that is pending over the reset, because its address
                 phase was taken during the reset or just before it, is answered with the two-cycle
