@@ -161,10 +161,10 @@ the ports in the interface specification.
        queue, strip 0 first, so one stalled output                                                            two bands, then ``in_ready`` stays low)
        stops the other three within eight bands.
 
-   C7  On a single-slave bus ``ahb_hready`` is        serious  The flag clears once both resets have          ``tb_ahb_regs`` (power-up with the flag  pass (``tb_ahb_regs``)
-       ``ahb_hreadyout``, which is low through the             overlapped for three fabric cycles, and the    set, or unknown in four states)
-       reset, so the pending flag of change d stays            clear wins over an address phase.
-       unknown after power-up.
+   C7  On a single-slave bus ``ahb_hready`` is        serious  The flag clears once both resets have          ``tb_ahb_regs`` (power-up with the flag  ``tb_ahb_regs`` pass at release
+       ``ahb_hreadyout``, which is low through the             overlapped for three fabric cycles, the core   set, or unknown in four states),         1.4, ``+test=powerup_bus`` not run
+       reset, so the pending flag of change d stays            reset taken from its pin, so ``clk_core`` need ``+test=powerup_bus``
+       unknown after power-up.                                 not run. The clear wins over an address phase.
 
    C8  ``ahb_hresp`` is not forced low with           minor    Both are low during the reset. The RTL already ``tb_ahb_regs`` (``ahb_hresp`` low       pass (``tb_ahb_regs``,
        ``ahb_hreadyout`` during a fabric reset, which          did so, and a check was added.                 throughout), ``+test=resets``            ``+test=resets``)

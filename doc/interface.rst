@@ -415,7 +415,7 @@ with ``ahb_hreadyout`` high.
 The flag that records an AHB-Lite address phase during a fabric reset is not
 cleared by the fabric reset alone. It is cleared once both the core and the
 fabric resets have been asserted together for three fabric cycles, as at
-power-up, and the clear wins, so an address phase accepted while both resets
+power-up, whether ``clk_core`` runs or not, and the clear wins, so an address phase accepted while both resets
 are asserted gets OKAY after the release and changes nothing. ``STATUS[8]`` follows the core
 reset through a two-flop synchronizer and stays set until the heaps have
 cleared their valid bits.

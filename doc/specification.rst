@@ -341,6 +341,8 @@ Signals cross between the domains only at the points listed below.
    ``CFG_VALID`` clear             core, fabric   acknowledge through ``bex_sync``
    overflow counts                 core, fabric   snapshot under a synchronized request and acknowledge
    core in reset                   core, fabric   raw core reset pin through ``bex_sync`` as ``STATUS[8]``
+   core reset pin                  pin, fabric    ``rst_core_n`` through a ``bex_sync`` without reset, as
+                                                  the pending flag's core in reset
    test mode                       tck, all       static during test
    BIST mode                       tck, core      one two-flop ``bex_sync`` for every core user
    BIST start and done             tck, core      two-flop synchronizers
@@ -429,9 +431,12 @@ the slave is in reset. Such an address phase is recorded in a flag that the
 fabric reset does not clear, and after the release the slave answers it with
 the two-cycle ERROR response. On a single-slave bus ``ahb_hready`` is
 ``ahb_hreadyout``, which stays low through the reset, so the flag cannot
-clear itself from the bus at power-up. It is therefore cleared once the core
-and fabric resets have been asserted together for three fabric cycles, as at
-power-up, and the clear wins over an address phase in the same cycle.
+clear itself from the bus at power-up. It is therefore cleared while the
+fabric reset is asserted and the core reset pin, taken into ``clk_fabric``
+through a two-flop synchronizer, shows the core in reset, as at power-up.
+The clear takes effect once the two resets have overlapped for three fabric
+cycles, needs no ``clk_core``, and wins over an address phase in the same
+cycle.
 
 The edges of a swath are confirmed before use. A fabric reset clears the
 edges and the configuration request on one fabric edge, and the request

@@ -114,7 +114,8 @@ The crossings and their schemes are listed below. Every synchronizer is a
    acknowledge
    overflow snapshot       core, fabric  four-phase request and acknowledge, 64-bit snapshot held
                                          while the request is high
-   core reset pin          core, fabric  ``rst_core_n`` synchronized as ``STATUS[8]``, without reset
+   core reset pin          pin, fabric   ``rst_core_n`` synchronized without reset, for the pending
+                                         flag's clear
    test mode               tck, all      static, set and cleared by the TAP only
    BIST mode               tck, core     level, synchronized once on ``clk_core`` for every core user
    BIST start              tck, core     level set at Update-IR of BIST_RUN and cleared at Capture-IR
@@ -184,12 +185,13 @@ clear. Its next value is the accepted address phase (``ahb_hsel``,
 is low. The ERROR decision for a pending phase is loaded into the response
 registers while the reset is held.
 
-The flag has a synchronous clear while both the fabric reset and
-``STATUS[8]`` are asserted, as at power-up. On a single-slave bus
-``ahb_hready`` is ``ahb_hreadyout``, which is low through the reset, so
-without the clear the flag would keep its unknown power-up value. The clear
-takes effect once both resets have overlapped for three fabric cycles, two
-for the synchronizer and one for the flag. It takes precedence over an
+The flag has a synchronous clear while the fabric reset is asserted and the
+core reset pin, synchronized on ``clk_fabric`` without a reset, shows the
+core in reset, as at power-up. On a single-slave bus ``ahb_hready`` is
+``ahb_hreadyout``, which is low through the reset, so without the clear the
+flag would keep its unknown power-up value. The clear takes effect once both
+resets have overlapped for three fabric cycles, two for the synchronizer and
+one for the flag, and it needs no ``clk_core``. It takes precedence over an
 address phase in the same cycle, so a transfer accepted while both resets
 are asserted is answered OKAY after the release and changes nothing.
 
