@@ -358,9 +358,15 @@ only by a core reset.
 The overflow counts live in the core domain and reach the fabric registers as
 a snapshot taken under a synchronized request and acknowledge, so all four
 counts of one snapshot belong to one core cycle. A new snapshot reaches the
-registers within 40 core cycles plus 8 fabric cycles of a change. While the
-core domain is in reset, ``STATUS`` bit 8 is set and every core status field
-reads zero.
+registers within 40 core cycles plus 8 fabric cycles of a change.
+
+``STATUS`` bit 8 is set by a core reset and clears once the heaps have
+cleared their valid bits after it. It reaches the fabric through a two-flop
+synchronizer, and while it is set every core status field reads zero. BIST
+mode and the heap clear after it are not a core reset and leave bit 8 at 0.
+The lanes keep their counts through them and the snapshots go on, so
+``STATUS[3:0]`` and ``OVERFLOW0`` to ``OVERFLOW3`` keep reading the counts,
+and leaving BIST mode does not set ``IRQ_STATUS``.
 
 ``STATUS`` bit 9 (``BIST_MODE``) tells the host why the functional ports have
 stopped. It is BIST mode (section 10) taken from the ``tck`` domain through a
@@ -416,9 +422,7 @@ The flag that records an AHB-Lite address phase during a fabric reset is not
 cleared by the fabric reset alone. It is cleared once both the core and the
 fabric resets have been asserted together for three fabric cycles, as at
 power-up, whether ``clk_core`` runs or not, and the clear wins, so an address phase accepted while both resets
-are asserted gets OKAY after the release and changes nothing. ``STATUS[8]`` follows the core
-reset through a two-flop synchronizer and stays set until the heaps have
-cleared their valid bits.
+are asserted gets OKAY after the release and changes nothing.
 
 10 Test access port
 ===================

@@ -340,7 +340,9 @@ Signals cross between the domains only at the points listed below.
                                                   four cycles later
    ``CFG_VALID`` clear             core, fabric   acknowledge through ``bex_sync``
    overflow counts                 core, fabric   snapshot under a synchronized request and acknowledge
-   core in reset                   core, fabric   raw core reset pin through ``bex_sync`` as ``STATUS[8]``
+   core in reset                   core, fabric   a core register that the core reset sets and the end
+                                                  of the heaps' clear after it clears, through
+                                                  ``bex_sync`` as ``STATUS[8]``
    core reset pin                  pin, fabric    ``rst_core_n`` through a ``bex_sync`` without reset, as
                                                   the pending flag's core in reset
    test mode                       tck, all       static during test

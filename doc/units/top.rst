@@ -114,6 +114,8 @@ The crossings and their schemes are listed below. Every synchronizer is a
    acknowledge
    overflow snapshot       core, fabric  four-phase request and acknowledge, 64-bit snapshot held
                                          while the request is high
+   core in reset           core, fabric  level of a core register that the core reset sets and the
+                                         end of the heaps' clear after it clears, as ``STATUS[8]``
    core reset pin          pin, fabric   ``rst_core_n`` synchronized without reset, for the pending
                                          flag's clear
    test mode               tck, all      static, set and cleared by the TAP only
@@ -142,10 +144,10 @@ fabric may be sampling it. The fabric copy of the counts is cleared while
 this copy as the baseline, so a count that grew while the fabric was in
 reset sets no interrupt.
 
-The synchronizer of ``STATUS[8]`` has no reset, so it follows the core reset
-while the fabric reset is asserted as well. Its input is the raw core reset
-pin, so ``STATUS[8]`` falls two fabric cycles after the pin rises, before the
-heaps have finished their clear.
+``STATUS[8]`` comes from a core register that the core reset sets and that
+clears once the heaps have cleared their valid bits after the reset. BIST
+mode and the heap clear after it do not set it, so the fabric copy of the
+counts is not cleared over a BIST run, and its end raises no interrupt.
 
 4 Resets
 ========
