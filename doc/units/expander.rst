@@ -150,8 +150,8 @@ which the host keeps free of wrap.
            the top base
    D       Part levels
    E       Both sides' x at the part's bottom and top
-   F       Clip to [edge k, edge k+1]; a part whose bases both have zero or
-           negative length is dropped
+   F       Clip to [edge k, edge k+1]; a part of zero height, or whose bases
+           both have zero or negative length, is dropped
    ======= =================================================================
 
 A side at slope +1 meets x = e at y = (y_bottom - x_bottom) + e and a side
