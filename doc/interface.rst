@@ -301,7 +301,7 @@ and ignore writes.
    ========= ================ ====== ==================================================
    Address   Register         Access Contents
    ========= ================ ====== ==================================================
-   0x000     ``ID``           RO     ``0x42455804``: [31:8] ``0x424558``, [7:0] revision (section 16)
+   0x000     ``ID``           RO     ``0x42455805``: [31:8] ``0x424558``, [7:0] revision (section 16)
    0x004     ``CTRL``         RW     [0] ``CFG_VALID``: write 1 to set, writing 0 has no effect
    0x008     ``EDGE1``        RW     [19:0] strip edge 1
    0x00C     ``EDGE2``        RW     [19:0] strip edge 2
@@ -439,7 +439,7 @@ TAP controller.
    ============= ====== ======== ============================================================
    Instruction   Code   Register Effect
    ============= ====== ======== ============================================================
-   IDCODE        0001   32 bits  reads ``0x40BE0001``: [31:28] version (section 16); selected after reset
+   IDCODE        0001   32 bits  reads ``0x50BE0001``: [31:28] version (section 16); selected after reset
    SCAN_MODE     0010   bypass   test mode high while this is the instruction
    BIST_RUN      0011   bypass   on Update-IR: BIST mode high and one BIST run starts
    BIST_STATUS   0100   71 bits  bit 0 BIST done, bits 70:1 per-macro fail bits (below)
@@ -672,4 +672,10 @@ on it. The revisions of the releases are listed below.
    1.2      2        ``0x42455802`` ``0x20BE0001`` ``STATUS`` bit 9 (``BIST_MODE``) added
    1.3      3        ``0x42455803`` ``0x30BE0001`` the function of 1.2 on a new base with gated clocks
    1.4      4        ``0x42455804`` ``0x40BE0001`` the 1.50 GHz grade on a new base, BIST of 11 operations a word
+   1.5      5        ``0x42455805`` ``0x50BE0001`` ready and valid outputs held low through
+                                                   the synchronized core reset, the bus's
+                                                   pending flag cleared by the core reset
+                                                   pin, BIST mode leaving ``STATUS[8]`` and
+                                                   the counts as they are, no piece from a
+                                                   zero-height definition, on a new base
    ======== ======== ============== ============== ==========================================

@@ -989,8 +989,8 @@ memory gate's enable.
 to tell apart: a new base on all layers takes the next revision, and so
 does a metal-only change of function; a metal-only change that keeps the
 function (a timing fix, say) keeps it. Release 1.3 is a new base with
-revision 3, and release 1.4 a new base with revision 4 (interface
-specification, section 16).
+revision 3, release 1.4 a new base with revision 4 and release 1.5 a new
+base with revision 5 (interface specification, section 16).
 
 11 Budgets
 ==========
