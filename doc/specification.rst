@@ -461,10 +461,16 @@ The sign-off modes and their case analysis are listed below.
    Mode        Clocks                                 Held by case analysis
    =========== ====================================== =========================================
    ``func``    core 667 ps, fabric 1.25 ns, tck 20 ns test mode 0, BIST mode 0, ``scan_en`` 0
-   ``shift``   core 5 ns, fabric 5 ns, tck 20 ns      test mode 1, ``scan_en`` 1
-   ``capture`` core 5 ns, fabric 5 ns, tck 20 ns      test mode 1, ``scan_en`` 0
+   ``shift``   core 5 ns, fabric 5 ns, tck 20 ns      test mode 1
+   ``capture`` core 5 ns, fabric 5 ns, tck 20 ns      test mode 1
    ``bist``    core 667 ps, fabric 1.25 ns, tck 20 ns BIST mode 1, test mode 0, ``scan_en`` 0
    =========== ====================================== =========================================
+
+``scan_en`` is 1 in shift and 0 in capture, but the tester changes it
+between the two, so neither mode holds it by case analysis. The constraints
+of both levels time its path from the pin in both modes, with the pin
+changing within half a period after a rising edge of ``clk_core`` and taken
+at the next (interface specification, section 11).
 
 7 Levels and ports
 ==================
