@@ -238,7 +238,8 @@ whole block are in the interface specification.
 
 ``bex_mbist_ctrl`` starts when it sees the synchronized BIST start level and
 BIST mode high together. It sends one command a cycle: a clear, March
-C- over addresses 0 to 255 with solid backgrounds, and then the end command.
+C- over addresses 0 to 255 with solid backgrounds, a second read of the
+zeros background from 255 to 0, and then the end command.
 
 .. table:: March elements
 
@@ -252,6 +253,7 @@ C- over addresses 0 to 255 with solid backgrounds, and then the end command.
    3        255 to 0     read 0, write 1 512
    4        255 to 0     read 1, write 0 512
    5        0 to 255     read 0          256
+   6        255 to 0     read 0          256
    end                   end of run      1
    ======== ============ =============== ==========
 
