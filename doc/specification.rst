@@ -607,7 +607,9 @@ expects to find it still running. The command format is given in section
 BIST mode enters the core through one two-flop ``bex_sync``, whose output
 serves every core user. While it is high ``in_ready`` and every
 ``outN_valid`` are low, so the host lets the input and outputs go idle before
-it loads BIST_RUN. A core reset ends a run with done low.
+it loads BIST_RUN or BIST_STATUS, both of which raise it. BIST mode is not a
+core reset, so the lanes keep their overflow counts and ``STATUS[8]`` stays
+clear. A core reset ends a run with done low.
 
 8.3 Test access port
 --------------------
