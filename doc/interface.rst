@@ -236,9 +236,10 @@ and with the band number of its reference.
 A band is the stream of references between two band ends, and bands are
 numbered from 0 after a core reset. A swath start does not end a band, so the
 host sends a band end before it. A swath start may also be the first word
-after a core reset, with no band end before it. References before the first swath start after
-a core reset are expanded with all three edges at 0. Every piece of band b on strip k leaves
-on output k in band b, so a strip output carries its bands in stream order.
+after a core reset, with no band end before it. References before the first
+swath start after a core reset are expanded with all three edges at 0. Every
+piece of band b on strip k leaves on output k in band b, so a strip output
+carries its bands in stream order.
 
 Within a band the records leave in increasing key. The order among records
 with equal keys is free. The last record of each band has ``outN_last`` set.
@@ -274,10 +275,10 @@ when every lane has sent its band-end markers, and the markers to all strips
 leave each lane in one queue, a stalled output holds back the other outputs.
 They finish at most eight bands beyond the band that waits on the stalled
 output, and at most two while that band still has records in its heap. The
-bound of eight is reached when the stalled strip's bands are empty or hold
-one record each. With ``out1_ready`` held low from reset, every band of strip 1 empty
-and pieces on the other strips in every band, strip 0 finishes band 8 and
-strips 2 and 3 band 7 while strip 1 still has band 0 to send. ``in_ready``
+bound of eight is reached when the stalled strip's bands are empty or hold one
+record each. With ``out1_ready`` held low from reset, every band of strip 1
+empty and pieces on the other strips in every band, strip 0 finishes band 8
+and strips 2 and 3 band 7 while strip 1 still has band 0 to send. ``in_ready``
 then falls. No record is lost, and every output goes on when the stalled one
 is released.
 
@@ -421,8 +422,9 @@ with ``ahb_hreadyout`` high.
 The flag that records an AHB-Lite address phase during a fabric reset is not
 cleared by the fabric reset alone. It is cleared once both the core and the
 fabric resets have been asserted together for three fabric cycles, as at
-power-up, whether ``clk_core`` runs or not, and the clear wins, so an address phase accepted while both resets
-are asserted gets OKAY after the release and changes nothing.
+power-up, whether ``clk_core`` runs or not, and the clear wins, so an address
+phase accepted while both resets are asserted gets OKAY after the release and
+changes nothing.
 
 10 Test access port
 ===================
