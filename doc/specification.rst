@@ -350,16 +350,17 @@ Signals cross between the domains only at the points listed below.
    BIST start and done             tck, core      two-flop synchronizers
    =============================== ============== =====================================================
 
-Both handshakes interlock on levels. Each side changes its level only after
-it has seen the other's, so without a reset they hold at any ratio of the
-clocks. The level crossings need no ratio either, and the TAP's levels stay
-for at least two ``tck`` periods. The four-cycle check of the edges counts
-core cycles behind the core's own synchronizer, so it holds at any ratio as
-well. A fabric reset breaks the interlock of the configuration handshake,
-because it clears the fabric's synchronizers while the core may still raise
-the acknowledge of a configuration confirmed before the reset. The events
-after F1, the first fabric edge of the reset, are listed below for the
-shortest reset, which releases on F2.
+Both handshakes interlock on levels. Each side changes its level only after it
+has seen the other's, so without a reset they hold at any ratio of the clocks.
+The level crossings need no ratio either, because each level stays for several
+cycles of the clock that samples it, the TAP's for at least two ``tck``
+periods. The four-cycle check of the edges counts core cycles behind the
+core's own synchronizer, so it holds at any ratio as well. A fabric reset
+breaks the interlock of the configuration handshake, because it clears the
+fabric's synchronizers while the core may still raise the acknowledge of a
+configuration confirmed before the reset. The events after F1, the first
+fabric edge of the reset, are listed below for the shortest reset, which
+releases on F2.
 
 .. table:: Configuration handshake after a fabric reset
 
@@ -380,16 +381,17 @@ The fabric waits when F3 sees the acknowledge high, and it never sees an
 acknowledge that has fallen before F4. The write is lost only if the
 acknowledge rises after F3 and is still high at F4, which needs
 4 T\ :sub:`core` > 3 T\ :sub:`fabric`. Every crossing therefore holds while
-``clk_core`` runs faster than 4/3 of ``clk_fabric``, by at least a flop's
-setup and hold window, which is above 1.07 GHz with ``clk_fabric`` at
-800 MHz. Below it a ``CFG_VALID`` write made at once after a narrow fabric
-reset can be taken as acknowledged: ``CTRL`` reads clear, no swath start took
-the write, and the next swath start waits until the host writes
-``CFG_VALID`` again. This happens at 1.0 GHz, while the grades of 1.40 and
-1.50 GHz give ratios of 1.75 and 1.875. The snapshot handshake needs less. A
-snapshot request that the fabric acknowledged before the reset falls in the
-core within 2 T\ :sub:`core` of F1, before the fabric's first sample at F3,
-whenever ``clk_core`` is faster than ``clk_fabric``.
+4 T\ :sub:`core` and a flop's setup and hold window stay below
+3 T\ :sub:`fabric`, that is while ``clk_core`` runs faster than 4/3 of
+``clk_fabric`` (above 1.07 GHz with ``clk_fabric`` at 800 MHz). Below it a
+``CFG_VALID`` write made at once after a narrow fabric reset can be taken as
+acknowledged: ``CTRL`` reads clear, no swath start took the write, and the
+next swath start waits until the host writes ``CFG_VALID`` again. This
+happens at 1.0 GHz, while the grades of 1.40 and 1.50 GHz give ratios of
+1.75 and 1.875. The snapshot handshake needs less. A snapshot request that
+the fabric acknowledged before the reset falls in the core within
+2 T\ :sub:`core` of F1, before the fabric's first sample at F3, whenever
+``clk_core`` is faster than ``clk_fabric``.
 
 6.2 Resets
 ----------
