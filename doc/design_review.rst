@@ -72,8 +72,8 @@ the ports in the interface specification.
                                                                waits for it.
 
    R7  ``trst_n`` acts through a synchronizer, so     serious  ``trst_n`` clears the TAP registers directly,  ``+test=resets`` (TAP reset with ``tck`` pass (``+test=resets``,
-       with ``tck`` stopped it does nothing, and               with recovery and removal timed against        stopped), ``+test=tap_bist``, ``tb_tap`` ``+test=tap_bist``, ``tb_tap``)
-       after its release two TMS bits are lost.                ``tck``.                                       (instruction load on the first ``tck``
+       with ``tck`` stopped it does nothing, and               whether ``tck`` runs or not. Its path from the stopped), ``+test=tap_bist``, ``tb_tap`` ``+test=tap_bist``, ``tb_tap``)
+       after its release two TMS bits are lost.                pin is held to half a ``tck`` period.          (instruction load on the first ``tck``
                                                                                                               edge after ``trst_n`` rises)
 
    R8  The heap path budget leaves out the bypass mux serious  Bypass entry compared in parallel and picked   STA of the placed and then the routed    pass, an estimate: sign-off setup
@@ -86,9 +86,9 @@ the ports in the interface specification.
        to 5.1%.                                                0.4% lane and 2.0% top.                                                                 top-09-grid, 5.42% in
                                                                                                                                                        top-08-signoff)
 
-   m1  A core reset asserted between clock edges      minor    The asserted reset forces them low at once.    ``+test=resets`` (reset asserted between pass (``+test=resets``)
-       leaves ``in_ready`` and the strip valids high                                                          edges)
-       at the next edge.
+   m1  A core reset asserted between clock edges      minor    The raw reset pin and the synchronized core    ``+test=resets`` (reset asserted between ``+test=resets`` pass at release
+       leaves ``in_ready`` and the strip valids high           reset together force them low, from the moment edges), ``+test=reset_pulse`` (a reset   1.4, ``+test=reset_pulse`` not run
+       at the next edge.                                       that the pin falls until the release.          pulse between two edges)
 
    m2  The scan hop exemption names lane ports and    minor    The rule reads as a hop that starts or ends at chain hop check on the stitched layout   lane: longest hop 36.8 um (run
        top pins instead of partition ports.                    a partition port.                                                                       lane-01-place). Top not stitched
@@ -159,12 +159,12 @@ the ports in the interface specification.
    C6  The stated behaviour of a stalled output is    serious  The interface specification, section 6, states ``+test=backpressure`` (strip 2 held for pass (``+test=backpressure``)
        wrong. Every lane's markers leave in one                the real behaviour.                            8,000 cycles, the others finish one or
        queue, strip 0 first, so one stalled output                                                            two bands, then ``in_ready`` stays low)
-       stops the other three within two bands.
+       stops the other three within eight bands.
 
-   C7  On a single-slave bus ``ahb_hready`` is        serious  The flag clears once both resets have          ``tb_ahb_regs`` (power-up with the flag  pass (``tb_ahb_regs``)
-       ``ahb_hreadyout``, which is low through the             overlapped for three fabric cycles, and the    set, or unknown in four states)
-       reset, so the pending flag of change d stays            clear wins over an address phase.
-       unknown after power-up.
+   C7  On a single-slave bus ``ahb_hready`` is        serious  The flag clears once both resets have          ``tb_ahb_regs`` (power-up with the flag  ``tb_ahb_regs`` pass at release
+       ``ahb_hreadyout``, which is low through the             overlapped for three fabric cycles, the core   set, or unknown in four states),         1.4, ``+test=powerup_bus`` not run
+       reset, so the pending flag of change d stays            reset taken from its pin, so ``clk_core`` need ``+test=powerup_bus``
+       unknown after power-up.                                 not run. The clear wins over an address phase.
 
    C8  ``ahb_hresp`` is not forced low with           minor    Both are low during the reset. The RTL already ``tb_ahb_regs`` (``ahb_hresp`` low       pass (``tb_ahb_regs``,
        ``ahb_hreadyout`` during a fabric reset, which          did so, and a check was added.                 throughout), ``+test=resets``            ``+test=resets``)

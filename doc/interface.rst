@@ -25,7 +25,10 @@ wrap, and the result is not specified when it does not.
 =================
 
 The ports of ``bex_top`` are listed below. A port is synchronous to the clock
-in its column and follows the timing budget of the specification.
+in its column and follows the timing budget of the specification. The three
+clocks are asynchronous to each other, and ``clk_core`` must run faster than
+4/3 of ``clk_fabric`` (above 1.07 GHz with ``clk_fabric`` at 800 MHz) for the
+crossings between them to hold (the specification, section 6.1).
 
 .. table:: Top-level ports
 
@@ -104,7 +107,9 @@ trapezoid can take this form.
 
 Every input word carries an opcode in bits [255:252] and its payload in bits
 [135:0]. Bits [251:136] are ignored. A word with any other opcode is accepted
-and has no effect.
+and has no effect. The host may change ``in_data`` or lower ``in_valid``
+before a word is accepted, and the word taken is the one present at the
+accepting edge.
 
 .. table:: Input word opcodes
 
@@ -119,7 +124,9 @@ and has no effect.
    ======== ================ ==================================================
 
 A definition load writes one trapezoid of a cell into every lane's 256-entry
-definition cache. Its coordinates are offsets from the cell origin.
+definition cache. Its coordinates are two's-complement offsets from the cell
+origin, and the order rules of section 3 hold for their signed values. A
+definition of zero height gives no piece.
 
 .. table:: Array reference payload
 
@@ -228,9 +235,11 @@ and with the band number of its reference.
 
 A band is the stream of references between two band ends, and bands are
 numbered from 0 after a core reset. A swath start does not end a band, so the
-host sends a band end before it. References before the first swath start after
-a core reset are expanded with all three edges at 0. Every piece of band b on strip k leaves
-on output k in band b, so a strip output carries its bands in stream order.
+host sends a band end before it. A swath start may also be the first word
+after a core reset, with no band end before it. References before the first
+swath start after a core reset are expanded with all three edges at 0. Every
+piece of band b on strip k leaves on output k in band b, so a strip output
+carries its bands in stream order.
 
 Within a band the records leave in increasing key. The order among records
 with equal keys is free. The last record of each band has ``outN_last`` set.
@@ -240,8 +249,8 @@ A record moves when ``outN_valid`` and ``outN_ready`` are both high at a
 rising edge of ``clk_core``. Apart from a core reset and the entry into BIST
 mode, ``outN_valid`` never falls before its record has moved, and the record
 does not change while it waits. ``outN_data`` carries no meaning while
-``outN_valid`` is low and may change then. Each output can send one record
-every two cycles while its band is draining.
+``outN_valid`` is low and may change then. While ``outN_ready`` stays high,
+the records of a draining band leave at most two cycles apart.
 
 Over a run of bands the outputs reach one record every two cycles when, for
 every band b+1 and with n\ :sub:`b` the record count of band b on each strip,
@@ -263,9 +272,15 @@ every output, because bands complete across all lanes.
 
 ``outN_ready`` may be held low for any time. Because a band completes only
 when every lane has sent its band-end markers, and the markers to all strips
-leave each lane in one queue, a stalled output holds back the other outputs
-within two bands, and ``in_ready`` then falls. No record is lost, and every
-output goes on when the stalled one is released.
+leave each lane in one queue, a stalled output holds back the other outputs.
+They finish at most eight bands beyond the band that waits on the stalled
+output, and at most two while that band still has records in its heap. The
+bound of eight is reached when the stalled strip's bands are empty or hold one
+record each. With ``out1_ready`` held low from reset, every band of strip 1
+empty and pieces on the other strips in every band, strip 0 finishes band 8
+and strips 2 and 3 band 7 while strip 1 still has band 0 to send. ``in_ready``
+then falls. No record is lost, and every output goes on when the stalled one
+is released.
 
 A heap holds 511 entries. A piece that arrives for strip k while the band's
 heap holds 511 entries is dropped and counted in lane k's overflow count
@@ -279,15 +294,15 @@ The AHB-Lite slave runs on ``clk_fabric``. It accepts word transfers
 (``ahb_hsize`` = 2) at word-aligned addresses. Any other size gets the
 two-cycle ERROR response and changes nothing. Every response without an error
 is OKAY with no wait state, apart from the cases of section 9. Bursts are
-taken as single transfers. Addresses that are not listed read zero and ignore
-writes.
+taken as single transfers. Addresses and bits that are not listed read zero
+and ignore writes.
 
 .. table:: Register map
 
    ========= ================ ====== ==================================================
    Address   Register         Access Contents
    ========= ================ ====== ==================================================
-   0x000     ``ID``           RO     ``0x42455804``: [31:8] ``0x424558``, [7:0] revision (section 16)
+   0x000     ``ID``           RO     ``0x42455805``: [31:8] ``0x424558``, [7:0] revision (section 16)
    0x004     ``CTRL``         RW     [0] ``CFG_VALID``: write 1 to set, writing 0 has no effect
    0x008     ``EDGE1``        RW     [19:0] strip edge 1
    0x00C     ``EDGE2``        RW     [19:0] strip edge 2
@@ -318,18 +333,18 @@ The crossing is a four-phase handshake. The fabric raises its request while
 ``CFG_VALID`` is set and its synchronized copy of the core's acknowledge is
 low. The core samples the edges in the first cycle in which its synchronized
 request is high, and uses the sample only if the request is still high four
-cycles later, which is longer than the synchronizer's delay, so a fabric reset
-that cuts the request off in that window discards the sample. A swath start
-then takes the configuration and raises the acknowledge, which the core drops
-once the synchronized request has fallen. The fabric clears ``CFG_VALID`` and
-its request when it sees the acknowledge. A write of 1 made while the previous
-acknowledge is still high is kept, and its request rises once the
-acknowledge has fallen, so one write always serves exactly one swath start.
-The host sets ``CFG_VALID`` only when it reads as clear, and a write of 1
-while it is set has no effect. A core reset in the cycles around a
+cycles later, which confirms it. This is longer than the synchronizer's delay,
+so a fabric reset that cuts the request off in that window discards the
+sample. A swath start then takes the configuration and raises the acknowledge,
+which the core drops once the synchronized request has fallen. The fabric
+clears ``CFG_VALID`` and its request when it sees the acknowledge. A write of
+1 made while the previous acknowledge is still high is kept, and its request
+rises once the acknowledge has fallen, so one write always serves exactly one
+swath start. The host sets ``CFG_VALID`` only when it reads as clear, and a
+write of 1 while it is set has no effect. A core reset in the cycles around a
 consumption may or may not clear ``CFG_VALID``, so after a core reset the host
-reads ``CTRL`` once ``in_ready`` is high and sets ``CFG_VALID`` again if it
-is clear.
+reads ``CTRL`` once ``in_ready`` is high and sets ``CFG_VALID`` again if it is
+clear.
 
 ``irq`` is ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]``. ``IRQ_STATUS[0]`` is set
 when an overflow count read by the fabric domain is larger than the one read
@@ -344,9 +359,15 @@ only by a core reset.
 The overflow counts live in the core domain and reach the fabric registers as
 a snapshot taken under a synchronized request and acknowledge, so all four
 counts of one snapshot belong to one core cycle. A new snapshot reaches the
-registers within 40 core cycles plus 8 fabric cycles of a change. While the
-core domain is in reset, ``STATUS`` bit 8 is set and every core status field
-reads zero.
+registers within 40 core cycles plus 8 fabric cycles of a change.
+
+``STATUS`` bit 8 is set by a core reset and clears once the heaps have
+cleared their valid bits after it. It reaches the fabric through a two-flop
+synchronizer, and while it is set every core status field reads zero. BIST
+mode and the heap clear after it are not a core reset and leave bit 8 at 0.
+The lanes keep their counts through them and the snapshots go on, so
+``STATUS[3:0]`` and ``OVERFLOW0`` to ``OVERFLOW3`` keep reading the counts,
+and leaving BIST mode does not set ``IRQ_STATUS``.
 
 ``STATUS`` bit 9 (``BIST_MODE``) tells the host why the functional ports have
 stopped. It is BIST mode (section 10) taken from the ``tck`` domain through a
@@ -360,8 +381,9 @@ it.
 
 Each domain has its own reset pin. Each is asserted asynchronously and
 released on the second rising edge of its own clock after the pin rises. The
-core and fabric domains leave their ready and valid outputs low from the
-moment that the pin falls. A reset of one domain alone leaves the others
+core and fabric domains hold their ready and valid outputs low from the
+moment that the pin falls until the release, also when the pin rises again
+before the next clock edge. A reset of one domain alone leaves the others
 running.
 
 .. table:: Reset of one domain alone
@@ -376,15 +398,19 @@ running.
                 must be loaded again by the host before use. The fabric domain goes on: its
                 registers keep their values, ``STATUS`` reads as in section 8, and a
                 configuration that is valid is taken again once the core is out of reset.
-   fabric       Registers return to their reset values (``CFG_VALID`` clear, edges 0,
-                interrupt clear). ``ahb_hreadyout`` and ``ahb_hresp`` are
-                low while the reset is asserted. An address phase accepted by this slave
-                during the reset, including one sampled on the releasing edge, gets the
-                two-cycle ERROR response starting in the first cycle after the release,
-                and changes nothing. A data phase that began before the reset is ended
-                the same way. The core domain goes
-                on: the swath in progress finishes on the edges it holds, and the next swath
-                start waits until the host sets ``CFG_VALID`` again.
+   fabric       Registers return to their reset values (``CFG_VALID`` clear, edges 0, interrupt
+                clear). ``ahb_hreadyout`` and ``ahb_hresp`` are low while the reset is
+                asserted. An address phase accepted by this slave during the reset, including
+                one sampled on the releasing edge, gets the two-cycle ERROR response starting
+                in the first cycle after the release, and changes nothing. A data phase that
+                began before the reset is ended the same way. The core domain goes on: the
+                swath in progress finishes on the edges it holds, and the next swath start
+                waits until the host sets ``CFG_VALID`` again. A configuration request that the
+                core had already confirmed (section 7) can still be taken by a waiting swath
+                start, and one cut off sooner is discarded. Because the reset clears
+                ``CFG_VALID`` either way, whether a swath start that waited with ``CFG_VALID``
+                set took it before the reset is not known. The host then resets the core as
+                well and sends the stream again.
    TAP          The controller goes to Test-Logic-Reset at once, whether ``tck`` runs or
                 not. The instruction becomes IDCODE and the scan and BIST modes are cleared.
    ============ ===============================================================================
@@ -396,38 +422,41 @@ with ``ahb_hreadyout`` high.
 The flag that records an AHB-Lite address phase during a fabric reset is not
 cleared by the fabric reset alone. It is cleared once both the core and the
 fabric resets have been asserted together for three fabric cycles, as at
-power-up, and the clear wins, so an address phase accepted while both resets
-are asserted gets OKAY after the release and changes nothing. ``STATUS[8]`` follows the core
-reset through a two-flop synchronizer and stays set until the heaps have
-cleared their valid bits.
+power-up, whether ``clk_core`` runs or not, and the clear wins, so an address
+phase accepted while both resets are asserted gets OKAY after the release and
+changes nothing.
 
 10 Test access port
 ===================
 
 The TAP follows IEEE 1149.1 on ``tck``, with ``trst_n``. Its instruction
 register is 4 bits wide and captures ``0001``. There is no boundary register
-in this block.
+in this block. ``tdo`` has no enable. It is driven at all times, changes only
+on a falling edge of ``tck`` in Shift-IR and Shift-DR, and is low after
+``trst_n``. The chip's TDO pad takes its inactive state from the chip's own
+TAP controller.
 
 .. table:: TAP instructions
 
    ============= ====== ======== ============================================================
    Instruction   Code   Register Effect
    ============= ====== ======== ============================================================
-   IDCODE        0001   32 bits  reads ``0x40BE0001``: [31:28] version (section 16); selected after reset
+   IDCODE        0001   32 bits  reads ``0x50BE0001``: [31:28] version (section 16); selected after reset
    SCAN_MODE     0010   bypass   test mode high while this is the instruction
    BIST_RUN      0011   bypass   on Update-IR: BIST mode high and one BIST run starts
    BIST_STATUS   0100   71 bits  bit 0 BIST done, bits 70:1 per-macro fail bits (below)
    BYPASS        1111   1 bit    any code not listed also selects BYPASS
    ============= ====== ======== ============================================================
 
-BIST mode stays high while the instruction is BIST_RUN or BIST_STATUS and is
-cleared by any other instruction and by Test-Logic-Reset. It enters the core
-domain through a two-flop synchronizer. The host lets the input and outputs
-go idle before it loads BIST_RUN. While BIST mode is high the functional ports
-stop: ``in_ready`` and every ``outN_valid`` are low. When BIST mode falls, the
-heaps clear their valid bits as after a core reset, and the core must then be
-reset before functional use. A core reset during a BIST run ends the run with
-``done`` low, and the run must be started again.
+BIST mode is high while the instruction is BIST_RUN or BIST_STATUS, so
+loading BIST_STATUS alone stops the functional ports too. It is cleared by
+any other instruction and by Test-Logic-Reset, and it enters the core domain
+through a two-flop synchronizer. The host lets the input and outputs go idle
+before it loads either instruction. While BIST mode is high the functional
+ports stop: ``in_ready`` and every ``outN_valid`` are low. When BIST mode
+falls, the heaps clear their valid bits as after a core reset, and the core
+must then be reset before functional use. A core reset during a BIST run ends
+the run with ``done`` low, and the run must be started again.
 
 .. table:: BIST_STATUS bits (bit 0 is shifted out first)
 
@@ -442,9 +471,13 @@ reset before functional use. A core reset during a BIST run ends the run with
    54 to 70   lane 3
    ========== ==============================================================
 
-A fail bit is 1 when its macro failed. One BIST run takes the March C-
-algorithm over every macro's own depth and width, with solid backgrounds, at
-the core clock. It ends within 3,000 core cycles of its start.
+A fail bit is 1 when its macro failed. One BIST run takes March C- followed
+by a second, descending read of the zeros background (11 operations a word)
+over every macro's own depth and width, with solid backgrounds, at the core
+clock. The run starts on the falling edge of ``tck`` in Update-IR of BIST_RUN
+and ends within 3,000 core cycles, and done reaches BIST_STATUS through a
+two-flop synchronizer on ``tck``. BIST_RUN loaded while a run is in progress
+does not restart it.
 
 A complete run leaves every word of every macro at zero, because its last
 writes are of the all-zeros background. The host loads the definitions again
@@ -558,8 +591,8 @@ reset both heaps are free and it is 1. It moves to b+1 when the last pop of
 band b-1 has entered its heap. The crossbar passes an item of band b to a
 destination only when (b - ``xin_open_band``) modulo 4 is 0 or 3, and holds it
 at the head of its source's queue otherwise. A held item stops only its own
-source. An empty band frees its heap when its empty band record has been
-sent.
+source. An empty band frees its heap when its empty band record is issued to
+the lane's output buffer.
 
 Each destination takes at most one item a cycle, and the crossbar grants its
 sources round-robin, starting from the one after the last granted. Items from
@@ -627,7 +660,9 @@ The revision is read in the low byte of ``ID`` and in the version field of
 the IDCODE. It counts every release that software may need to tell apart:
 a new base on all layers takes the next revision, and so does a metal-only
 change of function, while a metal-only change that keeps the function
-keeps the revision. The revisions of the releases are listed below.
+keeps the revision. The ECO level of the package sets the revision to the
+level and adds ``STATUS`` bit 9 from level 2, and no other function depends
+on it. The revisions of the releases are listed below.
 
 .. table:: Revisions
 
@@ -639,4 +674,10 @@ keeps the revision. The revisions of the releases are listed below.
    1.2      2        ``0x42455802`` ``0x20BE0001`` ``STATUS`` bit 9 (``BIST_MODE``) added
    1.3      3        ``0x42455803`` ``0x30BE0001`` the function of 1.2 on a new base with gated clocks
    1.4      4        ``0x42455804`` ``0x40BE0001`` the 1.50 GHz grade on a new base, BIST of 11 operations a word
+   1.5      5        ``0x42455805`` ``0x50BE0001`` ready and valid outputs held low through
+                                                   the synchronized core reset, the bus's
+                                                   pending flag cleared by the core reset
+                                                   pin, BIST mode leaving ``STATUS[8]`` and
+                                                   the counts as they are, no piece from a
+                                                   zero-height definition, on a new base
    ======== ======== ============== ============== ==========================================

@@ -231,10 +231,19 @@ followed by two empty bands, in which the other lanes send their band b+2
 markers before band b is complete.
 
 Bands complete across all lanes, so the strips move from band to band
-together. A stalled strip output therefore holds back the other outputs
-within two bands, and a band whose strips differ in size drains at the pace
-of its largest strip on every output (the interface specification,
-section 6).
+together, and a band whose strips differ in size drains at the pace of its
+largest strip on every output. A stalled strip output holds back the other
+outputs within eight bands (the interface specification, section 6). A lane
+frees a heap when the band's last record, or its empty band record, is
+issued to its output buffer, and six records of a strip can wait between the
+sorter and the pins: two in the sorter's output buffer, two in the lane's
+strip port and two in the output stage. With empty or one-record bands on
+the stalled strip, those six records hold six bands and the two heaps the
+next two, so the stalled strip's lane takes no item of the ninth band.
+Every lane sends its band-end markers in strip order, so the strips below
+the stalled one complete that ninth band and the strips above it stop at the
+eighth. While the waiting band still has records in its heap, the bound is
+two bands.
 
 4.1 Model checking
 ------------------
@@ -331,11 +340,58 @@ Signals cross between the domains only at the points listed below.
                                                   four cycles later
    ``CFG_VALID`` clear             core, fabric   acknowledge through ``bex_sync``
    overflow counts                 core, fabric   snapshot under a synchronized request and acknowledge
-   core in reset                   core, fabric   raw core reset pin through ``bex_sync`` as ``STATUS[8]``
+   core in reset                   core, fabric   a core register that the core reset sets and the end
+                                                  of the heaps' clear after it clears, through
+                                                  ``bex_sync`` as ``STATUS[8]``
+   core reset pin                  pin, fabric    ``rst_core_n`` through a ``bex_sync`` without reset, as
+                                                  the pending flag's core in reset
    test mode                       tck, all       static during test
    BIST mode                       tck, core      one two-flop ``bex_sync`` for every core user
    BIST start and done             tck, core      two-flop synchronizers
    =============================== ============== =====================================================
+
+Both handshakes interlock on levels. Each side changes its level only after it
+has seen the other's, so without a reset they hold at any ratio of the clocks.
+The level crossings need no ratio either, because each level stays for several
+cycles of the clock that samples it, the TAP's for at least two ``tck``
+periods. The four-cycle check of the edges counts core cycles behind the
+core's own synchronizer, so it holds at any ratio as well. A fabric reset
+breaks the interlock of the configuration handshake, because it clears the
+fabric's synchronizers while the core may still raise the acknowledge of a
+configuration confirmed before the reset. The events after F1, the first
+fabric edge of the reset, are listed below for the shortest reset, which
+releases on F2.
+
+.. table:: Configuration handshake after a fabric reset
+
+   ================================================================ ==========================
+   Event                                                            Time after F1
+   ================================================================ ==========================
+   request and edges cleared in the fabric                          0
+   request still seen high by the core, a swath start may take it   up to 2 core edges
+   acknowledge of that swath start rises                            at most 3 T\ :sub:`core`
+   that acknowledge falls                                           at most 4 T\ :sub:`core`
+   fabric's acknowledge synchronizer cleared                        F1 and F2
+   first sample of the acknowledge                                  F3, 2 T\ :sub:`fabric`
+   request of a ``CFG_VALID`` write made at once, if F3 saw it low  F5, 4 T\ :sub:`fabric`
+   that request cleared as acknowledged, if F4 saw it high          F6, 5 T\ :sub:`fabric`
+   ================================================================ ==========================
+
+The fabric waits when F3 sees the acknowledge high, and it never sees an
+acknowledge that has fallen before F4. The write is lost only if the
+acknowledge rises after F3 and is still high at F4, which needs
+4 T\ :sub:`core` > 3 T\ :sub:`fabric`. Every crossing therefore holds while
+4 T\ :sub:`core` and a flop's setup and hold window stay below
+3 T\ :sub:`fabric`, that is while ``clk_core`` runs faster than 4/3 of
+``clk_fabric`` (above 1.07 GHz with ``clk_fabric`` at 800 MHz). Below it a
+``CFG_VALID`` write made at once after a narrow fabric reset can be taken as
+acknowledged: ``CTRL`` reads clear, no swath start took the write, and the
+next swath start waits until the host writes ``CFG_VALID`` again. This
+happens at 1.0 GHz, while the grades of 1.40 and 1.50 GHz give ratios of
+1.75 and 1.875. The snapshot handshake needs less. A snapshot request that
+the fabric acknowledged before the reset falls in the core within
+2 T\ :sub:`core` of F1, before the fabric's first sample at F3, whenever
+``clk_core`` is faster than ``clk_fabric``.
 
 6.2 Resets
 ----------
@@ -355,16 +411,19 @@ implementation is summarized below.
    ``rst_fabric_n`` fabric Asserted asynchronously and released by ``bex_reset_sync`` on
                            the second rising edge of ``clk_fabric``.
    ``trst_n``       TAP    Clears the TAP controller, instruction and mode registers directly,
-                           whether ``tck`` runs or not. Recovery and removal are timed
-                           against ``tck``.
+                           whether ``tck`` runs or not. The constraints hold its path from the
+                           pin to these registers to half a ``tck`` period and do not time its
+                           removal.
    ================ ====== ===================================================================
 
 Registers take the synchronized reset synchronously so that every register
-maps to a scan flop (the kit's scan flop has no asynchronous reset). The
-asynchronously asserted reset also forces the domain's ready and valid
-outputs low at once, so that a reset asserted between clock edges never leaves
-``in_ready``, an ``outN_valid`` or ``ahb_hreadyout`` high at the next edge. In
-test mode ``bex_reset_sync`` passes the reset pin straight through, so scan
+maps to a scan flop (the kit's scan flop has no asynchronous reset). The raw
+reset pin and the synchronized reset together force the domain's ready and
+valid outputs low, the pin from the moment that it falls and the
+synchronized reset until the release, so that a reset asserted between clock
+edges never leaves ``in_ready``, an ``outN_valid`` or ``ahb_hreadyout`` high
+at the next edge, even when the pin rises again before that edge. In test
+mode ``bex_reset_sync`` passes the reset pin straight through, so scan
 controls the reset. The TAP registers stay out of the scan chains.
 
 After a core reset the heaps clear their register-file levels (section 3.4)
@@ -376,9 +435,12 @@ the slave is in reset. Such an address phase is recorded in a flag that the
 fabric reset does not clear, and after the release the slave answers it with
 the two-cycle ERROR response. On a single-slave bus ``ahb_hready`` is
 ``ahb_hreadyout``, which stays low through the reset, so the flag cannot
-clear itself from the bus at power-up. It is therefore cleared once the core
-and fabric resets have been asserted together for three fabric cycles, as at
-power-up, and the clear wins over an address phase in the same cycle.
+clear itself from the bus at power-up. It is therefore cleared while the
+fabric reset is asserted and the core reset pin, taken into ``clk_fabric``
+through a two-flop synchronizer, shows the core in reset, as at power-up.
+The clear takes effect once the two resets have overlapped for three fabric
+cycles, needs no ``clk_core``, and wins over an address phase in the same
+cycle.
 
 The edges of a swath are confirmed before use. A fabric reset clears the
 edges and the configuration request on one fabric edge, and the request
@@ -401,10 +463,16 @@ The sign-off modes and their case analysis are listed below.
    Mode        Clocks                                 Held by case analysis
    =========== ====================================== =========================================
    ``func``    core 667 ps, fabric 1.25 ns, tck 20 ns test mode 0, BIST mode 0, ``scan_en`` 0
-   ``shift``   core 5 ns, fabric 5 ns, tck 20 ns      test mode 1, ``scan_en`` 1
-   ``capture`` core 5 ns, fabric 5 ns, tck 20 ns      test mode 1, ``scan_en`` 0
+   ``shift``   core 5 ns, fabric 5 ns, tck 20 ns      test mode 1
+   ``capture`` core 5 ns, fabric 5 ns, tck 20 ns      test mode 1
    ``bist``    core 667 ps, fabric 1.25 ns, tck 20 ns BIST mode 1, test mode 0, ``scan_en`` 0
    =========== ====================================== =========================================
+
+``scan_en`` is 1 in shift and 0 in capture, but the tester changes it
+between the two, so neither mode holds it by case analysis. The constraints
+of both levels time its path from the pin in both modes, with the pin
+changing within half a period after a rising edge of ``clk_core`` and taken
+at the next (interface specification, section 11).
 
 7 Levels and ports
 ==================
@@ -541,7 +609,9 @@ expects to find it still running. The command format is given in section
 BIST mode enters the core through one two-flop ``bex_sync``, whose output
 serves every core user. While it is high ``in_ready`` and every
 ``outN_valid`` are low, so the host lets the input and outputs go idle before
-it loads BIST_RUN. A core reset ends a run with done low.
+it loads BIST_RUN or BIST_STATUS, both of which raise it. BIST mode is not a
+core reset, so the lanes keep their overflow counts and ``STATUS[8]`` stays
+clear. A core reset ends a run with done low.
 
 8.3 Test access port
 --------------------
@@ -929,8 +999,8 @@ memory gate's enable.
 to tell apart: a new base on all layers takes the next revision, and so
 does a metal-only change of function; a metal-only change that keeps the
 function (a timing fix, say) keeps it. Release 1.3 is a new base with
-revision 3, and release 1.4 a new base with revision 4 (interface
-specification, section 16).
+revision 3, release 1.4 a new base with revision 4 and release 1.5 a new
+base with revision 5 (interface specification, section 16).
 
 11 Budgets
 ==========

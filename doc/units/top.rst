@@ -114,7 +114,10 @@ The crossings and their schemes are listed below. Every synchronizer is a
    acknowledge
    overflow snapshot       core, fabric  four-phase request and acknowledge, 64-bit snapshot held
                                          while the request is high
-   core reset pin          core, fabric  ``rst_core_n`` synchronized as ``STATUS[8]``, without reset
+   core in reset           core, fabric  level of a core register that the core reset sets and the
+                                         end of the heaps' clear after it clears, as ``STATUS[8]``
+   core reset pin          pin, fabric   ``rst_core_n`` synchronized without reset, for the pending
+                                         flag's clear
    test mode               tck, all      static, set and cleared by the TAP only
    BIST mode               tck, core     level, synchronized once on ``clk_core`` for every core user
    BIST start              tck, core     level set at Update-IR of BIST_RUN and cleared at Capture-IR
@@ -141,10 +144,10 @@ fabric may be sampling it. The fabric copy of the counts is cleared while
 this copy as the baseline, so a count that grew while the fabric was in
 reset sets no interrupt.
 
-The synchronizer of ``STATUS[8]`` has no reset, so it follows the core reset
-while the fabric reset is asserted as well. Its input is the raw core reset
-pin, so ``STATUS[8]`` falls two fabric cycles after the pin rises, before the
-heaps have finished their clear.
+``STATUS[8]`` comes from a core register that the core reset sets and that
+clears once the heaps have cleared their valid bits after the reset. BIST
+mode and the heap clear after it do not set it, so the fabric copy of the
+counts is not cleared over a BIST run, and its end raises no interrupt.
 
 4 Resets
 ========
@@ -155,18 +158,20 @@ synchronously. The two synchronizer flops of each domain, and the TAP's
 controller, instruction, mode and ``tdo`` flops, have an asynchronous clear,
 so they map to the kit's flop with asynchronous set and reset and stay out
 of the scan chains. In test mode ``bex_reset_sync`` passes its pin through,
-so the tester controls the resets during scan. The raw pins also act at
-once on the ports, as follows.
+so the tester controls the resets during scan. The raw pins act at once on
+the ports, and the synchronized resets hold them until the release, as
+follows.
 
 .. table:: Reset behaviour at the ports
 
    ============ ====================================================================================
    Reset        Behaviour
    ============ ====================================================================================
-   core         ``in_ready`` and every ``outN_valid`` fall with the pin. After the release
-                ``in_ready`` stays low until every lane's ``stat_init_done`` is high. The fabric
-                registers and a set ``CFG_VALID`` are kept, and a swath start after the release
-                takes that configuration.
+   core         ``in_ready`` and every ``outN_valid`` fall with the pin, and the pin and the
+                synchronized reset together hold them low until the release, also when the pin rises
+                again before the next edge. After the release ``in_ready`` stays low until every
+                lane's ``stat_init_done`` is high. The fabric registers and a set ``CFG_VALID`` are
+                kept, and a swath start after the release takes that configuration.
    fabric       ``ahb_hreadyout`` falls with the pin and stays low until the release, with
                 ``ahb_hresp`` low. A data phase that is pending over the reset, because its address
                 phase was taken during the reset or just before it, is answered with the two-cycle
@@ -182,12 +187,13 @@ clear. Its next value is the accepted address phase (``ahb_hsel``,
 is low. The ERROR decision for a pending phase is loaded into the response
 registers while the reset is held.
 
-The flag has a synchronous clear while both the fabric reset and
-``STATUS[8]`` are asserted, as at power-up. On a single-slave bus
-``ahb_hready`` is ``ahb_hreadyout``, which is low through the reset, so
-without the clear the flag would keep its unknown power-up value. The clear
-takes effect once both resets have overlapped for three fabric cycles, two
-for the synchronizer and one for the flag. It takes precedence over an
+The flag has a synchronous clear while the fabric reset is asserted and the
+core reset pin, synchronized on ``clk_fabric`` without a reset, shows the
+core in reset, as at power-up. On a single-slave bus ``ahb_hready`` is
+``ahb_hreadyout``, which is low through the reset, so without the clear the
+flag would keep its unknown power-up value. The clear takes effect once both
+resets have overlapped for three fabric cycles, two for the synchronizer and
+one for the flag, and it needs no ``clk_core``. It takes precedence over an
 address phase in the same cycle, so a transfer accepted while both resets
 are asserted is answered OKAY after the release and changes nothing.
 
@@ -232,7 +238,8 @@ whole block are in the interface specification.
 
 ``bex_mbist_ctrl`` starts when it sees the synchronized BIST start level and
 BIST mode high together. It sends one command a cycle: a clear, March
-C- over addresses 0 to 255 with solid backgrounds, and then the end command.
+C- over addresses 0 to 255 with solid backgrounds, a second read of the
+zeros background from 255 to 0, and then the end command.
 
 .. table:: March elements
 
@@ -246,6 +253,7 @@ C- over addresses 0 to 255 with solid backgrounds, and then the end command.
    3        255 to 0     read 0, write 1 512
    4        255 to 0     read 1, write 0 512
    5        0 to 255     read 0          256
+   6        255 to 0     read 0          256
    end                   end of run      1
    ======== ============ =============== ==========
 
