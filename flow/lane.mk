@@ -147,11 +147,11 @@ $(LANE_ROUTED): $(LANE)/stamps/route
 # later rounds take back.
 define eco_round
 $(LANE)/stamps/$(2): $(LANE)/$(1)/$(LANE_TOP).odb FORCE
-	@$$(call content_stamp,$$@,$(LANE)/$(1)/$(LANE_TOP).odb $(LANE_SDC) $(LANE_CLOSING_TCL) flow/lane/routing.tcl flow/lane/eco.tcl $(LANE_REPAIR_SETUP),$(LAYOUT_LIBS_SS) $(LAYOUT_LIBS_FF))
+	@$$(call content_stamp,$$@,$(LANE)/$(1)/$(LANE_TOP).odb $(LANE_SDC) $(LANE_CLOSING_TCL) flow/lane/routing.tcl flow/lane/eco.tcl,$(LAYOUT_LIBS_SS) $(LAYOUT_LIBS_FF))
 
 $(LANE)/$(2)/$(LANE_TOP).odb: $(LANE)/stamps/$(2)
 	mkdir -p $$(@D)
-	ECO_FROM=$(1) ECO_TO=$(2) LANE_REPAIR_SETUP=$(LANE_REPAIR_SETUP) $$(call pnr_stage,flow/lane/eco.tcl,$$(@D)/eco.log)
+	ECO_FROM=$(1) ECO_TO=$(2) $$(call pnr_stage,flow/lane/eco.tcl,$$(@D)/eco.log)
 endef
 $(eval $(call eco_round,route,eco1))
 $(eval $(call eco_round,eco1,eco2))

@@ -28,7 +28,6 @@ lane_figures "$::env(ECO_FROM), before repair" $stage/figures_first.txt
 # ======================================================================
 remove_fillers
 global_route -start_incremental
-source $::env(LANE_REPAIR_SETUP)
 
 # Ports that the routed repairs left without a buffer of their own get one
 # again at their pin.
