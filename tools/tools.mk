@@ -84,9 +84,8 @@ synth_level = SYNTH_FILES="$(3)" SYNTH_SDC="$(4)" SYNTH_LIBS="$(LIBS_SS)" \
               SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_TRIES="$(SYNTH_TRIES)" \
               $(SYNTH_RUN) $(1) $(2) $(6) > $(2)/synth.log 2>&1
 
-# Router repair settings of the top's routed repair and the lane's rounds
-TOP_REPAIR_SETUP  := tools/top_repair.tcl
-LANE_REPAIR_SETUP := tools/lane_repair.tcl
+# Router repair settings of the top's routed repair
+TOP_REPAIR_SETUP := tools/top_repair.tcl
 
 # Router timer settings that make flat timing use sign-off's delay model
 FLAT_TIMER_SETUP := tools/flat_timer.tcl
