@@ -48,25 +48,25 @@ module bex_heap
   // Stage m of an insert compares its carried entry with the node on its
   // path at level m. Stage m of a pop holds the hole at level m and lifts
   // the smaller valid child from level m+1 into it.
-  logic                 insert_go       [LEVELS];
-  entry_t               insert_entry    [LEVELS];
-  logic [7:0]           insert_path     [LEVELS];
-  logic [3:0]           insert_depth    [LEVELS];
-  logic [7:0]           insert_index    [LEVELS];
-  logic                 insert_continue [LEVELS];
-  entry_t               insert_write    [LEVELS];
-  entry_t               insert_down     [LEVELS];
+  logic [LEVELS-1:0]      insert_go;
+  entry_t [LEVELS-1:0]    insert_entry;
+  logic [LEVELS-1:0][7:0] insert_path;
+  logic [LEVELS-1:0][3:0] insert_depth;
+  logic [LEVELS-1:0][7:0] insert_index;
+  logic [LEVELS-1:0]      insert_continue;
+  entry_t [LEVELS-1:0]    insert_write;
+  entry_t [LEVELS-1:0]    insert_down;
 
-  logic                 pop_go          [LEVELS];
-  logic [7:0]           pop_hole        [LEVELS];
-  logic [31:0]          pop_onehot      [FLOP_TOP];
+  logic [LEVELS-1:0]         pop_go;
+  logic [LEVELS-1:0][7:0]    pop_hole;
+  logic [FLOP_TOP-1:0][31:0] pop_onehot;
 
-  entry_t               lift_entry      [LEVELS+1];
-  logic                 lift_right      [LEVELS+1];
+  entry_t [LEVELS:0] lift_entry;
+  logic [LEVELS:0]   lift_right;
 
-  logic                 level_wen       [LEVELS];
-  logic [7:0]           level_node      [LEVELS];
-  entry_t               level_wdata     [LEVELS];
+  logic [LEVELS-1:0]      level_wen;
+  logic [LEVELS-1:0][7:0] level_node;
+  entry_t [LEVELS-1:0]    level_wdata;
 
   logic                 soft_reset;
   logic                 sweep;
@@ -221,13 +221,13 @@ module bex_heap
     localparam int NODES = 1 << m;
     localparam int IDX_W = (m == 0) ? 1 : m;
 
-    logic                 level_clk;
-    logic                 level_enable;
-    logic [NODES-1:0]     node_valid;
-    logic [ENTRY_W-2:0]   node_data  [NODES];
-    entry_t               node_entry [NODES];
-    entry_t               insert_node;
-    logic                 insert_keep;
+    logic                          level_clk;
+    logic                          level_enable;
+    logic [NODES-1:0]              node_valid;
+    logic [NODES-1:0][ENTRY_W-2:0] node_data;
+    entry_t [NODES-1:0]            node_entry;
+    entry_t                        insert_node;
+    logic                          insert_keep;
 
     assign level_enable = level_wen[m] | sweep | ~rst_n;
 
@@ -357,16 +357,16 @@ module bex_heap
     entry_t            bypass_entry;
     logic [ADDR_W-1:0] sweep_pair;
 
-    logic              macro_wen     [2];
-    logic [ADDR_W-1:0] macro_waddr   [2];
-    logic [WIDTH-1:0]  macro_wdata   [2];
-    logic              macro_ren     [2];
-    logic [ADDR_W-1:0] macro_raddr   [2];
-    logic [WIDTH-1:0]  macro_rdata   [2];
-    logic              bist_read     [2];
-    logic              bist_write    [2];
-    logic [ADDR_W-1:0] bist_address  [2];
-    logic [WIDTH-1:0]  bist_wdata    [2];
+    logic [1:0]             macro_wen;
+    logic [1:0][ADDR_W-1:0] macro_waddr;
+    logic [1:0][WIDTH-1:0]  macro_wdata;
+    logic [1:0]             macro_ren;
+    logic [1:0][ADDR_W-1:0] macro_raddr;
+    logic [1:0][WIDTH-1:0]  macro_rdata;
+    logic [1:0]             bist_read;
+    logic [1:0]             bist_write;
+    logic [1:0][ADDR_W-1:0] bist_address;
+    logic [1:0][WIDTH-1:0]  bist_wdata;
 
     entry_t            read_left;
     entry_t            read_right;
@@ -502,7 +502,7 @@ module bex_heap
   // ==================================================================
   // A record is written at the slot numbered by the fill count and read
   // when its entry leaves the root. Slots 0 to 255 are in the low macro.
-  logic [TRAP_W-1:0] payload_rdata [2];
+  logic [1:0][TRAP_W-1:0] payload_rdata;
 
   for (genvar half = 0; half < 2; half++) begin : g_payload
     logic payload_write;
