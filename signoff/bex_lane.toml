@@ -137,10 +137,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops are swapped in and stitched by location in the layout"
 
-[[retimed]]
-registers = ["u_sorter.g_heap*.g_present.u_heap.*"]
-reason    = "synthesis restructures the heap's level pipeline (insert_depth of levels 4 to 6, insert_go and pop_go of level 8), so the register comparison finds no partners there; the equivalence checker proves the final netlist equal to the RTL"
-
 [[allow]]
 what   = "unread_input"
 names  = ["scan_test_mode"]
