@@ -61,6 +61,17 @@ pair_revision_cells
 detailed_placement
 top_scan_stitch $scan_chains $::env(LANE_CHAINS) [expr {0.9 * $scan_max_hop}] $results $results/scan_chains.txt
 
+# The planned hops hold only where the chained flops stay put: repair and
+# legalizing once moved a crossbar flop 20 um and its hop to 63.9 um. They
+# are locked until the placement is final.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend chained $inst
+    }
+}
+
 # ======================================================================
 # Spare cells
 # ======================================================================
@@ -86,6 +97,9 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
+foreach inst $chained {
+    $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # ======================================================================
