@@ -85,7 +85,7 @@ puts "trim: $swapped delay cells made shorter"
 # Routing can leave a weak driver on a long wire at a port register (an
 # AO32x1 with 10 fF and 132 ps of slew once). Sizing alone is timed here on
 # the extracted wires, which no cell change replaces, and adds no cell.
-repair_timing -setup -sequence {size} -skip_pin_swap -setup_margin 0
+repair_timing -setup -sequence {size} -skip_pin_swap -setup_margin $setup_margin
 puts "trim: sized, setup wns [format %.1f [worst_slack -max -corner SS]] ps, hold wns [format %.1f [worst_slack -min -corner FF]] ps"
 
 
