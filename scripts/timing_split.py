@@ -7,7 +7,8 @@
 Reads the per-endpoint slack rows that sign-off's timing check wrote
 (timing/MODE/CORNER/sta.tsv of a sign-off run) and gives, for each mode
 and corner, the worst setup and hold apart for registers and macro pins,
-lockup latches, clock gate enables and output ports. Fails on a missing
+lockup latches, clock gate enables and output ports, and apart again for
+the endpoints whose worst path starts at the scan_en pin. Fails on a missing
 mode or corner, a file without slack rows, or a row it cannot read.
 """
 
@@ -17,6 +18,8 @@ import sys
 
 
 KINDS = ("registers", "latches", "clock gates", "outputs")
+SCAN_ENABLE = "from scan_en"
+COLUMNS = KINDS + (SCAN_ENABLE,)
 
 
 def die(msg):
@@ -51,9 +54,12 @@ def read(path):
                 value = float(fields[-3]) * 1000.0
             except ValueError:
                 die(f"{path}: unread slack value: {line[:100]}")
-            key = (fields[1], kind_of(fields))
-            if key not in worst or value < worst[key][0]:
-                worst[key] = (value, fields[-2])
+            keys = [(fields[1], kind_of(fields))]
+            if fields[-1] == "scan_en":
+                keys.append((fields[1], SCAN_ENABLE))
+            for key in keys:
+                if key not in worst or value < worst[key][0]:
+                    worst[key] = (value, fields[-2])
             rows += 1
     if rows == 0:
         die(f"{path}: no slack rows")
@@ -67,7 +73,7 @@ def main():
     ap.add_argument("--corners", nargs="+", default=["SS", "FF"])
     args = ap.parse_args()
 
-    print(f"{'mode':8} {'corner':6} {'side':5} " + " ".join(f"{k:>12}" for k in KINDS) + "  worst endpoint")
+    print(f"{'mode':8} {'corner':6} {'side':5} " + " ".join(f"{k:>12}" for k in COLUMNS) + "  worst endpoint")
     for mode in args.modes:
         for corner in args.corners:
             path = os.path.join(args.run, "timing", mode, corner, "sta.tsv")
@@ -77,11 +83,11 @@ def main():
             for side, name in (("max", "setup"), ("min", "hold")):
                 cells = []
                 low = None
-                for kind in KINDS:
+                for kind in COLUMNS:
                     if (side, kind) in worst:
                         value, end = worst[(side, kind)]
                         cells.append(f"{value:12.1f}")
-                        if low is None or value < low[0]:
+                        if kind in KINDS and (low is None or value < low[0]):
                             low = (value, end)
                     else:
                         cells.append(f"{'none':>12}")
