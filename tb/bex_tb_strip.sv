@@ -117,6 +117,29 @@ module bex_tb_strip #(
     armed = 1'b1;
   endtask
 
+  // Bands that the bench builds itself, one line a record with its band
+  // number above it, bands in order
+  task automatic load_lines(input logic [143:0] lines [$]);
+    band_total = 0;
+    foreach (lines[i]) begin
+      expected[i+1] = lines[i];
+      if (i == 0 || lines[i][143:128] != lines[i-1][143:128]) begin
+        band_first[band_total] = i + 1;
+        band_size[band_total] = 0;
+        band_total++;
+      end
+      band_size[band_total-1]++;
+    end
+    restart();
+    armed = 1'b1;
+  endtask
+
+  // Ready driven between the monitor's own updates, which it keeps while
+  // the strip is quiet
+  task automatic drive_ready(input logic level);
+    ready = level;
+  endtask
+
   task automatic restart();
     band_now = 0;
     received.delete();
