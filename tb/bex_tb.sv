@@ -486,6 +486,29 @@ module bex_tb;
     in_data = '0;
   endtask
 
+  // ==================================================================
+  // Words built by the bench
+  // ==================================================================
+  function automatic logic [127:0] trapezoid(input logic [7:0] tag, input logic [19:0] y_bottom,
+                                             input logic [19:0] y_top, input logic [19:0] x_bottom_left,
+                                             input logic [19:0] x_bottom_right, input logic [19:0] x_top_left,
+                                             input logic [19:0] x_top_right);
+    return {tag, y_bottom, y_top, x_bottom_left, x_bottom_right, x_top_left, x_top_right};
+  endfunction
+
+  function automatic logic [255:0] definition_word(input logic [7:0] address, input logic [127:0] record);
+    return {OP_DEF_LOAD, 116'h0, address, record};
+  endfunction
+
+  function automatic logic [255:0] reference_word(input logic [7:0] cell_start, input logic [8:0] cell_count,
+                                                  input logic [2:0] orientation, input logic [19:0] origin_x,
+                                                  input logic [19:0] origin_y, input logic [11:0] columns,
+                                                  input logic [11:0] rows, input logic [19:0] column_pitch,
+                                                  input logic [19:0] row_pitch);
+    return {OP_ARRAY_REF, 116'h0, 12'h0, row_pitch, column_pitch, rows, columns, origin_y, origin_x,
+            orientation, cell_count, cell_start};
+  endfunction
+
   task automatic wait_core(input int cycles);
     repeat (cycles) @(negedge clk_core);
   endtask
@@ -2078,6 +2101,35 @@ module bex_tb;
   endtask
 
   // ==================================================================
+  // Definitions of zero height
+  // ==================================================================
+  // A definition with both bases at y 5 has no area. Placed in the four
+  // orientations that keep its bases horizontal, one reference a band, it
+  // must give only empty bands.
+  task automatic test_zero_height();
+    logic [2:0] orientations [4];
+    orientations = '{ORIENT_R0, ORIENT_R180, ORIENT_MX, ORIENT_MY};
+    words[1] = definition_word(8'd0, trapezoid(8'h11, 20'd5, 20'd5, 20'd0, 20'd10, 20'd0, 20'd10));
+    words[2] = {OP_BAND_END, 252'h0};
+    for (int i = 0; i < 4; i++) begin
+      words[3 + 2 * i] = reference_word(8'd0, 9'd1, orientations[i], 20'd1000, 20'd500, 12'd1, 12'd1, 20'd0,
+                                        20'd0);
+      words[4 + 2 * i] = {OP_BAND_END, 252'h0};
+    end
+    u_strip0.load_empty(5);
+    u_strip1.load_empty(5);
+    u_strip2.load_empty(5);
+    u_strip3.load_empty(5);
+    set_ready(100);
+    traffic = 1'b1;
+    drive_words(1, 11, 0);
+    wait_strips();
+    wait_core(200);
+    traffic = 1'b0;
+    check_status();
+  endtask
+
+  // ==================================================================
   // Main
   // ==================================================================
   initial begin
@@ -2110,6 +2162,7 @@ module bex_tb;
       "resets":       test_resets();
       "ahb":          test_ahb();
       "tap_bist":     test_tap_bist();
+      "zero_height":  test_zero_height();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (planted != '0 && test_name != "tap_bist")
