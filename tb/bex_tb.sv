@@ -2101,6 +2101,116 @@ module bex_tb;
   endtask
 
   // ==================================================================
+  // Core reset pulse between two edges
+  // ==================================================================
+  // From the fall of rst_core_n through the second rising edge after it,
+  // and on into the heap clear, in_ready and every strip valid stay low
+  bit       closed_watch    = 1'b0;
+  bit       in_ready_opened = 1'b0;
+  bit [3:0] valid_opened    = 4'b0;
+
+  always @(in_ready or out_valid or closed_watch)
+    if (closed_watch) begin
+      if (in_ready !== 1'b0 && !in_ready_opened) begin
+        in_ready_opened = 1'b1;
+        fail($sformatf("in_ready %b in a core reset, %0.3f ns after the last rising edge of clk_core (rst_core_n %b)",
+                       in_ready, $realtime - core_rise, rst_core_n));
+      end
+      for (int k = 0; k < 4; k++)
+        if (out_valid[k] !== 1'b0 && !valid_opened[k]) begin
+          valid_opened[k] = 1'b1;
+          fail($sformatf("strip %0d valid %b in a core reset, %0.3f ns after the last rising edge of clk_core (rst_core_n %b)",
+                         k, out_valid[k], $realtime - core_rise, rst_core_n));
+        end
+    end
+
+  // Levels just ahead of a rising edge, which hold at the edge
+  task automatic expect_closed_at(input string edge_name);
+    if (in_ready !== 1'b0)
+      fail($sformatf("in_ready %b at %s with the core in reset%s", in_ready, edge_name,
+                     (in_valid === 1'b1) ? ", so the word offered is taken" : ""));
+    for (int k = 0; k < 4; k++)
+      if (out_valid[k] !== 1'b0)
+        fail($sformatf("strip %0d valid %b at %s with the core in reset%s", k, out_valid[k], edge_name,
+                       (out_ready[k] === 1'b1) ? " and ready high, so its record moves" : ""));
+  endtask
+
+  task automatic test_reset_pulse();
+    longint edge0;
+    int     cycles;
+
+    // An empty band waiting on every strip, the strips held
+    words[1] = {OP_BAND_END, 252'h0};
+    u_strip0.load_empty(1);
+    u_strip1.load_empty(1);
+    u_strip2.load_empty(1);
+    u_strip3.load_empty(1);
+    set_ready(0);
+    drive_words(1, 2, 0);
+    cycles = 0;
+    while (out_valid != 4'b1111 && cycles < 2000) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    wait_core(4);
+    if (out_valid != 4'b1111 || !in_ready)
+      fail($sformatf("bench: strip valids %04b and in_ready %b before the pulse", out_valid, in_ready));
+
+    // The pin falls and rises between rising edges E0 and E1, with a band
+    // end offered from E0 on. The core is released at E2.
+    @(posedge clk_core);
+    edge0 = core_edges;
+    #(core_period / 40.0);
+    in_valid = 1'b1;
+    in_data = {OP_BAND_END, 252'h0};
+    #(core_period / 40.0);
+    $display("core reset pulse from %0.3f ns with in_ready %b and strip valids %b", $realtime, in_ready, out_valid);
+    rst_core_n = 1'b0;
+    core_resetting = 1'b1;
+    for (int k = 0; k < 4; k++)
+      overflow_since_reset[k] = 0;
+    closed_watch = 1'b1;
+    #(core_period * 3.0 / 20.0);
+    rst_core_n = 1'b1;
+    core_release_edge = core_edges;
+
+    // Every strip ready from mid-cycle, so that a waiting record would move at E1
+    #(core_period * 0.4);
+    u_strip0.drive_ready(1'b1);
+    u_strip1.drive_ready(1'b1);
+    u_strip2.drive_ready(1'b1);
+    u_strip3.drive_ready(1'b1);
+    #(core_period * 0.3);
+    expect_closed_at("E1, the first rising edge after the pulse");
+    @(posedge clk_core);
+    #(core_period * 0.9);
+    expect_closed_at("E2, the releasing edge");
+    while (core_edges < edge0 + 64)
+      @(negedge clk_core);
+    closed_watch = 1'b0;
+
+    // The band end offered through the reset is the first word taken after
+    // the clear, and gives one empty band on every strip
+    disarm_strips();
+    u_strip0.load_empty(1);
+    u_strip1.load_empty(1);
+    u_strip2.load_empty(1);
+    u_strip3.load_empty(1);
+    set_ready(100);
+    wait_in_ready();
+    while (in_ready !== 1'b1)
+      @(negedge clk_core);
+    @(negedge clk_core);
+    in_valid = 1'b0;
+    in_data = '0;
+    words_taken++;
+    traffic = 1'b1;
+    wait_strips();
+    traffic = 1'b0;
+    check_status();
+  endtask
+
+  // ==================================================================
   // Definitions of zero height
   // ==================================================================
   // A definition with both bases at y 5 has no area. Placed in the four
@@ -2162,6 +2272,7 @@ module bex_tb;
       "resets":       test_resets();
       "ahb":          test_ahb();
       "tap_bist":     test_tap_bist();
+      "reset_pulse":  test_reset_pulse();
       "zero_height":  test_zero_height();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
