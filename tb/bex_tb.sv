@@ -51,16 +51,21 @@ module bex_tb;
   real core_rise_last = 0.0;
   real core_edge      = 0.0;
 
+  // A stopped core clock finishes its high phase and then stays low
+  bit  core_clock_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
       #(core_period / 2.0);
-      if (!clk_core) begin
-        core_rise_last = core_rise;
-        core_rise      = $realtime;
+      if (clk_core || !core_clock_stopped) begin
+        if (!clk_core) begin
+          core_rise_last = core_rise;
+          core_rise      = $realtime;
+        end
+        core_edge = $realtime;
+        clk_core = ~clk_core;
       end
-      core_edge = $realtime;
-      clk_core = ~clk_core;
     end
   end
 
@@ -2211,6 +2216,164 @@ module bex_tb;
   endtask
 
   // ==================================================================
+  // Bus after both resets
+  // ==================================================================
+  // An address phase that the slave takes while its reset holds the bus
+  // ready low, as the ready of another slave on a shared bus would allow
+  task automatic take_phase_in_reset(input logic [11:0] address, input logic [31:0] wdata);
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    hready_force = 1'b1;
+    @(negedge clk_fabric);
+    hready_force = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+  endtask
+
+  task automatic expect_okay_cycles(input string where, input longint release_edge, input int cycles);
+    int faults;
+    faults = 0;
+    while (fabric_edges < release_edge)
+      @(negedge clk_fabric);
+    for (int cycle = 1; cycle <= cycles; cycle++) begin
+      if ((ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) && faults < 4) begin
+        faults++;
+        fail($sformatf("%s: cycle %0d after the fabric release has hreadyout %b hresp %b, not a zero-wait OKAY",
+                       where, cycle, ahb_hreadyout, ahb_hresp));
+      end
+      @(negedge clk_fabric);
+    end
+  endtask
+
+  // A read presented from the first cycle after the release, with every
+  // wait bounded because the four-state slave may never be ready
+  task automatic read_after_release(input string where, input longint release_edge);
+    int          waits;
+    bit          accepted;
+    longint      accept_edge;
+    logic [31:0] wanted;
+
+    wanted = {24'h42_4558, REVISION};
+    while (fabric_edges < release_edge)
+      @(negedge clk_fabric);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_ID;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    waits = 0;
+    forever begin
+      accepted = ahb_hready === 1'b1;
+      @(negedge clk_fabric);
+      if (accepted || waits == 16)
+        break;
+      waits++;
+    end
+    accept_edge = fabric_edges;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    if (!accepted) begin
+      fail($sformatf("%s: read of ID not taken in 16 cycles after the release (hready %b)", where, ahb_hready));
+      return;
+    end
+    if (accept_edge != release_edge + 1)
+      fail($sformatf("%s: read of ID taken at fabric edge %0d, not at %0d, the first after the release",
+                     where, accept_edge, release_edge + 1));
+
+    waits = 0;
+    while (ahb_hreadyout !== 1'b1 && waits < 16) begin
+      @(negedge clk_fabric);
+      waits++;
+    end
+    if (waits != 0 || ahb_hresp !== 1'b0 || ahb_hrdata !== wanted)
+      fail($sformatf("%s: read of ID gave %08h with hresp %b after %0d wait states, expected %08h OKAY",
+                     where, ahb_hrdata, ahb_hresp, waits, wanted));
+    @(negedge clk_fabric);
+  endtask
+
+  // Both resets low together for 20 fabric cycles from start, then the
+  // fabric's release and a read of ID straight after it
+  task automatic bus_after_both_resets(input string where, input longint start);
+    longint release_edge;
+    bit     seen;
+    seen = 1'b0;
+    while (fabric_edges - start < 20) begin
+      @(negedge clk_fabric);
+      if ((ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0) && !seen) begin
+        seen = 1'b1;
+        fail($sformatf("%s: hreadyout %b hresp %b with both resets asserted", where, ahb_hreadyout, ahb_hresp));
+      end
+    end
+    fabric_reset_release(release_edge);
+    fork
+      expect_okay_cycles(where, release_edge, 32);
+      read_after_release(where, release_edge);
+    join
+  endtask
+
+  task automatic test_powerup_bus();
+    longint start;
+    logic [31:0] value;
+
+    // Power-up with the core clock still and TCK running
+    core_clock_stopped = 1'b1;
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    trst_n = 1'b0;
+    core_resetting = 1'b1;
+    fabric_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    start = fabric_edges;
+    fork
+      begin
+        #10.0;
+        trst_n = 1'b1;
+        tap_steps(1'b1, 5);
+      end
+      bus_after_both_resets("power-up", start);
+    join
+
+    // A slave left unknown answers no later transfer, so the run ends here
+    if ($isunknown({ahb_hreadyout, ahb_hresp}))
+      finish_bench();
+
+    // The core clock starts, and then the core reset ends
+    core_clock_stopped = 1'b0;
+    wait_core(16);
+    core_reset_release();
+    wait_in_ready();
+    wait_fabric(4);
+    ahb_read(REG_STATUS, value);
+    if (value !== 32'h0)
+      fail($sformatf("STATUS reads %08h after power-up", value));
+
+    // The same clear after the core has run, with its clock stopped again,
+    // over a phase taken in the fabric reset alone and one in both resets
+    fabric_reset_assert();
+    wait_fabric(3);
+    take_phase_in_reset(REG_CTRL, 32'h1);
+    core_clock_stopped = 1'b1;
+    #(core_period);
+    rst_core_n = 1'b0;
+    core_resetting = 1'b1;
+    start = fabric_edges;
+    wait_fabric(8);
+    take_phase_in_reset(REG_CTRL, 32'h1);
+    bus_after_both_resets("core clock stopped", start);
+    ahb_expect(REG_CTRL, 32'h1, 32'h0);
+    core_clock_stopped = 1'b0;
+    wait_core(16);
+    core_reset_release();
+    wait_in_ready();
+    check_status();
+  endtask
+
+  // ==================================================================
   // Definitions of zero height
   // ==================================================================
   // A definition with both bases at y 5 has no area. Placed in the four
@@ -2251,7 +2414,8 @@ module bex_tb;
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     plant_faults(seed);
 
-    power_on();
+    if (test_name != "powerup_bus")
+      power_on();
     scramble_ignored = test_name != "workload";
     case (test_name)
       "workload":     test_workload();
@@ -2273,6 +2437,7 @@ module bex_tb;
       "ahb":          test_ahb();
       "tap_bist":     test_tap_bist();
       "reset_pulse":  test_reset_pulse();
+      "powerup_bus":  test_powerup_bus();
       "zero_height":  test_zero_height();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
