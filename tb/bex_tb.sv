@@ -2374,6 +2374,124 @@ module bex_tb;
   endtask
 
   // ==================================================================
+  // Overflow counts across BIST mode
+  // ==================================================================
+  bit irq_watch  = 1'b0;
+  bit irq_raised = 1'b0;
+
+  always @(negedge clk_fabric)
+    if (irq_watch && irq !== 1'b0 && !irq_raised) begin
+      irq_raised = 1'b1;
+      fail($sformatf("irq %b with IRQ_STATUS cleared and no overflow count grown since", irq));
+    end
+
+  // Count and STATUS faults wait until the interrupt's own checks have
+  // been reported, so that those lead the log
+  string count_faults [$];
+
+  function automatic void note_count_fault(input string text);
+    if (count_faults.size() < 8)
+      count_faults.push_back($sformatf("%s (core cycle %0d)", text, core_edges));
+  endfunction
+
+  task automatic expect_counts(input string where, input logic [31:0] counts [4], input bit bist_high);
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      ahb_read(REG_OVERFLOW0 + 12'(4 * k), value);
+      if (value[15:0] != counts[k][15:0])
+        note_count_fault($sformatf("%s: OVERFLOW%0d reads %0d, %0d before BIST mode", where, k, value[15:0],
+                                   counts[k][15:0]));
+    end
+    ahb_read(REG_STATUS, value);
+    if (value[8] || value[3:0] != 4'b0010 || (bist_high && ECO_LEVEL >= 2 && !value[9]))
+      note_count_fault($sformatf("%s: STATUS reads %08h, expected %s", where, value,
+                                 (bist_high && ECO_LEVEL >= 2) ? "00000202" : "00000002 with bit 9 free"));
+  endtask
+
+  task automatic test_bist_counts();
+    logic [143:0] lines [$];
+    logic [31:0]  counts [4];
+    logic [31:0]  value;
+    longint       start;
+    longint       left;
+    bit           status_set;
+
+    // One band of 520 pieces on strip 1, so nine are dropped
+    edge_lines[1] = {20'hC0000, 20'h80000, 20'h40000};
+    words[1] = {OP_SWATH_START, 252'h0};
+    words[2] = definition_word(8'd0, trapezoid(8'h3C, 20'h0, 20'h4, 20'h0, 20'h8, 20'h0, 20'h8));
+    words[3] = reference_word(8'd0, 9'd1, ORIENT_R0, 20'h41000, 20'h00100, 12'd1, 12'd520, 20'h0, 20'h8);
+    words[4] = {OP_BAND_END, 252'h0};
+    for (int r = 0; r < 520; r++)
+      lines.push_back({16'd0, trapezoid(8'h3C, 20'h100 + 20'(8 * r), 20'h104 + 20'(8 * r), 20'h41000, 20'h41008,
+                                        20'h41000, 20'h41008)});
+    u_strip0.load_empty(1);
+    u_strip1.load_lines(lines);
+    u_strip2.load_empty(1);
+    u_strip3.load_empty(1);
+    set_ready(100);
+    traffic = 1'b1;
+    fork
+      configure_swaths(0, 1);
+      drive_words(1, 5, 0);
+      wait_strips();
+    join
+    wait_core(200);
+    traffic = 1'b0;
+    overflow_since_reset[1] = 9;
+    case_overflows = 1'b1;
+    check_status();
+
+    // Interrupt cleared and enabled
+    ahb_write(REG_IRQ_STATUS, 32'h1);
+    irq_expected = 1'b0;
+    ahb_expect(REG_IRQ_STATUS, 32'h1, 32'h0);
+    ahb_write(REG_IRQ_ENABLE, 32'h1);
+    wait_fabric(2);
+    if (irq)
+      fail("irq high with IRQ_STATUS clear");
+    for (int k = 0; k < 4; k++)
+      ahb_read(REG_OVERFLOW0 + 12'(4 * k), counts[k]);
+    irq_watch = 1'b1;
+
+    // A BIST run with the functional ports idle
+    tap_steps(1'b1, 5);
+    tap_steps(1'b0, 1);
+    tap_load(IR_BIST_RUN);
+    start = core_edges;
+    wait_core(8);
+    bist_quiet = 1'b1;
+    wait_fabric(8);
+    expect_counts("in BIST mode", counts, 1'b1);
+    ahb_expect(REG_IRQ_STATUS, 32'h1, 32'h0);
+    expect_bist(start, "BIST run after an overflow");
+    expect_counts("at the end of the BIST run", counts, 1'b1);
+
+    // BIST mode falls with no core reset, and the heaps clear
+    bist_quiet = 1'b0;
+    fork
+      tap_load(IR_IDCODE);
+      begin
+        @(ir_updated);
+        left = core_edges;
+      end
+    join
+    status_set = 1'b0;
+    while (core_edges - left < 600) begin
+      ahb_read(REG_IRQ_STATUS, value);
+      if (value[0] && !status_set) begin
+        status_set = 1'b1;
+        fail($sformatf("IRQ_STATUS[0] set %0d core cycles after BIST mode fell, with no count grown",
+                       core_edges - left));
+      end
+      expect_counts("after BIST mode", counts, 1'b0);
+    end
+    irq_watch = 1'b0;
+    foreach (count_faults[i])
+      fail(count_faults[i]);
+  endtask
+
+  // ==================================================================
   // Definitions of zero height
   // ==================================================================
   // A definition with both bases at y 5 has no area. Placed in the four
@@ -2438,6 +2556,7 @@ module bex_tb;
       "tap_bist":     test_tap_bist();
       "reset_pulse":  test_reset_pulse();
       "powerup_bus":  test_powerup_bus();
+      "bist_counts":  test_bist_counts();
       "zero_height":  test_zero_height();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
