@@ -2186,10 +2186,10 @@ module bex_tb;
     u_strip2.drive_ready(1'b1);
     u_strip3.drive_ready(1'b1);
     #(core_period * 0.3);
-    expect_closed_at("E1, the first rising edge after the pulse");
+    expect_closed_at("E1 (the first rising edge after the pulse)");
     @(posedge clk_core);
     #(core_period * 0.9);
-    expect_closed_at("E2, the releasing edge");
+    expect_closed_at("E2 (the releasing edge)");
     while (core_edges < edge0 + 64)
       @(negedge clk_core);
     closed_watch = 1'b0;
