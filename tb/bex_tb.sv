@@ -2202,9 +2202,17 @@ module bex_tb;
     u_strip2.load_empty(1);
     u_strip3.load_empty(1);
     set_ready(100);
-    wait_in_ready();
-    while (in_ready !== 1'b1)
+    cycles = 0;
+    while (in_ready !== 1'b1 && cycles < 2000) begin
       @(negedge clk_core);
+      cycles++;
+    end
+    if (in_ready !== 1'b1) begin
+      fail($sformatf("in_ready never rose after the pulse (in_ready %b)", in_ready));
+      finish_bench();
+    end
+
+    // Taken at the next rising edge, so withdrawn at the falling edge after it
     @(negedge clk_core);
     in_valid = 1'b0;
     in_data = '0;
