@@ -2131,13 +2131,16 @@ module bex_tb;
 
   // Levels just ahead of a rising edge, which hold at the edge
   task automatic expect_closed_at(input string edge_name);
-    if (in_ready !== 1'b0)
-      fail($sformatf("in_ready %b at %s with the core in reset%s", in_ready, edge_name,
-                     (in_valid === 1'b1) ? ", so the word offered is taken" : ""));
+    string outcome;
+    if (in_ready !== 1'b0) begin
+      outcome = (in_valid === 1'b1) ? string'(", so the word offered is taken") : string'("");
+      fail($sformatf("in_ready %b at %s with the core in reset%s", in_ready, edge_name, outcome));
+    end
     for (int k = 0; k < 4; k++)
-      if (out_valid[k] !== 1'b0)
-        fail($sformatf("strip %0d valid %b at %s with the core in reset%s", k, out_valid[k], edge_name,
-                       (out_ready[k] === 1'b1) ? " and ready high, so its record moves" : ""));
+      if (out_valid[k] !== 1'b0) begin
+        outcome = (out_ready[k] === 1'b1) ? string'(" and ready high, so its record moves") : string'("");
+        fail($sformatf("strip %0d valid %b at %s with the core in reset%s", k, out_valid[k], edge_name, outcome));
+      end
   endtask
 
   task automatic test_reset_pulse();
@@ -2404,6 +2407,7 @@ module bex_tb;
 
   task automatic expect_counts(input string where, input logic [31:0] counts [4], input bit bist_high);
     logic [31:0] value;
+    string       wanted;
     for (int k = 0; k < 4; k++) begin
       ahb_read(REG_OVERFLOW0 + 12'(4 * k), value);
       if (value[15:0] != counts[k][15:0])
@@ -2411,9 +2415,9 @@ module bex_tb;
                                    counts[k][15:0]));
     end
     ahb_read(REG_STATUS, value);
+    wanted = (bist_high && ECO_LEVEL >= 2) ? string'("00000202") : string'("00000002 with bit 9 free");
     if (value[8] || value[3:0] != 4'b0010 || (bist_high && ECO_LEVEL >= 2 && !value[9]))
-      note_count_fault($sformatf("%s: STATUS reads %08h, expected %s", where, value,
-                                 (bist_high && ECO_LEVEL >= 2) ? "00000202" : "00000002 with bit 9 free"));
+      note_count_fault($sformatf("%s: STATUS reads %08h, expected %s", where, value, wanted));
   endtask
 
   task automatic test_bist_counts();
