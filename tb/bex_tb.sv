@@ -2563,7 +2563,10 @@ module bex_tb;
       "overflow":     test_overflow();
       "backpressure": test_backpressure();
       "fence":        replay("fence", 10, 50);
-      "resets":       test_resets();
+      "resets":       begin
+                        test_resets();
+                        test_reset_pulse();
+                      end
       "ahb":          test_ahb();
       "tap_bist":     test_tap_bist();
       "reset_pulse":  test_reset_pulse();
