@@ -2544,6 +2544,9 @@ module bex_tb;
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     plant_faults(seed);
 
+    // The ahb run starts from power-up with the bus check, then powers on
+    if (test_name == "powerup_bus" || test_name == "ahb")
+      test_powerup_bus();
     if (test_name != "powerup_bus")
       power_on();
     scramble_ignored = test_name != "workload";
