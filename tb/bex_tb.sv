@@ -2563,7 +2563,10 @@ module bex_tb;
                       end
       "swaths":       replay("swaths", 0, 100);
       "longref":      replay("longref", 0, 100);
-      "overflow":     test_overflow();
+      "overflow":     begin
+                        test_overflow();
+                        test_bist_counts();
+                      end
       "backpressure": test_backpressure();
       "fence":        replay("fence", 10, 50);
       "resets":       begin
