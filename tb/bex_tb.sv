@@ -2568,7 +2568,10 @@ module bex_tb;
                         test_bist_counts();
                       end
       "backpressure": test_backpressure();
-      "fence":        replay("fence", 10, 50);
+      "fence":        begin
+                        replay("fence", 10, 50);
+                        test_zero_height();
+                      end
       "resets":       begin
                         test_resets();
                         test_reset_pulse();
