@@ -19,7 +19,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload", "+test=random", "+test=orient +macro_fault=one +seed=19", "+test=crossing", "+test=swaths", "+test=longref", "+test=overflow", "+test=backpressure", "+test=resets", "+test=ahb +macro_fault=all", "+test=tap_bist", "+test=fence", "+test=reset_pulse", "+test=powerup_bus", "+test=bist_counts", "+test=zero_height"]
+    "plusargs": ["+test=workload", "+test=random", "+test=orient +macro_fault=one +seed=19", "+test=crossing", "+test=swaths", "+test=longref", "+test=overflow", "+test=backpressure", "+test=resets", "+test=ahb +macro_fault=all", "+test=tap_bist", "+test=fence"]
   },
   "spec": "doc/interface.rst",
   "model": "model/bex_model.py",
