@@ -51,16 +51,21 @@ module bex_tb;
   real core_rise_last = 0.0;
   real core_edge      = 0.0;
 
+  // A stopped core clock finishes its high phase and then stays low
+  bit  core_clock_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
       #(core_period / 2.0);
-      if (!clk_core) begin
-        core_rise_last = core_rise;
-        core_rise      = $realtime;
+      if (clk_core || !core_clock_stopped) begin
+        if (!clk_core) begin
+          core_rise_last = core_rise;
+          core_rise      = $realtime;
+        end
+        core_edge = $realtime;
+        clk_core = ~clk_core;
       end
-      core_edge = $realtime;
-      clk_core = ~clk_core;
     end
   end
 
@@ -485,6 +490,29 @@ module bex_tb;
     in_valid = 1'b0;
     in_data = '0;
   endtask
+
+  // ==================================================================
+  // Words built by the bench
+  // ==================================================================
+  function automatic logic [127:0] trapezoid(input logic [7:0] tag, input logic [19:0] y_bottom,
+                                             input logic [19:0] y_top, input logic [19:0] x_bottom_left,
+                                             input logic [19:0] x_bottom_right, input logic [19:0] x_top_left,
+                                             input logic [19:0] x_top_right);
+    return {tag, y_bottom, y_top, x_bottom_left, x_bottom_right, x_top_left, x_top_right};
+  endfunction
+
+  function automatic logic [255:0] definition_word(input logic [7:0] address, input logic [127:0] record);
+    return {OP_DEF_LOAD, 116'h0, address, record};
+  endfunction
+
+  function automatic logic [255:0] reference_word(input logic [7:0] cell_start, input logic [8:0] cell_count,
+                                                  input logic [2:0] orientation, input logic [19:0] origin_x,
+                                                  input logic [19:0] origin_y, input logic [11:0] columns,
+                                                  input logic [11:0] rows, input logic [19:0] column_pitch,
+                                                  input logic [19:0] row_pitch);
+    return {OP_ARRAY_REF, 116'h0, 12'h0, row_pitch, column_pitch, rows, columns, origin_y, origin_x,
+            orientation, cell_count, cell_start};
+  endfunction
 
   task automatic wait_core(input int cycles);
     repeat (cycles) @(negedge clk_core);
@@ -2078,6 +2106,433 @@ module bex_tb;
   endtask
 
   // ==================================================================
+  // Core reset pulse between two edges
+  // ==================================================================
+  // From the fall of rst_core_n through the second rising edge after it,
+  // and on into the heap clear, in_ready and every strip valid stay low
+  bit       closed_watch    = 1'b0;
+  bit       in_ready_opened = 1'b0;
+  bit [3:0] valid_opened    = 4'b0;
+
+  always @(in_ready or out_valid or closed_watch)
+    if (closed_watch) begin
+      if (in_ready !== 1'b0 && !in_ready_opened) begin
+        in_ready_opened = 1'b1;
+        fail($sformatf("in_ready %b in a core reset, %0.3f ns after the last rising edge of clk_core (rst_core_n %b)",
+                       in_ready, $realtime - core_rise, rst_core_n));
+      end
+      for (int k = 0; k < 4; k++)
+        if (out_valid[k] !== 1'b0 && !valid_opened[k]) begin
+          valid_opened[k] = 1'b1;
+          fail($sformatf("strip %0d valid %b in a core reset, %0.3f ns after the last rising edge of clk_core (rst_core_n %b)",
+                         k, out_valid[k], $realtime - core_rise, rst_core_n));
+        end
+    end
+
+  // Levels just ahead of a rising edge, which hold at the edge
+  task automatic expect_closed_at(input string edge_name);
+    string outcome;
+    if (in_ready !== 1'b0) begin
+      outcome = (in_valid === 1'b1) ? string'(", so the word offered is taken") : string'("");
+      fail($sformatf("in_ready %b at %s with the core in reset%s", in_ready, edge_name, outcome));
+    end
+    for (int k = 0; k < 4; k++)
+      if (out_valid[k] !== 1'b0) begin
+        outcome = (out_ready[k] === 1'b1) ? string'(" and ready high, so its record moves") : string'("");
+        fail($sformatf("strip %0d valid %b at %s with the core in reset%s", k, out_valid[k], edge_name, outcome));
+      end
+  endtask
+
+  task automatic test_reset_pulse();
+    longint edge0;
+    int     cycles;
+
+    // An empty band waiting on every strip, the strips held
+    words[1] = {OP_BAND_END, 252'h0};
+    u_strip0.load_empty(1);
+    u_strip1.load_empty(1);
+    u_strip2.load_empty(1);
+    u_strip3.load_empty(1);
+    set_ready(0);
+    drive_words(1, 2, 0);
+    cycles = 0;
+    while (out_valid != 4'b1111 && cycles < 2000) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    wait_core(4);
+    if (out_valid != 4'b1111 || !in_ready)
+      fail($sformatf("bench: strip valids %04b and in_ready %b before the pulse", out_valid, in_ready));
+
+    // The pin falls and rises between rising edges E0 and E1, with a band
+    // end offered from E0 on. The core is released at E2.
+    @(posedge clk_core);
+    edge0 = core_edges;
+    #(core_period / 40.0);
+    in_valid = 1'b1;
+    in_data = {OP_BAND_END, 252'h0};
+    #(core_period / 40.0);
+    $display("core reset pulse from %0.3f ns with in_ready %b and strip valids %b", $realtime, in_ready, out_valid);
+    rst_core_n = 1'b0;
+    core_resetting = 1'b1;
+    for (int k = 0; k < 4; k++)
+      overflow_since_reset[k] = 0;
+    closed_watch = 1'b1;
+    #(core_period * 3.0 / 20.0);
+    rst_core_n = 1'b1;
+    core_release_edge = core_edges;
+
+    // Every strip ready from mid-cycle, so that a waiting record would move at E1
+    #(core_period * 0.4);
+    u_strip0.drive_ready(1'b1);
+    u_strip1.drive_ready(1'b1);
+    u_strip2.drive_ready(1'b1);
+    u_strip3.drive_ready(1'b1);
+    #(core_period * 0.3);
+    expect_closed_at("E1 (the first rising edge after the pulse)");
+    @(posedge clk_core);
+    #(core_period * 0.9);
+    expect_closed_at("E2 (the releasing edge)");
+    while (core_edges < edge0 + 64)
+      @(negedge clk_core);
+    closed_watch = 1'b0;
+
+    // The band end offered through the reset is the first word taken after
+    // the clear, and gives one empty band on every strip
+    disarm_strips();
+    u_strip0.load_empty(1);
+    u_strip1.load_empty(1);
+    u_strip2.load_empty(1);
+    u_strip3.load_empty(1);
+    set_ready(100);
+    cycles = 0;
+    while (in_ready !== 1'b1 && cycles < 2000) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (in_ready !== 1'b1) begin
+      fail($sformatf("in_ready never rose after the pulse (in_ready %b)", in_ready));
+      finish_bench();
+    end
+
+    // Taken at the next rising edge, so withdrawn at the falling edge after it
+    @(negedge clk_core);
+    in_valid = 1'b0;
+    in_data = '0;
+    words_taken++;
+    traffic = 1'b1;
+    wait_strips();
+    traffic = 1'b0;
+    check_status();
+  endtask
+
+  // ==================================================================
+  // Bus after both resets
+  // ==================================================================
+  // An address phase that the slave takes while its reset holds the bus
+  // ready low, as the ready of another slave on a shared bus would allow
+  task automatic take_phase_in_reset(input logic [11:0] address, input logic [31:0] wdata);
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    hready_force = 1'b1;
+    @(negedge clk_fabric);
+    hready_force = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+  endtask
+
+  task automatic expect_okay_cycles(input string where, input longint release_edge, input int cycles);
+    int faults;
+    faults = 0;
+    while (fabric_edges < release_edge)
+      @(negedge clk_fabric);
+    for (int cycle = 1; cycle <= cycles; cycle++) begin
+      if ((ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) && faults < 4) begin
+        faults++;
+        fail($sformatf("%s: cycle %0d after the fabric release has hreadyout %b hresp %b, not a zero-wait OKAY",
+                       where, cycle, ahb_hreadyout, ahb_hresp));
+      end
+      @(negedge clk_fabric);
+    end
+  endtask
+
+  // A read presented from the first cycle after the release, with every
+  // wait bounded because the four-state slave may never be ready
+  task automatic read_after_release(input string where, input longint release_edge);
+    int          waits;
+    bit          accepted;
+    longint      accept_edge;
+    logic [31:0] wanted;
+
+    wanted = {24'h42_4558, REVISION};
+    while (fabric_edges < release_edge)
+      @(negedge clk_fabric);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_ID;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    waits = 0;
+    forever begin
+      accepted = ahb_hready === 1'b1;
+      @(negedge clk_fabric);
+      if (accepted || waits == 16)
+        break;
+      waits++;
+    end
+    accept_edge = fabric_edges;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    if (!accepted) begin
+      fail($sformatf("%s: read of ID not taken in 16 cycles after the release (hready %b)", where, ahb_hready));
+      return;
+    end
+    if (accept_edge != release_edge + 1)
+      fail($sformatf("%s: read of ID taken at fabric edge %0d, not at %0d, the first after the release",
+                     where, accept_edge, release_edge + 1));
+
+    waits = 0;
+    while (ahb_hreadyout !== 1'b1 && waits < 16) begin
+      @(negedge clk_fabric);
+      waits++;
+    end
+    if (waits != 0 || ahb_hresp !== 1'b0 || ahb_hrdata !== wanted)
+      fail($sformatf("%s: read of ID gave %08h with hresp %b after %0d wait states, expected %08h OKAY",
+                     where, ahb_hrdata, ahb_hresp, waits, wanted));
+    @(negedge clk_fabric);
+  endtask
+
+  // Both resets low together for 20 fabric cycles from start, then the
+  // fabric's release and a read of ID straight after it
+  task automatic bus_after_both_resets(input string where, input longint start);
+    longint release_edge;
+    bit     seen;
+    seen = 1'b0;
+    while (fabric_edges - start < 20) begin
+      @(negedge clk_fabric);
+      if ((ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0) && !seen) begin
+        seen = 1'b1;
+        fail($sformatf("%s: hreadyout %b hresp %b with both resets asserted", where, ahb_hreadyout, ahb_hresp));
+      end
+    end
+    fabric_reset_release(release_edge);
+    fork
+      expect_okay_cycles(where, release_edge, 32);
+      read_after_release(where, release_edge);
+    join
+  endtask
+
+  task automatic test_powerup_bus();
+    longint start;
+    logic [31:0] value;
+
+    // Power-up with the core clock still and TCK running
+    core_clock_stopped = 1'b1;
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    trst_n = 1'b0;
+    core_resetting = 1'b1;
+    fabric_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    start = fabric_edges;
+    fork
+      begin
+        #10.0;
+        trst_n = 1'b1;
+        tap_steps(1'b1, 5);
+      end
+      bus_after_both_resets("power-up", start);
+    join
+
+    // A slave left unknown answers no later transfer, so the run ends here
+    if ($isunknown({ahb_hreadyout, ahb_hresp}))
+      finish_bench();
+
+    // The core clock starts, and then the core reset ends
+    core_clock_stopped = 1'b0;
+    wait_core(16);
+    core_reset_release();
+    wait_in_ready();
+    wait_fabric(4);
+    ahb_read(REG_STATUS, value);
+    if (value !== 32'h0)
+      fail($sformatf("STATUS reads %08h after power-up", value));
+
+    // The same clear after the core has run, with its clock stopped again,
+    // over a phase taken in the fabric reset alone and one in both resets
+    fabric_reset_assert();
+    wait_fabric(3);
+    take_phase_in_reset(REG_CTRL, 32'h1);
+    core_clock_stopped = 1'b1;
+    #(core_period);
+    rst_core_n = 1'b0;
+    core_resetting = 1'b1;
+    start = fabric_edges;
+    wait_fabric(8);
+    take_phase_in_reset(REG_CTRL, 32'h1);
+    bus_after_both_resets("core clock stopped", start);
+    ahb_expect(REG_CTRL, 32'h1, 32'h0);
+    core_clock_stopped = 1'b0;
+    wait_core(16);
+    core_reset_release();
+    wait_in_ready();
+    check_status();
+  endtask
+
+  // ==================================================================
+  // Overflow counts across BIST mode
+  // ==================================================================
+  bit irq_watch  = 1'b0;
+  bit irq_raised = 1'b0;
+
+  always @(negedge clk_fabric)
+    if (irq_watch && irq !== 1'b0 && !irq_raised) begin
+      irq_raised = 1'b1;
+      fail($sformatf("irq %b with IRQ_STATUS cleared and no overflow count grown since", irq));
+    end
+
+  // Count and STATUS faults wait until the interrupt's own checks have
+  // been reported, so that those lead the log
+  string count_faults [$];
+
+  function automatic void note_count_fault(input string text);
+    if (count_faults.size() < 8)
+      count_faults.push_back($sformatf("%s (core cycle %0d)", text, core_edges));
+  endfunction
+
+  task automatic expect_counts(input string where, input logic [31:0] counts [4], input bit bist_high);
+    logic [31:0] value;
+    string       wanted;
+    for (int k = 0; k < 4; k++) begin
+      ahb_read(REG_OVERFLOW0 + 12'(4 * k), value);
+      if (value[15:0] != counts[k][15:0])
+        note_count_fault($sformatf("%s: OVERFLOW%0d reads %0d, %0d before BIST mode", where, k, value[15:0],
+                                   counts[k][15:0]));
+    end
+    ahb_read(REG_STATUS, value);
+    wanted = (bist_high && ECO_LEVEL >= 2) ? string'("00000202") : string'("00000002 with bit 9 free");
+    if (value[8] || value[3:0] != 4'b0010 || (bist_high && ECO_LEVEL >= 2 && !value[9]))
+      note_count_fault($sformatf("%s: STATUS reads %08h, expected %s", where, value, wanted));
+  endtask
+
+  task automatic test_bist_counts();
+    logic [143:0] lines [$];
+    logic [31:0]  counts [4];
+    logic [31:0]  value;
+    longint       start;
+    longint       left;
+    bit           status_set;
+
+    // One band of 520 pieces on strip 1, so nine are dropped
+    edge_lines[1] = {20'hC0000, 20'h80000, 20'h40000};
+    words[1] = {OP_SWATH_START, 252'h0};
+    words[2] = definition_word(8'd0, trapezoid(8'h3C, 20'h0, 20'h4, 20'h0, 20'h8, 20'h0, 20'h8));
+    words[3] = reference_word(8'd0, 9'd1, ORIENT_R0, 20'h41000, 20'h00100, 12'd1, 12'd520, 20'h0, 20'h8);
+    words[4] = {OP_BAND_END, 252'h0};
+    for (int r = 0; r < 520; r++)
+      lines.push_back({16'd0, trapezoid(8'h3C, 20'h100 + 20'(8 * r), 20'h104 + 20'(8 * r), 20'h41000, 20'h41008,
+                                        20'h41000, 20'h41008)});
+    u_strip0.load_empty(1);
+    u_strip1.load_lines(lines);
+    u_strip2.load_empty(1);
+    u_strip3.load_empty(1);
+    set_ready(100);
+    traffic = 1'b1;
+    fork
+      configure_swaths(0, 1);
+      drive_words(1, 5, 0);
+      wait_strips();
+    join
+    wait_core(200);
+    traffic = 1'b0;
+    overflow_since_reset[1] = 9;
+    case_overflows = 1'b1;
+    check_status();
+
+    // Interrupt cleared and enabled
+    ahb_write(REG_IRQ_STATUS, 32'h1);
+    irq_expected = 1'b0;
+    ahb_expect(REG_IRQ_STATUS, 32'h1, 32'h0);
+    ahb_write(REG_IRQ_ENABLE, 32'h1);
+    wait_fabric(2);
+    if (irq)
+      fail("irq high with IRQ_STATUS clear");
+    for (int k = 0; k < 4; k++)
+      ahb_read(REG_OVERFLOW0 + 12'(4 * k), counts[k]);
+    irq_watch = 1'b1;
+
+    // A BIST run with the functional ports idle
+    tap_steps(1'b1, 5);
+    tap_steps(1'b0, 1);
+    tap_load(IR_BIST_RUN);
+    start = core_edges;
+    wait_core(8);
+    bist_quiet = 1'b1;
+    wait_fabric(8);
+    expect_counts("in BIST mode", counts, 1'b1);
+    ahb_expect(REG_IRQ_STATUS, 32'h1, 32'h0);
+    expect_bist(start, "BIST run after an overflow");
+    expect_counts("at the end of the BIST run", counts, 1'b1);
+
+    // BIST mode falls with no core reset, and the heaps clear
+    bist_quiet = 1'b0;
+    fork
+      tap_load(IR_IDCODE);
+      begin
+        @(ir_updated);
+        left = core_edges;
+      end
+    join
+    status_set = 1'b0;
+    while (core_edges - left < 600) begin
+      ahb_read(REG_IRQ_STATUS, value);
+      if (value[0] && !status_set) begin
+        status_set = 1'b1;
+        fail($sformatf("IRQ_STATUS[0] set %0d core cycles after BIST mode fell, with no count grown",
+                       core_edges - left));
+      end
+      expect_counts("after BIST mode", counts, 1'b0);
+    end
+    irq_watch = 1'b0;
+    foreach (count_faults[i])
+      fail(count_faults[i]);
+  endtask
+
+  // ==================================================================
+  // Definitions of zero height
+  // ==================================================================
+  // A definition with both bases at y 5 has no area. Placed in the four
+  // orientations that keep its bases horizontal, one reference a band, it
+  // must give only empty bands.
+  task automatic test_zero_height();
+    logic [2:0] orientations [4];
+    orientations = '{ORIENT_R0, ORIENT_R180, ORIENT_MX, ORIENT_MY};
+    words[1] = definition_word(8'd0, trapezoid(8'h11, 20'd5, 20'd5, 20'd0, 20'd10, 20'd0, 20'd10));
+    words[2] = {OP_BAND_END, 252'h0};
+    for (int i = 0; i < 4; i++) begin
+      words[3 + 2 * i] = reference_word(8'd0, 9'd1, orientations[i], 20'd1000, 20'd500, 12'd1, 12'd1, 20'd0,
+                                        20'd0);
+      words[4 + 2 * i] = {OP_BAND_END, 252'h0};
+    end
+    u_strip0.load_empty(5);
+    u_strip1.load_empty(5);
+    u_strip2.load_empty(5);
+    u_strip3.load_empty(5);
+    set_ready(100);
+    traffic = 1'b1;
+    drive_words(1, 11, 0);
+    wait_strips();
+    wait_core(200);
+    traffic = 1'b0;
+    check_status();
+  endtask
+
+  // ==================================================================
   // Main
   // ==================================================================
   initial begin
@@ -2089,7 +2544,11 @@ module bex_tb;
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     plant_faults(seed);
 
-    power_on();
+    // The ahb run starts from power-up with the bus check, then powers on
+    if (test_name == "powerup_bus" || test_name == "ahb")
+      test_powerup_bus();
+    if (test_name != "powerup_bus")
+      power_on();
     scramble_ignored = test_name != "workload";
     case (test_name)
       "workload":     test_workload();
@@ -2104,12 +2563,25 @@ module bex_tb;
                       end
       "swaths":       replay("swaths", 0, 100);
       "longref":      replay("longref", 0, 100);
-      "overflow":     test_overflow();
+      "overflow":     begin
+                        test_overflow();
+                        test_bist_counts();
+                      end
       "backpressure": test_backpressure();
-      "fence":        replay("fence", 10, 50);
-      "resets":       test_resets();
+      "fence":        begin
+                        replay("fence", 10, 50);
+                        test_zero_height();
+                      end
+      "resets":       begin
+                        test_resets();
+                        test_reset_pulse();
+                      end
       "ahb":          test_ahb();
       "tap_bist":     test_tap_bist();
+      "reset_pulse":  test_reset_pulse();
+      "powerup_bus":  test_powerup_bus();
+      "bist_counts":  test_bist_counts();
+      "zero_height":  test_zero_height();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (planted != '0 && test_name != "tap_bist")
