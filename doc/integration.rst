@@ -90,24 +90,25 @@ section 7.2.
 2 Power hook-up
 ===============
 
-The block has one supply, VDD and VSS, at 0.63 V at the slow corner. Each
-rail's bumps stand on their own 50 um grid, the VSS grid offset by 25 um in x
-and in y from the VDD grid, with every 16 um pad inside the die. The bump
-grids are listed below.
+The block has one supply, VDD and VSS, at 0.63 V at the slow corner. Every
+bump stands on one 50 um grid of 12 columns and 7 rows, the first at
+(25, 10) um, with every 16 um pad inside the die. The rails alternate along
+each row and each column, so a bump's four nearest neighbours belong to the
+other rail. The bumps are listed below.
 
 .. table:: Bumps
 
-   ===== =============== ========= =============== ===== ==================
-   Rail  First bump (um) Pitch     Columns x rows  Bumps Pad
-   ===== =============== ========= =============== ===== ==================
-   VDD   (25, 25)        50 um     12 x 6          72    16 x 16 um, on M9
-   VSS   (50, 50)        50 um     11 x 6          66    16 x 16 um, on M9
-   ===== =============== ========= =============== ===== ==================
+   ===== ======================================= ====== ===== ==================
+   Rail  Sites (um), i = 0 to 11, j = 0 to 6     Pitch  Bumps Pad
+   ===== ======================================= ====== ===== ==================
+   VDD   (25 + 50i, 10 + 50j) with i + j even    50 um  42    16 x 16 um, on M9
+   VSS   (25 + 50i, 10 + 50j) with i + j odd     50 um  42    16 x 16 um, on M9
+   ===== ======================================= ====== ===== ==================
 
 The supply pins of the abstract are the bumps themselves. Each bump is a
 port of its own, made of the pieces of its rail's M9 straps that run under
 its pad. Sign-off feeds the same pieces, three points along each strap under
-every pad (432 VDD and 396 VSS points), as listed in the top's sign-off
+every pad (252 VDD and 378 VSS points), as listed in the top's sign-off
 configuration.
 
 The straps of the top's grid are listed below, with the gap between the VDD
@@ -130,10 +131,11 @@ lane.
    ====== ==================== ========== ======== ================ ========== ===========================
 
 The M9 straps alternate VDD and VSS every 25/9 um (2.78 um), and nine strap
-pairs repeat every 50 um, so every pad of either rail stands centred between
-two straps of its own rail, 2.78 um either side of its centre. The same pad
-also covers three straps of the other rail, at its centre and 5.56 um either
-side. The chip's bump connection must therefore land on the pieces that the
+pairs repeat every 50 um, so every bump column sees the same straps. A VDD
+pad stands centred between two VDD straps, 2.78 um either side of its
+centre, and covers three VSS straps. A VSS pad stands centred over a VSS
+strap with two more 5.56 um either side, and covers two VDD straps. The
+chip's bump connection must therefore land on the pieces that the
 abstract gives as the bump's port, and never on the other rail's straps. M8
 and M9 are as wide as the wide-metal spacing of 1 um allows. Inside each lane
 the grid has M5 straps every 4.32 um, M6 straps every 2.16 um (the lane's
@@ -227,7 +229,9 @@ timed to each, are listed below.
    ============== ============ ============ ==================================================
 
 The three clocks are asynchronous to each other in the functional and BIST
-modes and must be declared so in the chip's constraints. In shift and capture
+modes and must be declared so in the chip's constraints. The crossings between
+``clk_core`` and ``clk_fabric`` hold while ``clk_core`` runs faster than 4/3 of
+``clk_fabric`` (interface specification, section 2). In shift and capture
 the tester drives ``clk_core`` and ``clk_fabric`` with one waveform, and the
 block is timed with the two as one synchronous clock. The external delays
 that the chip must meet at the pins are listed below. They are the limits of
@@ -279,8 +283,8 @@ parasitics. The top's files are listed below.
    Mode        File                        Core, fabric, tck      Held by case analysis
    =========== =========================== ====================== =======================================
    ``func``    ``sdc/bex_top_func.sdc``    667 ps, 1.25 ns, 20 ns test mode 0, BIST mode 0, ``scan_en`` 0
-   ``shift``   ``sdc/bex_top_shift.sdc``   5 ns, 5 ns, 20 ns      test mode 1, BIST mode 0, ``scan_en`` 1
-   ``capture`` ``sdc/bex_top_capture.sdc`` 5 ns, 5 ns, 20 ns      test mode 1, BIST mode 0, ``scan_en`` 0
+   ``shift``   ``sdc/bex_top_shift.sdc``   5 ns, 5 ns, 20 ns      test mode 1, BIST mode 0
+   ``capture`` ``sdc/bex_top_capture.sdc`` 5 ns, 5 ns, 20 ns      test mode 1, BIST mode 0
    ``bist``    ``sdc/bex_top_bist.sdc``    667 ps, 1.25 ns, 20 ns test mode 0, BIST mode 1, ``scan_en`` 0
    =========== =========================== ====================== =======================================
 
@@ -294,13 +298,13 @@ from the lane's own constraints.
 The clock gates need no constraint of their own. Each is a kit cell with a
 clock-gating setup and hold check on its enable in its Liberty view, so
 the timer checks every gate's enable against the clock at the gate, in
-every mode. In shift, ``scan_en`` is held at 1 by case analysis, and the
-gates pass the clock. Some timers, OpenSTA among them, stop the clock at a
-gate whose test enable is held at 1 and leave the registers and macros
-behind it untimed in shift; sign-off times them, and the chip's shift-mode
-timing must be run with a timer that passes the clock through the open
-gate, or with ``scan_en`` left free. The worst enable slacks of each level,
-mode and corner stand in the README.
+every mode. In shift and capture ``scan_en`` is left free, so its path from
+the pin to every scan enable and every gate's test enable is timed with
+setup and hold at the scan clock, and the gates pass the clock in both
+modes. Some timers, OpenSTA among them, stop the clock at a gate whose test
+enable is held at 1, so the chip's own shift-mode timing should leave
+``scan_en`` free as well. The worst enable slacks of each level, mode and
+corner, and the slack of ``scan_en``, stand in the README.
 
 3.4 Host rules
 --------------
@@ -387,7 +391,7 @@ interface specification, section 10.
    ============= ====== ======== ============================================================
    Instruction   Code   Register Effect
    ============= ====== ======== ============================================================
-   IDCODE        0001   32 bits  reads ``0x40BE0001`` in release 1.4; selected after reset
+   IDCODE        0001   32 bits  reads ``0x50BE0001`` in release 1.5; selected after reset
    SCAN_MODE     0010   bypass   test mode high while this is the instruction
    BIST_RUN      0011   bypass   on Update-IR: BIST mode high and one BIST run starts
    BIST_STATUS   0100   71 bits  bit 0 BIST done, bits 70:1 per-macro fail bits (section 4.3)

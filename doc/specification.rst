@@ -857,13 +857,13 @@ crosses a lane on M7, so over each lane M7 straps of 0.544 um stand every
 1.296 um for each rail and meet every M6 supply pin of the lane. M8 and M9
 carry power alone. M8 straps are 2.0 um wide every 6 um for each rail, the
 widest that the wide-metal spacing of 1 um allows. M9 straps are 1.72 um
-wide every 50/9 um for each rail, so that every bump stands centred over two
-straps of its own rail. Each rail's bumps stand on their own 50 um grid, the
-VSS grid offset by 25 um in x and in y from the VDD grid. With the VDD grid
-starting at (25, 25) um and the VSS grid at (50, 50) um, and every 16 um pad
-inside the die, the die holds 12 x 6 = 72 VDD bumps and 11 x 6 = 66 VSS
-bumps. Sign-off feeds each bump as source points on the M9 straps under its
-16 um pad (run top-09-grid).
+wide every 50/9 um for each rail, so that every 16 um pad covers two or
+three straps of each rail wherever it stands. Every bump stands on one 50 um
+grid, as the requirements ask, with the rails alternating along each row and
+column. With the first bump at (25, 10) um and every pad inside the die, the
+grid holds 12 x 7 = 84 bumps, 42 for each rail, the most that a 50 um grid
+fits in the 585 x 319.32 um die. Sign-off feeds each bump as source points on
+the M9 straps of its rail under its pad (run release-1.5).
 
 The static drop limit of the requirements is 3% per rail at 1.25 times the
 sustained all-lanes workload. Static drop scales with current, so the two
@@ -1184,17 +1184,20 @@ listed below. The lane is tested where it stands, by the top's testbench.
    ``+test=swaths``        two swaths with different edges, the first ending with a
                            reference across an edge
    ``+test=longref``       a long last reference on one lane followed by two empty bands
-   ``+test=overflow``      heap overflow and its count and interrupt
+   ``+test=overflow``      heap overflow and its count and interrupt, then a BIST run that
+                           must leave the counts, ``STATUS[8]`` and the interrupt as they were
    ``+test=backpressure``  random bands with back-pressure on every strip output
    ``+test=resets``        each reset alone in mid-traffic, asserted between edges, with an
                            access in the first cycle after it ends (the TAP's with ``tck``
-                           stopped)
-   ``+test=ahb``           registers, ERROR cases, address phases during a fabric reset,
-                           then every macro model failing, and BIST must set all 70 fail
-                           bits (``+macro_fault=all``)
+                           stopped), then a core reset pulse wholly between two edges
+   ``+test=ahb``           power-up with ``clk_core`` stopped and a read in the first fabric
+                           cycle, registers, ERROR cases, address phases during a fabric
+                           reset, then every macro model failing, and BIST must set all 70
+                           fail bits (``+macro_fault=all``)
    ``+test=tap_bist``      TAP instructions, BIST run and status, functional traffic after
                            a BIST run
-   ``+test=fence``         definition loads behind references that read the same addresses
+   ``+test=fence``         definition loads behind references that read the same addresses,
+                           then a definition of zero height placed four ways
    ======================= ==============================================================
 
 The heap, the sorter, the lane's expander, the input buffer, the dealer and
