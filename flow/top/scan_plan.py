@@ -18,7 +18,7 @@ import sys
 
 CHAINS_PER_LANE = 15
 SOUTH_REACH     = 30.0      # registers this far above the lanes' south edge may take a lane's output
-ISOLATED        = 40        # a group of fewer flops cut off from the rest is a tail of its own
+ISOLATED        = 120       # a group of fewer flops cut off from the rest is a tail of its own
 SPREAD          = 0.008     # a head may differ from its share by this much of a chain
 MIN_TAIL        = 3         # fewest flops of a tail near the lane's pins
 HEAD_TAIL       = 20        # a tail taken from its chain's own share of the path
