@@ -179,10 +179,10 @@ reason = "IEEE 1149.1 clears the TAP controller, instruction and mode registers 
 
 [[crossing]]
 scheme = "other"
-modes  = ["capture"]
+modes  = ["shift", "capture"]
 from   = ["u_ahb_regs.*"]
 to     = ["scan_out"]
-reason = "fabric registers at the ends of chains drive scan_out, which the tester samples in shift alone; which registers end a chain follows the scan plan of the layout; listed ahead of the synchronisers, which would otherwise take a request's way to a scan_out"
+reason = "fabric registers at the ends of chains drive scan_out, which the tester samples in shift alone; which registers end a chain follows the scan plan of the layout; with scan_en free in both scan modes the search finds these paths in shift too; listed ahead of the synchronisers, which would otherwise take a request's way to a scan_out"
 
 [[crossing]]
 scheme = "synchroniser"
