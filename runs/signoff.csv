@@ -1,18 +1,18 @@
 name,figure,value
 bex_lane,bench_cycles_per_trapezoid,2
-bex_lane,cell_area_um2,11388.2
+bex_lane,cell_area_um2,11306
 bex_lane,core_area_um2,30104.7
 bex_lane,die_area_um2,30915
 bex_lane,excepted_endpoints,328
-bex_lane,exceptions,12
-bex_lane,hold_slack_ns,0.006967
+bex_lane,exceptions,9
+bex_lane,hold_slack_ns,0.005021
 bex_lane,multicycles,3
 bex_lane,period_ns,0.667
-bex_lane,power_mw,71.5893
-bex_lane,setup_slack_ns,0.006301
-bex_lane,synth_cells,65699
-bex_lane,timed_endpoints,126098
-bex_lane,wire_length_um,550616
+bex_lane,power_mw,72.0577
+bex_lane,setup_slack_ns,0.001526
+bex_lane,synth_cells,67029
+bex_lane,timed_endpoints,156008
+bex_lane,wire_length_um,553667
 bex_top,bench_cycles_per_trapezoid,2
 bex_top,cell_area_um2,9220.71
 bex_top,core_area_um2,184743
