@@ -28,6 +28,13 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # Routed parasitics from sign-off's extraction differ from the global
 # route's by some picoseconds either way, so setup keeps a margin too.
 set setup_margin 15.0
+
+# Flat timing counts the strip outputs from the mean arrival over every
+# register, which the lanes' registers set 66 ps before the top's own mean
+# at SS, so the routed repair takes that much more on the strip outputs.
+source /opt/signoff/sdc.tcl
+set_output_delay {*}[at_mean_arrival clk_core] -max [expr {285.0 + 66.0}] \
+    [get_ports {out*_valid out*_last out*_data[*]}]
 set hold_margin  5.0
 source $::env(TOP_REPAIR_SETUP)
 estimate_parasitics -global_routing
@@ -101,9 +108,11 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_pin_swap
 # Hold buffers placed in earlier rounds against estimated wires can leave
 # an input port's path short of setup at SS while its hold at FF keeps
 # 50 ps or more (in_data into the input buffer's registers). Each hold
-# buffer on a failing path is swapped for the next faster buffer while
-# the hold slack at its output still covers the margin. Nets stay as they
-# are, so their extracted wires still hold.
+# buffer on a path within the setup margin is swapped for the next faster
+# buffer while the hold slack at its output still covers the margin. Nets
+# stay as they are, so their extracted wires still hold. The margin covers
+# flat timing, which read two of these ends 1.6 ps worse than the top
+# alone.
 set faster [dict create]
 foreach vt {R L SL} {
     dict set faster BUFx4_ASAP7_75t_$vt BUFx3_ASAP7_75t_$vt
@@ -117,7 +126,7 @@ dict set faster BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 set swapped 0
 for {set pass 0} {$pass < 4} {incr pass} {
     set names {}
-    foreach path [find_timing_paths -path_delay max -corner SS -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay max -corner SS -slack_max 5.0 -group_path_count 200 -endpoint_path_count 1] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output"} continue
@@ -166,7 +175,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     # One buffer a failing path each pass, the one with most hold to
     # spare, so that each removal is judged with the earlier ones gone
     set batch {}
-    foreach path [find_timing_paths -path_delay max -corner SS -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay max -corner SS -slack_max 5.0 -group_path_count 200 -endpoint_path_count 1] {
         set best ""
         set best_spare 0.0
         foreach point [get_property $path points] {
