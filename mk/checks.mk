@@ -98,14 +98,15 @@ CHECK_REGIONS ?= north west:u_lane0
 check-utilization:
 	mkdir -p $(CHECKS)
 	python3 scripts/check_utilization.py --def $(CHECK_LANE_DEF) --netlist $(CHECK_LANE_NETLIST) \
-	  --config flow/lane/config.tcl --lefs $(CHECK_LEFS) --report $(CHECKS)/utilization.txt
+	  --config flow/lane/config.tcl --lefs $(CHECK_LEFS) --pending signoff/pending --report $(CHECKS)/utilization.txt
 
 check-channels:
 	mkdir -p $(CHECKS)
 	python3 scripts/check_channels.py --def $(CHECK_TOP_DEF) --config flow/top/config.tcl \
 	  --regions $(CHECK_REGIONS) --lefs $(CHECK_LEFS) --report $(CHECKS)/channels.txt
 
-# Every synthesized cell of the lane placed twice
+# Every synthesized cell of the lane placed twice, and a start listed
+# below the measured one
 check-utilization-bad:
 	mkdir -p $(CHECKS_BAD)
 	$(call def_head,$(CHECK_LANE_DEF),COMPONENTS) | awk '{ print } /^ +- _[0-9]+_ / { sub(/- _/, "- copy_"); print }' \
@@ -114,7 +115,13 @@ check-utilization-bad:
 	  sed -i -E "s/^COMPONENTS [0-9]+ ;/COMPONENTS $$count ;/" $(CHECKS_BAD)/utilization_lane.def
 	$(call expect_failure,$(CHECKS_BAD)/utilization.log,FAIL final utilization, \
 	  python3 scripts/check_utilization.py --def $(CHECKS_BAD)/utilization_lane.def \
-	  --netlist $(CHECK_LANE_NETLIST) --config flow/lane/config.tcl --lefs $(CHECK_LEFS))
+	  --netlist $(CHECK_LANE_NETLIST) --config flow/lane/config.tcl --lefs $(CHECK_LEFS) --pending signoff/pending)
+	{ grep -v '^bex_lane/start_utilization' signoff/pending || true; } > $(CHECKS_BAD)/utilization_pending
+	echo 'bex_lane/start_utilization  60.0% listed below the measured start' >> $(CHECKS_BAD)/utilization_pending
+	$(call expect_failure,$(CHECKS_BAD)/utilization_listed.log,FAIL start utilization, \
+	  python3 scripts/check_utilization.py --def $(CHECK_LANE_DEF) \
+	  --netlist $(CHECK_LANE_NETLIST) --config flow/lane/config.tcl --lefs $(CHECK_LEFS) \
+	  --pending $(CHECKS_BAD)/utilization_pending)
 
 # Lane 2 moved 5 um west, which widens its east channel to 15 um
 check-channels-bad:

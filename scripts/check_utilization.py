@@ -2,7 +2,12 @@
 # ----------------------------------------------------------------------
 # check_utilization.py      Lane utilization at the start and final
 # ----------------------------------------------------------------------
-"""Holds the lane's starting and final utilization to the floorplan targets."""
+"""Holds the lane's starting and final utilization to the floorplan targets.
+
+A starting utilization off its target passes only as a listed miss: a row
+'bex_lane/start_utilization' of signoff/pending whose reason begins with
+the figure listed (such as '63.5%'), which the measured one may not exceed.
+A listed row that no longer fails is a fault, so that the list stays true."""
 
 import argparse
 import os
@@ -27,6 +32,17 @@ def netlist_masters(path, masters):
     return counts
 
 
+def read_pending(path):
+    """{key: reason} of the project's own rows, whose keys hold no colon."""
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 def area_of(counts, masters):
     return sum(n * masters[m]["size"][0] * masters[m]["size"][1] for m, n in counts.items())
 
@@ -37,6 +53,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the lane")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--pending", required=True, help="signoff/pending")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -70,7 +87,21 @@ def main():
     lines.append(f"start {start:.1f}% from {sum(cell_counts.values())} synthesized cells "
                  f"({area_of(cell_counts, masters):.1f} um2) and {sum(macro_counts.values())} macros "
                  f"({area_of(macro_counts, masters):.1f} um2), target {target:.0f}%")
-    if round(start) != round(target):
+    key = "bex_lane/start_utilization"
+    try:
+        listed = read_pending(args.pending).get(key)
+    except OSError as error:
+        failures.append(f"no pending list ({error})")
+        listed = None
+    figure = re.match(r"([\d.]+)%", listed) if listed else None
+    if listed is not None and not figure:
+        failures.append(f"{key} in {args.pending} gives no figure at the start of its reason")
+    elif round(start) == round(target):
+        if listed is not None:
+            failures.append(f"{key} is listed but the start utilization {start:.1f}% meets {target:.0f}%: remove the row")
+    elif listed is not None and round(start, 1) <= float(figure.group(1)):
+        lines.append(f"LISTED MISS start utilization {start:.1f}% is not {target:.0f}%, listed at {figure.group(1)}%")
+    else:
         failures.append(f"start utilization {start:.1f}% is not {target:.0f}%")
 
     # ------------------------------------------------------------------
