@@ -292,6 +292,11 @@ write_spef $results/6_final.spef
 foreach view_corner $corners {
     read_spef -corner $view_corner $results/6_final.spef
 }
+
+# The figures stand against the sign-off budgets, so the strip outputs take
+# back their own 285 ps.
+set_output_delay {*}[at_mean_arrival clk_core] -max 285.0 \
+    [get_ports {out*_valid out*_last out*_data[*]}]
 set summary [open $reports/route_timing.txt w]
 foreach view_corner $corners {
     foreach side {max min} {
