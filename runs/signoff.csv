@@ -25,5 +25,5 @@ bex_top,period_ns,0.667
 bex_top,power_mw,323.453
 bex_top,setup_slack_ns,0
 bex_top,synth_cells,42971
-bex_top,timed_endpoints,100276
+bex_top,timed_endpoints,123217
 bex_top,wire_length_um,763228
