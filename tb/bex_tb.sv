@@ -2533,6 +2533,53 @@ module bex_tb;
   endtask
 
   // ==================================================================
+  // First slice of a quarter turn
+  // ==================================================================
+  // The definition is 2^18 high, so R90 turns it into a shape 2^18 wide
+  // whose bottom corners lie at y 2000 and 264144. The two levels differ
+  // in bit 18 alone, which the compare that marks the first slice valid
+  // must still see. Edge 1 cuts the shape, so strips 0 and 1 both carry
+  // parts of that slice.
+  task automatic test_quarter_slice();
+    logic [143:0] strip0_lines [$];
+    logic [143:0] strip1_lines [$];
+
+    words[1] = {OP_SWATH_START, 252'h0};
+    words[2] = definition_word(8'd0, trapezoid(8'h5A, 20'd0, 20'd262144, 20'd262144, 20'd263144, 20'd0,
+                                               20'd263144));
+    words[3] = reference_word(8'd0, 9'd1, ORIENT_R90, 20'd266144, 20'd2000, 12'd1, 12'd1, 20'd0, 20'd0);
+    words[4] = {OP_BAND_END, 252'h0};
+
+    // Expected pieces, first slice split at edge 1
+    strip0_lines.push_back({16'd0, trapezoid(8'h5A, 20'd2000, 20'd98000, 20'd4000, 20'd4000, 20'd4000,
+                                             20'd100000)});
+    strip0_lines.push_back({16'd0, trapezoid(8'h5A, 20'd98000, 20'd264144, 20'd4000, 20'd100000, 20'd4000,
+                                             20'd100000)});
+    strip0_lines.push_back({16'd0, trapezoid(8'h5A, 20'd264144, 20'd265144, 20'd4000, 20'd100000, 20'd4000,
+                                             20'd100000)});
+    strip1_lines.push_back({16'd0, trapezoid(8'h5A, 20'd98000, 20'd264144, 20'd100000, 20'd100000, 20'd100000,
+                                             20'd266144)});
+    strip1_lines.push_back({16'd0, trapezoid(8'h5A, 20'd264144, 20'd265144, 20'd100000, 20'd266144, 20'd100000,
+                                             20'd266144)});
+    u_strip0.load_lines(strip0_lines);
+    u_strip1.load_lines(strip1_lines);
+    u_strip2.load_empty(1);
+    u_strip3.load_empty(1);
+
+    // Edges 100000, 300000 and 600000
+    wait_cfg_taken();
+    write_edges({20'd600000, 20'd300000, 20'd100000});
+    set_cfg_valid();
+    set_ready(100);
+    traffic = 1'b1;
+    drive_words(1, 5, 0);
+    wait_strips();
+    wait_core(200);
+    traffic = 1'b0;
+    check_status();
+  endtask
+
+  // ==================================================================
   // Main
   // ==================================================================
   initial begin
@@ -2556,7 +2603,10 @@ module bex_tb;
                         replay("heap", 0, 100);
                         replay("random", 0, 100);
                       end
-      "orient":       replay("orient", 0, 100);
+      "orient":       begin
+                        replay("orient", 0, 100);
+                        test_quarter_slice();
+                      end
       "crossing":     begin
                         replay("crossing", 0, 100);
                         replay("keys", 0, 100);
@@ -2582,6 +2632,7 @@ module bex_tb;
       "powerup_bus":  test_powerup_bus();
       "bist_counts":  test_bist_counts();
       "zero_height":  test_zero_height();
+      "quarter_slice": test_quarter_slice();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (planted != '0 && test_name != "tap_bist")
