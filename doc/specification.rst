@@ -1177,9 +1177,11 @@ listed below. The lane is tested where it stands, by the top's testbench.
                            prints ``cycles_per_trapezoid`` and writes the activity for power
    ``+test=random``        random bands of 2 to 511 pieces a strip, equal and alternating
                            sizes
-   ``+test=orient``        all eight orientations, quarter-turn re-splits, then one macro
-                           model failing, chosen by ``+seed``, and BIST must set its fail
-                           bit alone (``+macro_fault=one``)
+   ``+test=orient``        all eight orientations, quarter-turn re-splits, then a quarter
+                           turn whose first slice spans two levels that differ in bit 18
+                           alone, cut at an edge (``+test=quarter_slice`` alone), then one
+                           macro model failing, chosen by ``+seed``, and BIST must set its
+                           fail bit alone (``+macro_fault=one``)
    ``+test=crossing``      pieces that cross strip edges, arrays that span strips
    ``+test=swaths``        two swaths with different edges, the first ending with a
                            reference across an edge
