@@ -81,14 +81,14 @@ the ports in the interface specification.
        about 405 ps of LVT logic.                              SLVT on the path.                              views derated 10%, level 5 to 8 paths    with typical-only macro views (run
                                                                                                                                                        lane-05-signoff)
 
-   R9  With VDD and VSS alternating on one bump grid  serious  Each rail on its own 50 um grid, offset by 25  IR drop of the routed top with sources   pass: VDD 1.53%, VSS 1.66% (run
-       fed at single points, the top alone drops 3.7           um, fed as points on the M9 straps. Drop split at the bump sites                        top-10-pins; 2.05% in
-       to 5.1%.                                                0.4% lane and 2.0% top.                                                                 top-09-grid, 5.42% in
-                                                                                                                                                       top-08-signoff)
+   R9  With VDD and VSS alternating on one bump grid  serious  Every bump on one 50 um grid, the rails        IR drop of the routed top with sources   pass: VDD 0.83%, VSS 1.03% (run
+       fed at single points, the top alone drops 3.7           alternating, each fed as points on the M9      at the bump sites                        release-1.5)
+       to 5.1%.                                                straps under its 16 um pad. Drop split 0.4%
+                                                               lane and 2.0% top.
 
-   m1  A core reset asserted between clock edges      minor    The raw reset pin and the synchronized core    ``+test=resets`` (reset asserted between ``+test=resets`` pass at release
-       leaves ``in_ready`` and the strip valids high           reset together force them low, from the moment edges), ``+test=reset_pulse`` (a reset   1.4, ``+test=reset_pulse`` not run
-       at the next edge.                                       that the pin falls until the release.          pulse between two edges)
+   m1  A core reset asserted between clock edges      minor    The raw reset pin and the synchronized core    ``+test=resets`` (a reset asserted       pass (run release-1.5)
+       leaves ``in_ready`` and the strip valids high           reset together force them low, from the moment between edges, then a pulse wholly
+       at the next edge.                                       that the pin falls until the release.          between two edges)
 
    m2  The scan hop exemption names lane ports and    minor    The rule reads as a hop that starts or ends at chain hop check on the stitched layout   lane: longest hop 36.8 um (run
        top pins instead of partition ports.                    a partition port.                                                                       lane-01-place). Top not stitched
@@ -162,9 +162,9 @@ the ports in the interface specification.
        stops the other three within eight bands.
 
    C7  On a single-slave bus ``ahb_hready`` is        serious  The flag clears once both resets have          ``tb_ahb_regs`` (power-up with the flag  ``tb_ahb_regs`` pass at release
-       ``ahb_hreadyout``, which is low through the             overlapped for three fabric cycles, the core   set, or unknown in four states),         1.4, ``+test=powerup_bus`` not run
-       reset, so the pending flag of change d stays            reset taken from its pin, so ``clk_core`` need ``+test=powerup_bus``
-       unknown after power-up.                                 not run. The clear wins over an address phase.
+       ``ahb_hreadyout``, which is low through the             overlapped for three fabric cycles, the core   set, or unknown in four states),         1.4; ``+test=ahb`` pass (run
+       reset, so the pending flag of change d stays            reset taken from its pin, so ``clk_core`` need ``+test=ahb`` (power-up with             release-1.5)
+       unknown after power-up.                                 not run. The clear wins over an address phase. ``clk_core`` stopped)
 
    C8  ``ahb_hresp`` is not forced low with           minor    Both are low during the reset. The RTL already ``tb_ahb_regs`` (``ahb_hresp`` low       pass (``tb_ahb_regs``,
        ``ahb_hreadyout`` during a fabric reset, which          did so, and a check was added.                 throughout), ``+test=resets``            ``+test=resets``)

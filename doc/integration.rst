@@ -174,14 +174,14 @@ The power of each level at the sustained workload, at the slow corner, is
 given below, as sign-off counts it: each macro at its Liberty power plus
 the requirements' fixed figure, each lane at its own run's power.
 
-.. table:: Power at the workload (release 1.3)
+.. table:: Power at the workload (release 1.5)
 
    ================== =========== =========== ===============================
-   Level              Release 1.2 Release 1.3 Run
+   Level              Release 1.4 Release 1.5 Run
    ================== =========== =========== ===============================
-   ``bex_lane``       156.2 mW    68.7 mW     release-1.3 (lane sign-off)
-   ``bex_top``, own   39.0 mW     32.3 mW     release-1.3 (top sign-off)
-   ``bex_top``, all   663.7 mW    307.2 mW    release-1.3 (top sign-off)
+   ``bex_lane``       71.6 mW     72.1 mW     release-1.5 (lane sign-off)
+   ``bex_top``, own   34.6 mW     35.2 mW     release-1.5 (top sign-off)
+   ``bex_top``, all   320.9 mW    323.5 mW    release-1.5 (top sign-off)
    ================== =========== =========== ===============================
 
 From release 1.3 every macro clock is gated on the macro's own access,
@@ -335,7 +335,7 @@ rules below.
 3.5 Speed grades
 ----------------
 
-Release 1.4 is the 1.50 GHz grade: ``clk_core`` at 667 ps in the
+Releases 1.4 and 1.5 are the 1.50 GHz grade: ``clk_core`` at 667 ps in the
 functional and BIST modes, for a sensor of 24.0 Gpixel/s at 16 pixels a
 cycle. Releases 1.0 to 1.3 are the 1.40 GHz grade (714 ps). The grade is
 one setting, ``core_period_ps`` in ``constraints/grade.json``, which
@@ -356,16 +356,16 @@ is unchanged.
 .. table:: The block at the two grades
 
    ================================== ======================== ========================
-   Item                               1.50 GHz (release 1.4)   1.40 GHz (release 1.3)
+   Item                               1.50 GHz (release 1.5)   1.40 GHz (release 1.3)
    ================================== ======================== ========================
    ``clk_core`` period                667 ps                   714 ps
    setup uncertainty                  21.5 ps                  21.5 ps
-   power, lane, workload at SS        71.6 mW                  68.7 mW
-   power, block, workload at SS       320.9 mW                 307.2 mW
+   power, lane, workload at SS        72.1 mW                  68.7 mW
+   power, block, workload at SS       323.5 mW                 307.2 mW
    BIST run, start to done            2,852 cycles, 1.90 us    2,596 cycles, 1.85 us
    ================================== ======================== ========================
 
-An integrator who runs release 1.4 at 1.40 GHz sets ``core_period_ps``
+An integrator who runs release 1.5 at 1.40 GHz sets ``core_period_ps``
 to 714 and runs ``scripts/grade.py write``, or sets ``core_grade_period``
 to 714 in the hand-off constraint files. Every setup check then loosens
 by 47 ps, or by its share of 47 ps where a port budget or a half period
@@ -737,9 +737,10 @@ between the two exchanged nets (run release-1.0).
 The block carries spare cells and metal-programmable revision cells, so a
 change of function that fits them is made in metal and vias alone, on the
 base layers of an earlier release. Release 1.2 was made so on the base of
-release 1.1. Release 1.3 is a new base on all layers, with spare islands
-and revision cells as before, and a trial change on it shows that the
-metal-only stage still works (run eco-03-top-trial). The spare islands,
+release 1.1. Releases 1.3, 1.4 and 1.5 are new bases on all layers, with
+spare islands and revision cells as before, and a trial change on each
+shows that the metal-only stage still works (runs eco-03-top-trial,
+eco-04-top-trial and release-1.5). The spare islands,
 their contents and their grid are given in the specification, section
 9.5, and their places in the maps of run spares-01-plan.
 
@@ -751,7 +752,7 @@ there, in the interface specification and in the testbench, behind the ECO
 level of the package (``bex_pkg::ECO_LEVEL``, from the macro
 ``BEX_ECO_LEVEL``). The RTL's default is the newest level. The layout's
 base is synthesized at its own level (``TOP_BASE_LEVEL`` in the top's make
-file, 3 from release 1.3), so a later level leaves the base's netlist, and
+file, 5 from release 1.5), so a later level leaves the base's netlist, and
 with it the base's layout, unchanged byte for byte. The RTL's own level is
 then synthesized apart as the reference of the change. Releases 1.1 and
 1.2 are built from their own commits (README), whose make files hold the
@@ -761,7 +762,7 @@ levels and the stage of their time.
 -----------------
 
 A change has two parts, which release 1.2 ran as a stage of ``make top``
-and which ``make top-trial-eco`` runs on the 1.3 base.
+and which ``make top-trial-eco`` runs on the base of the newest release.
 
 - A plan names the nets that the change joins, the spare cells and the
   revision ties. For release 1.2 ``scripts/eco_plan.py`` found the nets on
