@@ -229,6 +229,8 @@ module bex_ahb_regs
   );
 
   // Core reset state for STATUS and the counts' copy
+  logic core_state_in_reset;
+
   bex_sync #(
     .WIDTH  (1),
     .STAGES (2)
@@ -236,8 +238,17 @@ module bex_ahb_regs
     .clk   (clk),
     .rst_n (1'b1),
     .d     (!core_ready),
-    .q     (core_in_reset)
+    .q     (core_state_in_reset)
   );
+
+  // The core's own state keeps its power-up value until clk_core runs,
+  // and clk_core need not run while the core reset pin is asserted, so
+  // the synchronized pin counts as a core reset too.
+  if (ECO_LEVEL >= 6) begin : g_core_pin_state
+    assign core_in_reset = core_state_in_reset | core_pin_in_reset;
+  end else begin : g_core_state
+    assign core_in_reset = core_state_in_reset;
+  end
 
   assign take_snapshot = request_sync & !status_acknowledge;
 
