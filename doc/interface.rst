@@ -302,7 +302,7 @@ and ignore writes.
    ========= ================ ====== ==================================================
    Address   Register         Access Contents
    ========= ================ ====== ==================================================
-   0x000     ``ID``           RO     ``0x42455805``: [31:8] ``0x424558``, [7:0] revision (section 16)
+   0x000     ``ID``           RO     ``0x42455806``: [31:8] ``0x424558``, [7:0] revision (section 16)
    0x004     ``CTRL``         RW     [0] ``CFG_VALID``: write 1 to set, writing 0 has no effect
    0x008     ``EDGE1``        RW     [19:0] strip edge 1
    0x00C     ``EDGE2``        RW     [19:0] strip edge 2
@@ -361,11 +361,17 @@ a snapshot taken under a synchronized request and acknowledge, so all four
 counts of one snapshot belong to one core cycle. A new snapshot reaches the
 registers within 40 core cycles plus 8 fabric cycles of a change.
 
-``STATUS`` bit 8 is set by a core reset and clears once the heaps have
-cleared their valid bits after it. It reaches the fabric through a two-flop
-synchronizer, and while it is set every core status field reads zero. BIST
-mode and the heap clear after it are not a core reset and leave bit 8 at 0.
-The lanes keep their counts through them and the snapshots go on, so
+``STATUS`` bit 8 shows the core domain in reset. It reads 1 once
+``rst_core_n`` has been asserted for two fabric cycles, whether ``clk_core``
+runs or not. It stays 1 after the release until the heaps have cleared their
+valid bits, provided that ``clk_core`` has had a rising edge while the pin
+was asserted. Both the pin and the core's own reset state reach the fabric
+through two-flop synchronizers. While bit 8 is set, every core status field
+reads zero (``STATUS[3:0]`` and ``OVERFLOW0`` to ``OVERFLOW3``) and no
+snapshot sets ``IRQ_STATUS``.
+
+BIST mode and the heap clear after it are not a core reset and leave bit 8
+at 0. The lanes keep their counts through them and the snapshots go on, so
 ``STATUS[3:0]`` and ``OVERFLOW0`` to ``OVERFLOW3`` keep reading the counts,
 and leaving BIST mode does not set ``IRQ_STATUS``.
 
@@ -441,7 +447,7 @@ TAP controller.
    ============= ====== ======== ============================================================
    Instruction   Code   Register Effect
    ============= ====== ======== ============================================================
-   IDCODE        0001   32 bits  reads ``0x50BE0001``: [31:28] version (section 16); selected after reset
+   IDCODE        0001   32 bits  reads ``0x60BE0001``: [31:28] version (section 16); selected after reset
    SCAN_MODE     0010   bypass   test mode high while this is the instruction
    BIST_RUN      0011   bypass   on Update-IR: BIST mode high and one BIST run starts
    BIST_STATUS   0100   71 bits  bit 0 BIST done, bits 70:1 per-macro fail bits (below)
@@ -661,8 +667,9 @@ the IDCODE. It counts every release that software may need to tell apart:
 a new base on all layers takes the next revision, and so does a metal-only
 change of function, while a metal-only change that keeps the function
 keeps the revision. The ECO level of the package sets the revision to the
-level and adds ``STATUS`` bit 9 from level 2, and no other function depends
-on it. The revisions of the releases are listed below.
+level, adds ``STATUS`` bit 9 from level 2 and counts the core reset pin into
+``STATUS`` bit 8 from level 6. No other function depends on it. The
+revisions of the releases are listed below.
 
 .. table:: Revisions
 
@@ -680,4 +687,7 @@ on it. The revisions of the releases are listed below.
                                                    pin, BIST mode leaving ``STATUS[8]`` and
                                                    the counts as they are, no piece from a
                                                    zero-height definition, on a new base
+   1.6      6        ``0x42455806`` ``0x60BE0001`` ``STATUS[8]`` set while the core reset
+                                                   pin is asserted, also with ``clk_core``
+                                                   stopped, in metal on the base of 1.5
    ======== ======== ============== ============== ==========================================

@@ -342,9 +342,11 @@ Signals cross between the domains only at the points listed below.
    overflow counts                 core, fabric   snapshot under a synchronized request and acknowledge
    core in reset                   core, fabric   a core register that the core reset sets and the end
                                                   of the heaps' clear after it clears, through
-                                                  ``bex_sync`` as ``STATUS[8]``
+                                                  ``bex_sync``, ORed with the core reset pin below as
+                                                  ``STATUS[8]``
    core reset pin                  pin, fabric    ``rst_core_n`` through a ``bex_sync`` without reset, as
-                                                  the pending flag's core in reset
+                                                  the pending flag's core in reset and as a core reset
+                                                  for ``STATUS[8]``
    test mode                       tck, all       static during test
    BIST mode                       tck, core      one two-flop ``bex_sync`` for every core user
    BIST start and done             tck, core      two-flop synchronizers
@@ -441,6 +443,15 @@ through a two-flop synchronizer, shows the core in reset, as at power-up.
 The clear takes effect once the two resets have overlapped for three fabric
 cycles, needs no ``clk_core``, and wins over an address phase in the same
 cycle.
+
+The same synchronized pin also counts as a core reset for ``STATUS[8]``, the
+fabric copy of the overflow counts and the interrupt's growth test, beside
+the core register that the synchronized core reset sets. That register
+takes the reset only on an edge of ``clk_core``, which need not run while the
+pin is asserted, so without the pin it could keep its power-up value through
+the reset. With both, ``STATUS[8]`` follows the pin without ``clk_core``, and
+the register holds it after the release until the heaps have cleared
+(interface specification, section 8).
 
 The edges of a swath are confirmed before use. A fabric reset clears the
 edges and the configuration request on one fabric edge, and the request
@@ -863,7 +874,8 @@ grid, as the requirements ask, with the rails alternating along each row and
 column. With the first bump at (25, 10) um and every pad inside the die, the
 grid holds 12 x 7 = 84 bumps, 42 for each rail, the most that a 50 um grid
 fits in the 585 x 319.32 um die. Sign-off feeds each bump as source points on
-the M9 straps of its rail under its pad (run release-1.5).
+the M9 straps of its rail under its pad (run release-1.5). The points are
+written from the final layout when the top is built.
 
 The static drop limit of the requirements is 3% per rail at 1.25 times the
 sustained all-lanes workload. Static drop scales with current, so the two
@@ -1000,7 +1012,8 @@ to tell apart: a new base on all layers takes the next revision, and so
 does a metal-only change of function; a metal-only change that keeps the
 function (a timing fix, say) keeps it. Release 1.3 is a new base with
 revision 3, release 1.4 a new base with revision 4 and release 1.5 a new
-base with revision 5 (interface specification, section 16).
+base with revision 5. Release 1.6 is a metal-only change of function on the
+base of release 1.5 with revision 6 (interface specification, section 16).
 
 11 Budgets
 ==========

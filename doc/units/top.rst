@@ -115,9 +115,10 @@ The crossings and their schemes are listed below. Every synchronizer is a
    overflow snapshot       core, fabric  four-phase request and acknowledge, 64-bit snapshot held
                                          while the request is high
    core in reset           core, fabric  level of a core register that the core reset sets and the
-                                         end of the heaps' clear after it clears, as ``STATUS[8]``
+                                         end of the heaps' clear after it clears, ORed with the core
+                                         reset pin as ``STATUS[8]``
    core reset pin          pin, fabric   ``rst_core_n`` synchronized without reset, for the pending
-                                         flag's clear
+                                         flag's clear and ``STATUS[8]``
    test mode               tck, all      static, set and cleared by the TAP only
    BIST mode               tck, core     level, synchronized once on ``clk_core`` for every core user
    BIST start              tck, core     level set at Update-IR of BIST_RUN and cleared at Capture-IR
@@ -144,10 +145,18 @@ fabric may be sampling it. The fabric copy of the counts is cleared while
 this copy as the baseline, so a count that grew while the fabric was in
 reset sets no interrupt.
 
-``STATUS[8]`` comes from a core register that the core reset sets and that
-clears once the heaps have cleared their valid bits after the reset. BIST
-mode and the heap clear after it do not set it, so the fabric copy of the
-counts is not cleared over a BIST run, and its end raises no interrupt.
+``STATUS[8]`` is the OR of two synchronized levels. One is a core register
+(``core_resetting``) that the synchronized core reset sets and that clears
+once the heaps have cleared their valid bits after the reset. The other is
+the core reset pin itself, taken into ``clk_fabric`` by the synchronizer of
+the pending flag's clear (section 4). The register takes the reset only on
+an edge of ``clk_core``, which need not run while the pin is asserted, so the
+pin sets ``STATUS[8]`` while it is asserted and the register holds it from
+the release until the heaps are clear. The pin counts from ECO level 6
+(interface specification, section 16). While ``STATUS[8]`` is set,
+``STATUS[3:0]`` reads zero and no snapshot sets the interrupt. BIST mode and
+the heap clear after it set neither level, so the fabric copy of the counts
+is not cleared over a BIST run, and its end raises no interrupt.
 
 4 Resets
 ========
@@ -195,7 +204,8 @@ flag would keep its unknown power-up value. The clear takes effect once both
 resets have overlapped for three fabric cycles, two for the synchronizer and
 one for the flag, and it needs no ``clk_core``. It takes precedence over an
 address phase in the same cycle, so a transfer accepted while both resets
-are asserted is answered OKAY after the release and changes nothing.
+are asserted is answered OKAY after the release and changes nothing. The
+same synchronized pin also sets ``STATUS[8]`` (section 3).
 
 While BIST mode is high, ``in_ready`` and every ``outN_valid`` are low as
 well. BIST mode reaches these gates, the lanes and the BIST command
