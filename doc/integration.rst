@@ -108,8 +108,10 @@ other rail. The bumps are listed below.
 The supply pins of the abstract are the bumps themselves. Each bump is a
 port of its own, made of the pieces of its rail's M9 straps that run under
 its pad. Sign-off feeds the same pieces, three points along each strap under
-every pad (252 VDD and 378 VSS points), as listed in the top's sign-off
-configuration.
+every pad (252 VDD and 378 VSS points). ``scripts/bump_sources.py`` writes
+them from the final DEF when the top is built, into
+``build/top/final/bump_sources.toml``, which the top's sign-off configuration
+includes.
 
 The straps of the top's grid are listed below, with the gap between the VDD
 strap and the VSS strap of each pair. M1 and M2 follow the rows as in the
@@ -335,7 +337,7 @@ rules below.
 3.5 Speed grades
 ----------------
 
-Releases 1.4 and 1.5 are the 1.50 GHz grade: ``clk_core`` at 667 ps in the
+Releases 1.4 to 1.6 are the 1.50 GHz grade: ``clk_core`` at 667 ps in the
 functional and BIST modes, for a sensor of 24.0 Gpixel/s at 16 pixels a
 cycle. Releases 1.0 to 1.3 are the 1.40 GHz grade (714 ps). The grade is
 one setting, ``core_period_ps`` in ``constraints/grade.json``, which
@@ -391,7 +393,7 @@ interface specification, section 10.
    ============= ====== ======== ============================================================
    Instruction   Code   Register Effect
    ============= ====== ======== ============================================================
-   IDCODE        0001   32 bits  reads ``0x50BE0001`` in release 1.5; selected after reset
+   IDCODE        0001   32 bits  reads ``0x60BE0001`` in release 1.6; selected after reset
    SCAN_MODE     0010   bypass   test mode high while this is the instruction
    BIST_RUN      0011   bypass   on Update-IR: BIST mode high and one BIST run starts
    BIST_STATUS   0100   71 bits  bit 0 BIST done, bits 70:1 per-macro fail bits (section 4.3)
@@ -737,12 +739,12 @@ between the two exchanged nets (run release-1.0).
 The block carries spare cells and metal-programmable revision cells, so a
 change of function that fits them is made in metal and vias alone, on the
 base layers of an earlier release. Release 1.2 was made so on the base of
-release 1.1. Releases 1.3, 1.4 and 1.5 are new bases on all layers, with
-spare islands and revision cells as before, and a trial change on each
-shows that the metal-only stage still works (runs eco-03-top-trial,
-eco-04-top-trial and release-1.5). The spare islands,
-their contents and their grid are given in the specification, section
-9.5, and their places in the maps of run spares-01-plan.
+release 1.1, and release 1.6 on the base of release 1.5. Releases 1.3, 1.4
+and 1.5 are new bases on all layers, with spare islands and revision cells
+as before, and a trial change on each shows that the metal-only stage still
+works (runs eco-03-top-trial, eco-04-top-trial and release-1.5). The spare
+islands, their contents and their grid are given in the specification,
+section 9.5, and their places in the maps of run spares-01-plan.
 
 7.1 The change in the RTL
 -------------------------
@@ -750,27 +752,36 @@ their contents and their grid are given in the specification, section
 The RTL stays the one source of the function. A change is first written
 there, in the interface specification and in the testbench, behind the ECO
 level of the package (``bex_pkg::ECO_LEVEL``, from the macro
-``BEX_ECO_LEVEL``). The RTL's default is the newest level. The layout's
-base is synthesized at its own level (``TOP_BASE_LEVEL`` in the top's make
-file, 5 from release 1.5), so a later level leaves the base's netlist, and
-with it the base's layout, unchanged byte for byte. The RTL's own level is
-then synthesized apart as the reference of the change. Releases 1.1 and
+``BEX_ECO_LEVEL``). The RTL's default is the newest level, 6 from release
+1.6. The layout's base is synthesized at its own level (``TOP_BASE_LEVEL``
+in the top's make file, 5 for the base of releases 1.5 and 1.6), so a later
+level leaves the base's netlist, and with it the base's layout, unchanged
+byte for byte. The RTL's own level is then synthesized apart, into
+``build/top/synth_eco``, as the reference of the change. Releases 1.1 and
 1.2 are built from their own commits (README), whose make files hold the
 levels and the stage of their time.
 
 7.2 The ECO stage
 -----------------
 
-A change has two parts, which release 1.2 ran as a stage of ``make top``
-and which ``make top-trial-eco`` runs on the base of the newest release.
+``make top`` builds the routed base in ``build/top/base`` and then runs the
+metal-only stage on it, which writes the final layout of release 1.6 to
+``build/top/final``. ``make top-trial-eco`` makes a trial change on that
+final layout. The trial moves the revision from 6 to 7 and is not released.
+A change has two parts.
 
 - A plan names the nets that the change joins, the spare cells and the
-  revision ties. For release 1.2 ``scripts/eco_plan.py`` found the nets on
-  the base's netlist by the function that they compute, from a
-  bit-parallel simulation over random register states, and confirmed each
-  one over every state of the registers and ports that its cone reads. The
-  trial's plan (``flow/top/trial_plan.tcl``) finds its port buffer, spare
-  and ties on the base's database.
+  revision ties. The plan of release 1.6 (``flow/top/status_plan.tcl``)
+  takes one spare cell of the base, an AND-type gate that joins the outputs
+  of two synchronizers of ``bex_ahb_regs`` (the core's reset state and the
+  core reset pin) ahead of every user of the first, and the revision ties
+  of bits 0 and 1 of ``ID`` and of the IDCODE's version. For release 1.2
+  ``scripts/eco_plan.py`` found the nets on the base's netlist by the
+  function that they compute, from a bit-parallel simulation over random
+  register states, and confirmed each one over every state of the
+  registers and ports that its cone reads. The trial's plan
+  (``flow/top/trial_plan.tcl``) finds its port buffer, spare and ties on
+  the final layout's database.
 - ``flow/top/eco.tcl`` opens the routed base, reconnects the spares and the
   revision ties, removes the wires of every net whose pins changed, routes
   those nets again incrementally and writes the final views. No cell is
@@ -784,6 +795,9 @@ and tie-low exchange their wires.
 7.3 Checks of a change
 ----------------------
 
+The checks of a metal-only change are listed below, as they run for
+release 1.6.
+
 .. table:: Checks of a metal-only change
 
    ================================ ================================================
@@ -793,19 +807,23 @@ and tie-low exchange their wires.
                                     change as inputs: every layer below M1 equal by
                                     XOR, every instance with its master, place and
                                     orientation (checks, section 11)
-   function of the base             ``make top-equiv``: the routed base equal to
-                                    the RTL at the base's level
-   function of the change           the RTL at its own level equal to its own
-                                    synthesis, and that netlist equal to the
-                                    changed one, gate for gate, as release 1.2
-                                    did
+   function of the change           ``make top-equiv``: the final netlist equal to
+                                    the RTL at the change's level, with the
+                                    register hints of the base's synthesis, since
+                                    the change adds no register
    sign-off                         a ``[frozen]`` section in the top's
                                     configuration that names the base as its start
-                                    (base layers, placement, pins, pin order,
-                                    outline, ports), as release 1.2 did
+                                    (base layers, placement, pins, outline, ports),
+                                    and the RTL's own synthesis at the change's
+                                    level as the reference of the final layout
    timing                           the stage's routed figures and sign-off's
    scan and BIST                    ``make gate`` on the final netlist
    ================================ ================================================
+
+Release 1.2, at its own commit, checked its function in two steps instead:
+the RTL at its level equal to its own synthesis, and that netlist equal to
+the changed one, gate for gate. Its ``[frozen]`` section named the base of
+release 1.1 as its start in the same way.
 
 A change near a clock gate must keep three things. A spare flop takes
 its clock from a register of the same gated clock as the logic it serves:
