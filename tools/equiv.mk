@@ -79,14 +79,22 @@ TOP_EQUIV_CHAIN_PORT := scan_in
 TOP_EQUIV_MUTATE     ?=
 TOP_EQUIV_BAD_TIE    := bex_lane/lane_id
 
-.PHONY: top-equiv top-equiv-synth top-equiv-bad
+.PHONY: top-equiv top-equiv-synth top-equiv-base top-equiv-synth-eco top-equiv-bad
 
-# Both netlists against the RTL at the base's ECO level
 top-equiv-synth: TOP_EQUIV_NETLIST = $(TOP_NETLIST)
 top-equiv-synth: TOP_EQUIV_DIR = $(TOP)/equiv/synth
-top-equiv-synth top-equiv: TOP_EQUIV_DEFINES = BEX_ECO_LEVEL=$(TOP_BASE_LEVEL)
+top-equiv-synth: TOP_EQUIV_DEFINES = BEX_ECO_LEVEL=$(TOP_BASE_LEVEL)
 
-top-equiv-synth top-equiv:
+# The routed base against the RTL at the base's ECO level, and the RTL at
+# its own level against its own synthesis, the reference of the change
+top-equiv-base: TOP_EQUIV_NETLIST = $(TOP_BASE)/6_final.v
+top-equiv-base: TOP_EQUIV_DIR = $(TOP)/equiv/base
+top-equiv-base: TOP_EQUIV_DEFINES = BEX_ECO_LEVEL=$(TOP_BASE_LEVEL)
+top-equiv-synth-eco: TOP_EQUIV_NETLIST = $(TOP_ECO_NETLIST)
+top-equiv-synth-eco: TOP_EQUIV_DIR = $(TOP)/equiv/synth_eco
+top-equiv-synth-eco: TOP_EQUIV_HINTS = $(TOP)/synth_eco/stages
+
+top-equiv-synth top-equiv-base top-equiv-synth-eco:
 	ls $(TOP_EQUIV_NETLIST) $(TOP_EQUIV_LIBS) $(TOP_EQUIV_HINTS) > /dev/null
 	rm -rf $(TOP_EQUIV_DIR)
 	mkdir -p $(TOP_EQUIV_DIR)/in $(TOP_EQUIV_DIR)/untied
@@ -129,6 +137,48 @@ top-equiv-synth top-equiv:
 	  { /usr/bin/time -f 'wall %e s, peak %M kB' $(PINNED) $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; } && \
 	  tail -8 run.log && echo "equivalence exit $$status" && exit $$status
 
+# The changed layout against the RTL at its own level: the RTL is proved
+# equal to its synthesis above, and that netlist to the final one here,
+# gate for gate, with registers paired by name or behaviour. The final
+# netlist stems from the base's synthesis, so the hints of the level's own
+# synthesis do not fit it.
+TOP_EQUIV_FINAL_DIR ?= $(TOP)/equiv/final
+
+top-equiv: top-equiv-synth-eco
+	ls $(TOP_ECO_NETLIST) $(TOP_EQUIV_NETLIST) > /dev/null
+	rm -rf $(TOP_EQUIV_FINAL_DIR)
+	mkdir -p $(TOP_EQUIV_FINAL_DIR)/in $(TOP_EQUIV_FINAL_DIR)/untied
+	cp $(TOP)/equiv/synth_eco/in/ref.v.boxes $(TOP_EQUIV_FINAL_DIR)/in/ref.v.boxes
+	python3 tools/drop_ports.py --top $(TOP_NAME) --port $(EQUIV_SCAN_OUT) \
+	  $(TOP_ECO_NETLIST) $(TOP_EQUIV_FINAL_DIR)/untied/synth.v
+	python3 tools/drop_ports.py --top $(TOP_NAME) --port $(EQUIV_SCAN_OUT) \
+	  $(TOP_EQUIV_NETLIST) $(TOP_EQUIV_FINAL_DIR)/untied/net.v
+	for design in synth net; do \
+	  python3 tools/tie_pins.py $(addprefix --tie ,$(TOP_EQUIV_TIES)) \
+	    --source-cell '$(TOP_EQUIV_CHAIN_CELL)' --source-port $(TOP_EQUIV_CHAIN_PORT) \
+	    $(TOP_EQUIV_FINAL_DIR)/untied/$$design.v $(TOP_EQUIV_FINAL_DIR)/in/$$design.v > $(TOP_EQUIV_FINAL_DIR)/tie_$$design.log; \
+	done
+	{ echo "input_paths:"; \
+	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP_NAME)'"; \
+	  echo "verilog_design2_top: '$(TOP_NAME)'"; \
+	  echo "liberty_files: [$$(echo $(realpath $(TOP_EQUIV_LIBS)) | sed 's/ /, /g')]"; \
+	  echo "mode: settled"; \
+	  echo "control_rule: off"; \
+	  echo "clock: [$$(echo $(TOP_EQUIV_CLOCKS) | sed 's/ /, /g')]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  if grep -q 'TAPCELL_ASAP7' $(TOP_EQUIV_FINAL_DIR)/in/net.v; then echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; fi; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(TOP_EQUIV_BUDGET_S)"; \
+	  echo "budget_rss_gb: $(TOP_EQUIV_RSS_GB)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; \
+	} > $(TOP_EQUIV_FINAL_DIR)/job.yaml
+	cd "$$(realpath $(TOP_EQUIV_FINAL_DIR))" && status=0 && \
+	  { /usr/bin/time -f 'wall %e s, peak %M kB' $(PINNED) $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; } && \
+	  tail -8 run.log && echo "equivalence exit $$status" && exit $$status
+
 # The trace back must refuse the tied-off strip numbers, and the
 # miswired netlist copy must end as a difference (exit 1)
 top-equiv-bad:
@@ -136,7 +186,7 @@ top-equiv-bad:
 	! python3 tools/tie_pins.py --tie $(TOP_EQUIV_BAD_TIE) \
 	  --source-cell '$(TOP_EQUIV_CHAIN_CELL)' --source-port $(TOP_EQUIV_CHAIN_PORT) \
 	  $(TOP_EQUIV_NETLIST) /dev/null
-	-$(MAKE) --no-print-directory top-equiv TOP_EQUIV_DIR=$(TOP)/equiv/bad \
+	-$(MAKE) --no-print-directory top-equiv-base TOP_EQUIV_DIR=$(TOP)/equiv/bad \
 	  TOP_EQUIV_MUTATE=$(TOP_EQUIV_BAD_TIE) > $(TOP)/equiv/bad.log 2>&1
 	tail -4 $(TOP)/equiv/bad/run.log
 	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(TOP)/equiv/bad/run.log
