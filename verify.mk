@@ -142,4 +142,4 @@ signoff-top: top signoff-lane
 
 signoff-scripts:
 	$(MAKE) -j1 -k checks check-gate checks-bad gate xcheck flat-check flat-check-bad lane-equiv top-equiv \
-	  top-setup-split top-clock-slew top-trial-eco eco-base-compare-bad cgate
+	  top-setup-split top-clock-slew eco-base-compare top-trial-eco eco-base-compare-bad cgate

@@ -461,13 +461,13 @@ The targets and their inputs are listed below. The report goes to
    ======================== ===================================================================
    Target                   Inputs (variable, default)
    ======================== ===================================================================
-   ``eco-base-compare``     ``BASE_DEF`` (``build/top/final/6_final.def``), ``BASE_GDS``
-                            (``build/top/final/6_final.gds``), ``ECO_DEF``
-                            (``build/top/trial_eco/6_final.def``), ``ECO_GDS``
-                            (``build/top/trial_eco/6_final.gds``), ``ECO_LAYER_MAP``
+   ``eco-base-compare``     ``BASE_DEF`` (``build/top/base/6_final.def``), ``BASE_GDS``
+                            (``build/top/base/6_final.gds``), ``ECO_DEF``
+                            (``build/top/final/6_final.def``), ``ECO_GDS``
+                            (``build/top/final/6_final.gds``), ``ECO_LAYER_MAP``
                             (the kit's ``asap7.lyp``); ``make top-trial-eco`` runs it on
-                            the trial change with its report in
-                            ``build/top/trial_eco/basecmp``
+                            the trial change, with the final layout as its base and
+                            its report in ``build/top/trial_eco/basecmp``
    ``eco-base-compare-bad`` ``BASE_DEF``, ``BASE_GDS``, and the doctored copies below
    ======================== ===================================================================
 

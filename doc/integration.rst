@@ -813,7 +813,8 @@ release 1.6.
                                     the change adds no register
    sign-off                         a ``[frozen]`` section in the top's
                                     configuration that names the base as its start
-                                    (base layers, placement, pins, outline, ports),
+                                    (base layers, placement, pins, pin order,
+                                    outline, ports),
                                     and the RTL's own synthesis at the change's
                                     level as the reference of the final layout
    timing                           the stage's routed figures and sign-off's

@@ -18,11 +18,16 @@ TOP_LANE_CHAINS ?= $(TOP_LANE_VIEWS)/scan_chains.txt
 TOP_MACRO_LIB = $(KIT_LIB_DIR)/fakeram7_256x256.lib $(TOP_LANE_LIB)
 
 TOP_NETLIST   := $(TOP)/synth/$(TOP_NAME).v
+TOP_ECO_NETLIST := $(TOP)/synth_eco/$(TOP_NAME).v
 TOP_FLOORPLAN := $(TOP)/floorplan/2_floorplan.odb
 TOP_PLACED    := $(TOP)/place/3_place.odb
 TOP_PLACED_DEF:= $(TOP)/place/3_place.def
 TOP_ROUTED_GR := $(TOP)/route/4_global_route.odb
 TOP_CTS       := $(TOP)/cts/4_cts.odb
+TOP_BASE      := $(TOP)/base
+TOP_BASE_ODB  := $(TOP_BASE)/6_final.odb
+TOP_BASE_DEF  := $(TOP_BASE)/6_final.def
+TOP_BASE_GDS  := $(TOP_BASE)/6_final.gds
 TOP_FINAL     := $(TOP)/final/6_final.odb
 TOP_FINAL_DEF := $(TOP)/final/6_final.def
 TOP_GDS       := $(TOP)/final/6_final.gds
@@ -52,17 +57,20 @@ TOP_LAYOUT_TCL := flow/top/setup.tcl flow/top/config.tcl
 # ======================================================================
 # Stages
 # ======================================================================
-.PHONY: top-lane-views top-lane-stage-views top top-synth top-floorplan top-place top-report top-route-check top-picture top-early top-pins top-bumps \
-        top-cts top-route top-gds top-final-picture top-check top-signoff-slack top-signoff-layout top-signoff \
-        top-trial-eco
+.PHONY: top-lane-views top-lane-stage-views top top-synth top-synth-eco top-floorplan top-place top-report top-route-check \
+        top-picture top-early top-pins top-bumps top-cts top-base top-base-gds top-route top-gds top-final-picture \
+        top-check top-signoff-slack top-signoff-layout top-signoff top-trial-eco
 
-top: top-route top-gds top-final-picture top-check
+top: top-route top-gds top-base-gds top-synth-eco top-final-picture top-check
 top-synth: $(TOP_NETLIST)
+top-synth-eco: $(TOP_ECO_NETLIST)
 top-floorplan: $(TOP_FLOORPLAN)
 top-place: $(TOP_PLACED)
 top-route-check: $(TOP_ROUTED_GR)
 top-picture: $(TOP_PICTURE)
 top-cts: $(TOP_CTS)
+top-base: $(TOP_BASE_ODB)
+top-base-gds: $(TOP_BASE_GDS)
 top-route: $(TOP_FINAL)
 top-gds: $(TOP_GDS)
 top-final-picture: $(TOP_FINAL_PNG)
@@ -126,6 +134,16 @@ $(TOP_NETLIST): $(TOP)/stamps/synth
 	mkdir -p $(@D)
 	$(call synth_level,$(TOP_NAME),$(@D),$(TOP_RTL),$(TOP_SDC),$(TOP_MACRO_LIB))
 
+# The RTL at its own ECO level, synthesized once as the reference that the
+# changed layout is compared with; the layout never reads it
+$(TOP)/stamps/synth_eco: $(addprefix $(TOP_LANE_VIEWS)/,$(TOP_LANE_FILES)) FORCE
+	@$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_LANE_LIB),$(SYNTH_VT) $(TOP_DONT_USE))
+
+$(TOP_ECO_NETLIST): SYNTH_DONT_USE := $(TOP_DONT_USE)
+$(TOP_ECO_NETLIST): $(TOP)/stamps/synth_eco
+	mkdir -p $(@D)
+	$(call synth_level,$(TOP_NAME),$(@D),$(TOP_RTL),$(TOP_SDC),$(TOP_MACRO_LIB))
+
 $(TOP)/stamps/floorplan: $(TOP_NETLIST) FORCE
 	@$(call content_stamp,$@,$(TOP_NETLIST) $(TOP_SDC) $(TOP_LAYOUT_TCL) $(TOP_NORTH_PINS) $(TOP_LANE_LEF) \
 	  flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl,)
@@ -163,26 +181,46 @@ $(TOP_CTS): $(TOP)/stamps/cts
 $(TOP)/stamps/route: $(TOP_CTS) FORCE
 	@$(call content_stamp,$@,$(TOP_CTS) $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/route.tcl $(TOP_REPAIR_SETUP),)
 
-# The routed layout is the base of every later metal-only level: its
-# cells and base layers stay as they are.
-$(TOP_FINAL): $(TOP)/stamps/route
+# The routed layout at the base's ECO level is the base of every later
+# level: its cells and base layers stay as they are.
+$(TOP_BASE_ODB): $(TOP)/stamps/route
 	mkdir -p $(@D)
 	CORNERS="SS FF" $(call top_layout_env,$(@D)) TOP_CTS=$(TOP_CTS) TOP_REPAIR_SETUP=$(TOP_REPAIR_SETUP) \
 	  $(call pnr_stage,flow/top/route.tcl,$(@D)/route.log)
 
 # ======================================================================
+# Metal-only change
+# ======================================================================
+# The RTL's ECO level reaches the layout as a change of metal and vias on
+# the base's spare and revision cells. The plan finds its cells on the
+# base's database; the stage reconnects them and routes those nets again.
+TOP_ECO_LEVEL := 6
+TOP_ECO_PLAN  := flow/top/status_plan.tcl
+
+$(TOP)/stamps/eco: $(TOP_BASE_ODB) FORCE
+	@$(call content_stamp,$@,$(TOP_BASE_ODB) $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/eco.tcl flow/top/revision.tcl $(TOP_ECO_PLAN),$(TOP_BASE_LEVEL) $(TOP_ECO_LEVEL))
+
+$(TOP_FINAL): $(TOP)/stamps/eco
+	mkdir -p $(@D)
+	CORNERS="SS FF" ECO_BASE_REVISION=$(TOP_BASE_LEVEL) ECO_REVISION=$(TOP_ECO_LEVEL) \
+	  $(call top_layout_env,$(@D)) TOP_BASE=$(TOP_BASE_ODB) TOP_ECO_PLAN=$(TOP_ECO_PLAN) \
+	  $(call pnr_stage,flow/top/eco.tcl,$(@D)/eco.log)
+
+# ======================================================================
 # Trial metal-only change
 # ======================================================================
-# Not released: the routed base is read and never written. The plan
-# finds its spare, port buffer and revision cells on the base's database.
+# Not released: the final layout is read and never written. The plan
+# finds its spare, port buffer and revision cells on that database.
 TOP_TRIAL_PORT ?= irq
+TOP_TRIAL_REVISION := $(shell echo $$(($(TOP_ECO_LEVEL) + 1)))
 
 $(TOP)/stamps/trial: $(TOP_FINAL) FORCE
-	@$(call content_stamp,$@,$(TOP_FINAL) $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/eco.tcl flow/top/trial_plan.tcl,$(TOP_TRIAL_PORT) $(TOP_BASE_LEVEL))
+	@$(call content_stamp,$@,$(TOP_FINAL) $(TOP_SDC) $(TOP_LAYOUT_TCL) flow/top/eco.tcl flow/top/revision.tcl flow/top/trial_plan.tcl,$(TOP_TRIAL_PORT) $(TOP_ECO_LEVEL) $(TOP_TRIAL_REVISION))
 
 $(TOP_TRIAL_ODB): $(TOP)/stamps/trial
 	mkdir -p $(@D)
-	CORNERS="SS FF" TRIAL_PORT=$(TOP_TRIAL_PORT) TRIAL_BASE_REVISION=$(TOP_BASE_LEVEL) $(call top_layout_env,$(@D)) TOP_BASE=$(TOP_FINAL) \
+	CORNERS="SS FF" TRIAL_PORT=$(TOP_TRIAL_PORT) ECO_BASE_REVISION=$(TOP_ECO_LEVEL) ECO_REVISION=$(TOP_TRIAL_REVISION) \
+	  $(call top_layout_env,$(@D)) TOP_BASE=$(TOP_FINAL) \
 	  TOP_ECO_PLAN=flow/top/trial_plan.tcl $(call pnr_stage,flow/top/eco.tcl,$(@D)/eco.log)
 
 $(TOP_TRIAL_GDS): $(TOP_TRIAL_ODB) flow/top/gds.py $(TOP)/stamps/lane_gds
@@ -207,6 +245,11 @@ $(TOP_GDS): $(TOP_FINAL) flow/top/gds.py $(TOP)/stamps/lane_gds
 	$(PINNED) $(TOP_KLAYOUT) -rd def=$(abspath $(TOP_FINAL_DEF)) -rd out=$(abspath $@) \
 	  -rd lane_lef=$(abspath $(TOP_LANE_LEF)) -rd lane_gds=$(abspath $(TOP_LANE_GDS)) \
 	  -r flow/top/gds.py > $(TOP)/final/gds.log 2>&1
+
+$(TOP_BASE_GDS): $(TOP_BASE_ODB) flow/top/gds.py $(TOP)/stamps/lane_gds
+	$(PINNED) $(TOP_KLAYOUT) -rd def=$(abspath $(TOP_BASE_DEF)) -rd out=$(abspath $@) \
+	  -rd lane_lef=$(abspath $(TOP_LANE_LEF)) -rd lane_gds=$(abspath $(TOP_LANE_GDS)) \
+	  -r flow/top/gds.py > $(TOP_BASE)/gds.log 2>&1
 
 $(TOP_FINAL_PNG): $(TOP_FINAL) flow/top/image.tcl
 	LANE_LEF=$(TOP_LANE_LEF) IMAGE_DEF=$(TOP_FINAL_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=1200 IMAGE_WIRES=1 \

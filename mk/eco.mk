@@ -5,10 +5,10 @@
 ECO_COMPARE     := $(BUILD)/basecmp
 ECO_COMPARE_BAD := $(ECO_COMPARE)/bad
 
-BASE_DEF        ?= $(TOP)/final/6_final.def
-BASE_GDS        ?= $(TOP)/final/6_final.gds
-ECO_DEF         ?= $(TOP)/trial_eco/6_final.def
-ECO_GDS         ?= $(TOP)/trial_eco/6_final.gds
+BASE_DEF        ?= $(TOP_BASE_DEF)
+BASE_GDS        ?= $(TOP_BASE_GDS)
+ECO_DEF         ?= $(TOP_FINAL_DEF)
+ECO_GDS         ?= $(TOP_GDS)
 
 ECO_LAYER_MAP   ?= $(PLATFORM_DIR)/KLayout/asap7.lyp
 ECO_PYTHON      := $(or $(PYTHON_EXE),python3)

@@ -30,9 +30,8 @@ GATE_FAULT_STATUS ?= 51
 GATE_ONE_SEED     ?= 50
 GATE_ONE_STATUS   ?= 51
 
-# ECO level of the netlists, which the IDCODE's version must show (the
-# base database is synthesized at level 1)
-GATE_ECO_LEVEL    ?= $(TOP_BASE_LEVEL)
+# ECO level of the final netlists, which the IDCODE's version must show
+GATE_ECO_LEVEL    ?= $(TOP_ECO_LEVEL)
 
 .PHONY: gate gate-lane gate-top gate-scan-lane gate-scan-lane-bad gate-scan-top gate-scan-top-bad \
         gate-bist-top gate-bist-top-fault gate-bist-top-bad gate-bist-top-all gate-bist-top-all-bad

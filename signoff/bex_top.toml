@@ -8,10 +8,17 @@ patience = 3
 [vars]
 lane_views = "build/lane/views"
 
+# The final layout is the routed base of ECO level 5 changed in metal
+# alone to the RTL's level, so it is compared with the RTL's own synthesis
 [files]
-synth = "build/top/synth/bex_top.v"
+synth = "build/top/synth_eco/bex_top.v"
 def   = "build/top/final/6_final.def"
 gds   = "build/top/final/6_final.gds"
+
+[frozen]
+start  = "build/top/base/6_final.def"
+keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
+reason = "revision 6 is a metal-only change on the routed base of release 1.5: no cell, place or base layer may change"
 
 # ======================================================================
 # Modes

@@ -11,11 +11,6 @@ exclude_untimed_lanes
 set_wire_rc -clock -layer M5
 source $::env(TOP_ECO_PLAN)
 
-# The layout's constraints leave the TAP's mode bits free. They are static
-# while a mode is in use, and every sign-off mode holds them, so the path
-# from BIST mode into the new synchronizer in clk_fabric has no hold check.
-set_false_path -hold -from [get_cells u_tap.bist_mode*] -to [get_clocks clk_fabric]
-
 set reports $results/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -130,6 +125,10 @@ write_spef $results/6_final.spef
 foreach view_corner $corners {
     read_spef -corner $view_corner $results/6_final.spef
 }
+# The figures stand against the sign-off budgets, as the base's do
+source /opt/signoff/sdc.tcl
+set_output_delay {*}[at_mean_arrival clk_core] -max 285.0 \
+    [get_ports {out*_valid out*_last out*_data[*]}]
 set summary [open $reports/route_timing.txt w]
 foreach view_corner $corners {
     foreach side {max min} {

@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------
-# trial_plan.tcl            Trial metal-only change on the top's base
+# trial_plan.tcl            Trial metal-only change on the final top
 # ----------------------------------------------------------------------
-# Sourced by eco.tcl on the routed base. The trial inverts one top output
-# through the nearest free spare inverter and moves the revision from the
-# base's to the next on the revision cells. It is not released.
+# Sourced by eco.tcl on the final layout. The trial inverts one top output
+# through the nearest free spare inverter and moves the revision to the
+# next on the revision cells. It is not released.
 
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
@@ -56,28 +56,5 @@ set eco_connections [list \
 # ======================================================================
 # Revision of the base to the next
 # ======================================================================
-# Each bit that differs between the two revisions, in the ID's revision
-# byte and in the IDCODE's version, has its two ties exchange their wires.
-set base_revision  $::env(TRIAL_BASE_REVISION)
-set trial_revision [expr {$base_revision + 1}]
-set changed_bits {}
-for {set bit 0} {$bit < 4} {incr bit} {
-    if {(($base_revision ^ $trial_revision) >> $bit) & 1} { lappend changed_bits $bit }
-}
-puts "trial: revision $base_revision to $trial_revision, bits $changed_bits"
-set eco_tie_swaps {}
-foreach group {u_ahb_regs.g_revision u_tap.g_version} {
-    foreach bit $changed_bits {
-        set high [$block findInst "$group\[$bit\].u_bit.u_high"]
-        set low  [$block findInst "$group\[$bit\].u_bit.u_low"]
-        if {$high eq "NULL" || $low eq "NULL"} {
-            error "trial: revision cells of $group\[$bit\] not found"
-        }
-        set high_net [[$high findITerm H] getNet]
-        set low_net  [[$low findITerm L] getNet]
-        if {$high_net eq "NULL" || $low_net eq "NULL"} {
-            error "trial: a revision tie of $group\[$bit\] has no net"
-        }
-        lappend eco_tie_swaps [list [$high getName] [$low getName] [$high_net getName] [$low_net getName]]
-    }
-}
+source [file join [file dirname [info script]] revision.tcl]
+set eco_tie_swaps [revision_tie_swaps $::env(ECO_BASE_REVISION) $::env(ECO_REVISION)]
