@@ -39,9 +39,9 @@ model:
 # ======================================================================
 # Testbench, coverage and mutants through sign-off
 # ======================================================================
-bench-top:
+bench-top: $(TOP_NO_BUMPS)
 	$(SIGNOFF) run signoff/bex_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) \
-	  --out $(VERIFY)/top-function
+	  -D bump_sources=$(TOP_NO_BUMPS) --out $(VERIFY)/top-function
 
 bench-lane:
 	$(SIGNOFF) run signoff/bex_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) \

@@ -31,6 +31,8 @@ TOP_BASE_GDS  := $(TOP_BASE)/6_final.gds
 TOP_FINAL     := $(TOP)/final/6_final.odb
 TOP_FINAL_DEF := $(TOP)/final/6_final.def
 TOP_GDS       := $(TOP)/final/6_final.gds
+TOP_BUMPS     := $(TOP)/final/bump_sources.toml
+TOP_NO_BUMPS  := $(TOP)/no_bump_sources.toml
 TOP_FINAL_PNG := $(TOP)/final/$(TOP_NAME).png
 TOP_TRIAL     := $(TOP)/trial_eco
 TOP_TRIAL_ODB := $(TOP_TRIAL)/6_final.odb
@@ -61,7 +63,7 @@ TOP_LAYOUT_TCL := flow/top/setup.tcl flow/top/config.tcl
         top-picture top-early top-pins top-bumps top-cts top-base top-base-gds top-route top-gds top-final-picture \
         top-check top-signoff-slack top-signoff-layout top-signoff top-trial-eco
 
-top: top-route top-gds top-base-gds top-synth-eco top-final-picture top-check
+top: top-route top-gds top-base-gds top-synth-eco top-bumps top-final-picture top-check
 top-synth: $(TOP_NETLIST)
 top-synth-eco: $(TOP_ECO_NETLIST)
 top-floorplan: $(TOP_FLOORPLAN)
@@ -73,6 +75,7 @@ top-base: $(TOP_BASE_ODB)
 top-base-gds: $(TOP_BASE_GDS)
 top-route: $(TOP_FINAL)
 top-gds: $(TOP_GDS)
+top-bumps: $(TOP_BUMPS)
 top-final-picture: $(TOP_FINAL_PNG)
 
 TOP_LANE_FILES := bex_lane.lef bex_lane_SS.lib bex_lane_TT.lib bex_lane_FF.lib
@@ -274,9 +277,15 @@ $(TOP_PICTURE): $(TOP_PLACED) flow/top/image.tcl
 # ======================================================================
 # Checks
 # ======================================================================
-# Bump feed points follow the M9 straps of the placed grid
-top-bumps: $(TOP_PLACED)
-	python3 scripts/bump_sources.py $(TOP_PLACED_DEF) $(TOP_CONFIG)
+# Bump feed points follow the M9 straps of the final layout, which the
+# sign-off configuration includes. Runs that judge no power read an empty
+# part in their place, since only a routed layout has them.
+$(TOP_BUMPS): $(TOP_FINAL) scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(TOP_FINAL_DEF) $@
+
+$(TOP_NO_BUMPS):
+	mkdir -p $(@D)
+	echo "# No bump feed points: this run judges no power" > $@
 
 # Placed top against the floorplan and scan targets
 top-check: $(TOP_PLACED)
@@ -288,16 +297,17 @@ top-check: $(TOP_PLACED)
 # Sign-off of the routed top: slack and electrical, or the layout checks,
 # between layouts, and all checks at the end, one whole run on the
 # machine at a time
-top-signoff-slack: $(TOP_FINAL)
+top-signoff-slack: $(TOP_FINAL) $(TOP_BUMPS)
 	$(PINNED) $(SIGNOFF) run $(TOP_CONFIG) -j $(TOP_THREADS) --only slack,electrical \
 	  -D lane_views=$(TOP_LANE_VIEWS) --out $(TOP)/so-slack
 
-top-signoff-layout: $(TOP_FINAL)
+top-signoff-layout: $(TOP_FINAL) $(TOP_BUMPS)
 	$(PINNED) $(SIGNOFF) run $(TOP_CONFIG) -j $(TOP_THREADS) --only placement,macros,grid,routing,antenna \
 	  -D lane_views=$(TOP_LANE_VIEWS) --out $(TOP)/so-layout
 
-top-signoff: $(TOP_FINAL) $(TOP_GDS)
+top-signoff: $(TOP_FINAL) $(TOP_GDS) $(TOP_BUMPS)
 	$(PINNED) $(SIGNOFF) run $(TOP_CONFIG) -j $(TOP_THREADS) -D lane_views=$(TOP_LANE_VIEWS) --out $(TOP)/so-full
 
-top-early: $(TOP_PLACED)
-	$(call signoff_early,$(TOP_CONFIG),$(TOP_PLACED_DEF)) -D lane_views=$(TOP_LANE_VIEWS) --out $(TOP)/early
+top-early: $(TOP_PLACED) $(TOP_NO_BUMPS)
+	$(call signoff_early,$(TOP_CONFIG),$(TOP_PLACED_DEF)) -D lane_views=$(TOP_LANE_VIEWS) \
+	  -D bump_sources=$(TOP_NO_BUMPS) --out $(TOP)/early

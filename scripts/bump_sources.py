@@ -7,7 +7,8 @@
 Every bump stands on one 50 um grid, with the rails alternating along rows and
 columns, and each 16 um pad lies wholly inside the die. Every M9 strap of the
 pad's rail that runs under it gets points along its centre line. The points
-replace the marked block of the sign-off configuration.
+are written as a configuration part that the top's sign-off configuration
+includes, made from the layout that the sign-off reads.
 """
 
 import argparse
@@ -20,9 +21,6 @@ POINT_STEP  = 5.0           # along a strap, within the pad
 LAYER       = "M9"
 GRID_ORIGIN = (25.0, 10.0)   # the lower left bump, VDD
 RAILS       = ("VDD", "VSS")
-
-BEGIN = "# Bump feed points, written by scripts/bump_sources.py from the placed DEF"
-END   = "# End of bump feed points"
 
 
 def read_def(path):
@@ -77,25 +75,19 @@ def feed_points(net, die, straps):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("layout", help="placed or routed DEF of bex_top")
-    parser.add_argument("config", help="sign-off configuration to update")
+    parser.add_argument("layout", help="routed DEF of bex_top")
+    parser.add_argument("output", help="configuration part to write")
     args = parser.parse_args()
 
     die, straps = read_def(args.layout)
-    lines = [BEGIN, "[power.sources]"]
+    lines = [f"# Bump feed points of {args.layout}, written by scripts/bump_sources.py", "[power.sources]"]
     for net in RAILS:
         points = feed_points(net, die, straps)
         body = ",\n    ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"{net} = [\n    {body},\n]")
-    lines.append(END)
-    block = "\n".join(lines)
-
-    text = open(args.config).read()
-    pattern = re.compile(re.escape(BEGIN) + ".*?" + re.escape(END), re.S)
-    if not pattern.search(text):
-        sys.exit(f"bump_sources.py: {args.config} has no block that starts with '{BEGIN}'")
-    with open(args.config, "w") as handle:
-        handle.write(pattern.sub(lambda match: block, text))
+        print(f"bump_sources.py: {net} {len(list(bumps(net, die)))} bumps, {len(points)} feed points")
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":

@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------
 # bex_top.toml              Top level sign-off configuration
 # ----------------------------------------------------------------------
-include = "signoff/bex_top.limits.toml"
+include = ["signoff/bex_top.limits.toml", "$bump_sources"]
 design  = "design.json"
 patience = 3
 
 [vars]
-lane_views = "build/lane/views"
+lane_views   = "build/lane/views"
+bump_sources = "build/top/final/bump_sources.toml"
 
 # The final layout is the routed base of ECO level 5 changed in metal
 # alone to the RTL's level, so it is compared with the RTL's own synthesis
@@ -224,841 +225,9 @@ reason = "sticky fail bits, static once the BIST run is done, when BIST_STATUS s
 # ======================================================================
 # Power
 # ======================================================================
-# Bump feed points, written by scripts/bump_sources.py from the placed DEF
-[power.sources]
-VDD = [
-    ["M9", 27.779, 20.000],
-    ["M9", 27.779, 25.000],
-    ["M9", 27.779, 30.000],
-    ["M9", 22.223, 20.000],
-    ["M9", 22.223, 25.000],
-    ["M9", 22.223, 30.000],
-    ["M9", 27.779, 70.000],
-    ["M9", 27.779, 75.000],
-    ["M9", 27.779, 80.000],
-    ["M9", 22.223, 70.000],
-    ["M9", 22.223, 75.000],
-    ["M9", 22.223, 80.000],
-    ["M9", 27.779, 120.000],
-    ["M9", 27.779, 125.000],
-    ["M9", 27.779, 130.000],
-    ["M9", 22.223, 120.000],
-    ["M9", 22.223, 125.000],
-    ["M9", 22.223, 130.000],
-    ["M9", 27.779, 170.000],
-    ["M9", 27.779, 175.000],
-    ["M9", 27.779, 180.000],
-    ["M9", 22.223, 170.000],
-    ["M9", 22.223, 175.000],
-    ["M9", 22.223, 180.000],
-    ["M9", 27.779, 220.000],
-    ["M9", 27.779, 225.000],
-    ["M9", 27.779, 230.000],
-    ["M9", 22.223, 220.000],
-    ["M9", 22.223, 225.000],
-    ["M9", 22.223, 230.000],
-    ["M9", 27.779, 270.000],
-    ["M9", 27.779, 275.000],
-    ["M9", 27.779, 280.000],
-    ["M9", 22.223, 270.000],
-    ["M9", 22.223, 275.000],
-    ["M9", 22.223, 280.000],
-    ["M9", 77.783, 20.000],
-    ["M9", 77.783, 25.000],
-    ["M9", 77.783, 30.000],
-    ["M9", 72.227, 20.000],
-    ["M9", 72.227, 25.000],
-    ["M9", 72.227, 30.000],
-    ["M9", 77.783, 70.000],
-    ["M9", 77.783, 75.000],
-    ["M9", 77.783, 80.000],
-    ["M9", 72.227, 70.000],
-    ["M9", 72.227, 75.000],
-    ["M9", 72.227, 80.000],
-    ["M9", 77.783, 120.000],
-    ["M9", 77.783, 125.000],
-    ["M9", 77.783, 130.000],
-    ["M9", 72.227, 120.000],
-    ["M9", 72.227, 125.000],
-    ["M9", 72.227, 130.000],
-    ["M9", 77.783, 170.000],
-    ["M9", 77.783, 175.000],
-    ["M9", 77.783, 180.000],
-    ["M9", 72.227, 170.000],
-    ["M9", 72.227, 175.000],
-    ["M9", 72.227, 180.000],
-    ["M9", 77.783, 220.000],
-    ["M9", 77.783, 225.000],
-    ["M9", 77.783, 230.000],
-    ["M9", 72.227, 220.000],
-    ["M9", 72.227, 225.000],
-    ["M9", 72.227, 230.000],
-    ["M9", 77.783, 270.000],
-    ["M9", 77.783, 275.000],
-    ["M9", 77.783, 280.000],
-    ["M9", 72.227, 270.000],
-    ["M9", 72.227, 275.000],
-    ["M9", 72.227, 280.000],
-    ["M9", 127.787, 20.000],
-    ["M9", 127.787, 25.000],
-    ["M9", 127.787, 30.000],
-    ["M9", 122.231, 20.000],
-    ["M9", 122.231, 25.000],
-    ["M9", 122.231, 30.000],
-    ["M9", 127.787, 70.000],
-    ["M9", 127.787, 75.000],
-    ["M9", 127.787, 80.000],
-    ["M9", 122.231, 70.000],
-    ["M9", 122.231, 75.000],
-    ["M9", 122.231, 80.000],
-    ["M9", 127.787, 120.000],
-    ["M9", 127.787, 125.000],
-    ["M9", 127.787, 130.000],
-    ["M9", 122.231, 120.000],
-    ["M9", 122.231, 125.000],
-    ["M9", 122.231, 130.000],
-    ["M9", 127.787, 170.000],
-    ["M9", 127.787, 175.000],
-    ["M9", 127.787, 180.000],
-    ["M9", 122.231, 170.000],
-    ["M9", 122.231, 175.000],
-    ["M9", 122.231, 180.000],
-    ["M9", 127.787, 220.000],
-    ["M9", 127.787, 225.000],
-    ["M9", 127.787, 230.000],
-    ["M9", 122.231, 220.000],
-    ["M9", 122.231, 225.000],
-    ["M9", 122.231, 230.000],
-    ["M9", 127.787, 270.000],
-    ["M9", 127.787, 275.000],
-    ["M9", 127.787, 280.000],
-    ["M9", 122.231, 270.000],
-    ["M9", 122.231, 275.000],
-    ["M9", 122.231, 280.000],
-    ["M9", 177.791, 20.000],
-    ["M9", 177.791, 25.000],
-    ["M9", 177.791, 30.000],
-    ["M9", 172.235, 20.000],
-    ["M9", 172.235, 25.000],
-    ["M9", 172.235, 30.000],
-    ["M9", 177.791, 70.000],
-    ["M9", 177.791, 75.000],
-    ["M9", 177.791, 80.000],
-    ["M9", 172.235, 70.000],
-    ["M9", 172.235, 75.000],
-    ["M9", 172.235, 80.000],
-    ["M9", 177.791, 120.000],
-    ["M9", 177.791, 125.000],
-    ["M9", 177.791, 130.000],
-    ["M9", 172.235, 120.000],
-    ["M9", 172.235, 125.000],
-    ["M9", 172.235, 130.000],
-    ["M9", 177.791, 170.000],
-    ["M9", 177.791, 175.000],
-    ["M9", 177.791, 180.000],
-    ["M9", 172.235, 170.000],
-    ["M9", 172.235, 175.000],
-    ["M9", 172.235, 180.000],
-    ["M9", 177.791, 220.000],
-    ["M9", 177.791, 225.000],
-    ["M9", 177.791, 230.000],
-    ["M9", 172.235, 220.000],
-    ["M9", 172.235, 225.000],
-    ["M9", 172.235, 230.000],
-    ["M9", 177.791, 270.000],
-    ["M9", 177.791, 275.000],
-    ["M9", 177.791, 280.000],
-    ["M9", 172.235, 270.000],
-    ["M9", 172.235, 275.000],
-    ["M9", 172.235, 280.000],
-    ["M9", 227.795, 20.000],
-    ["M9", 227.795, 25.000],
-    ["M9", 227.795, 30.000],
-    ["M9", 222.239, 20.000],
-    ["M9", 222.239, 25.000],
-    ["M9", 222.239, 30.000],
-    ["M9", 227.795, 70.000],
-    ["M9", 227.795, 75.000],
-    ["M9", 227.795, 80.000],
-    ["M9", 222.239, 70.000],
-    ["M9", 222.239, 75.000],
-    ["M9", 222.239, 80.000],
-    ["M9", 227.795, 120.000],
-    ["M9", 227.795, 125.000],
-    ["M9", 227.795, 130.000],
-    ["M9", 222.239, 120.000],
-    ["M9", 222.239, 125.000],
-    ["M9", 222.239, 130.000],
-    ["M9", 227.795, 170.000],
-    ["M9", 227.795, 175.000],
-    ["M9", 227.795, 180.000],
-    ["M9", 222.239, 170.000],
-    ["M9", 222.239, 175.000],
-    ["M9", 222.239, 180.000],
-    ["M9", 227.795, 220.000],
-    ["M9", 227.795, 225.000],
-    ["M9", 227.795, 230.000],
-    ["M9", 222.239, 220.000],
-    ["M9", 222.239, 225.000],
-    ["M9", 222.239, 230.000],
-    ["M9", 227.795, 270.000],
-    ["M9", 227.795, 275.000],
-    ["M9", 227.795, 280.000],
-    ["M9", 222.239, 270.000],
-    ["M9", 222.239, 275.000],
-    ["M9", 222.239, 280.000],
-    ["M9", 277.799, 20.000],
-    ["M9", 277.799, 25.000],
-    ["M9", 277.799, 30.000],
-    ["M9", 272.243, 20.000],
-    ["M9", 272.243, 25.000],
-    ["M9", 272.243, 30.000],
-    ["M9", 277.799, 70.000],
-    ["M9", 277.799, 75.000],
-    ["M9", 277.799, 80.000],
-    ["M9", 272.243, 70.000],
-    ["M9", 272.243, 75.000],
-    ["M9", 272.243, 80.000],
-    ["M9", 277.799, 120.000],
-    ["M9", 277.799, 125.000],
-    ["M9", 277.799, 130.000],
-    ["M9", 272.243, 120.000],
-    ["M9", 272.243, 125.000],
-    ["M9", 272.243, 130.000],
-    ["M9", 277.799, 170.000],
-    ["M9", 277.799, 175.000],
-    ["M9", 277.799, 180.000],
-    ["M9", 272.243, 170.000],
-    ["M9", 272.243, 175.000],
-    ["M9", 272.243, 180.000],
-    ["M9", 277.799, 220.000],
-    ["M9", 277.799, 225.000],
-    ["M9", 277.799, 230.000],
-    ["M9", 272.243, 220.000],
-    ["M9", 272.243, 225.000],
-    ["M9", 272.243, 230.000],
-    ["M9", 277.799, 270.000],
-    ["M9", 277.799, 275.000],
-    ["M9", 277.799, 280.000],
-    ["M9", 272.243, 270.000],
-    ["M9", 272.243, 275.000],
-    ["M9", 272.243, 280.000],
-    ["M9", 327.803, 20.000],
-    ["M9", 327.803, 25.000],
-    ["M9", 327.803, 30.000],
-    ["M9", 322.247, 20.000],
-    ["M9", 322.247, 25.000],
-    ["M9", 322.247, 30.000],
-    ["M9", 327.803, 70.000],
-    ["M9", 327.803, 75.000],
-    ["M9", 327.803, 80.000],
-    ["M9", 322.247, 70.000],
-    ["M9", 322.247, 75.000],
-    ["M9", 322.247, 80.000],
-    ["M9", 327.803, 120.000],
-    ["M9", 327.803, 125.000],
-    ["M9", 327.803, 130.000],
-    ["M9", 322.247, 120.000],
-    ["M9", 322.247, 125.000],
-    ["M9", 322.247, 130.000],
-    ["M9", 327.803, 170.000],
-    ["M9", 327.803, 175.000],
-    ["M9", 327.803, 180.000],
-    ["M9", 322.247, 170.000],
-    ["M9", 322.247, 175.000],
-    ["M9", 322.247, 180.000],
-    ["M9", 327.803, 220.000],
-    ["M9", 327.803, 225.000],
-    ["M9", 327.803, 230.000],
-    ["M9", 322.247, 220.000],
-    ["M9", 322.247, 225.000],
-    ["M9", 322.247, 230.000],
-    ["M9", 327.803, 270.000],
-    ["M9", 327.803, 275.000],
-    ["M9", 327.803, 280.000],
-    ["M9", 322.247, 270.000],
-    ["M9", 322.247, 275.000],
-    ["M9", 322.247, 280.000],
-    ["M9", 377.807, 20.000],
-    ["M9", 377.807, 25.000],
-    ["M9", 377.807, 30.000],
-    ["M9", 372.251, 20.000],
-    ["M9", 372.251, 25.000],
-    ["M9", 372.251, 30.000],
-    ["M9", 377.807, 70.000],
-    ["M9", 377.807, 75.000],
-    ["M9", 377.807, 80.000],
-    ["M9", 372.251, 70.000],
-    ["M9", 372.251, 75.000],
-    ["M9", 372.251, 80.000],
-    ["M9", 377.807, 120.000],
-    ["M9", 377.807, 125.000],
-    ["M9", 377.807, 130.000],
-    ["M9", 372.251, 120.000],
-    ["M9", 372.251, 125.000],
-    ["M9", 372.251, 130.000],
-    ["M9", 377.807, 170.000],
-    ["M9", 377.807, 175.000],
-    ["M9", 377.807, 180.000],
-    ["M9", 372.251, 170.000],
-    ["M9", 372.251, 175.000],
-    ["M9", 372.251, 180.000],
-    ["M9", 377.807, 220.000],
-    ["M9", 377.807, 225.000],
-    ["M9", 377.807, 230.000],
-    ["M9", 372.251, 220.000],
-    ["M9", 372.251, 225.000],
-    ["M9", 372.251, 230.000],
-    ["M9", 377.807, 270.000],
-    ["M9", 377.807, 275.000],
-    ["M9", 377.807, 280.000],
-    ["M9", 372.251, 270.000],
-    ["M9", 372.251, 275.000],
-    ["M9", 372.251, 280.000],
-    ["M9", 427.811, 20.000],
-    ["M9", 427.811, 25.000],
-    ["M9", 427.811, 30.000],
-    ["M9", 422.255, 20.000],
-    ["M9", 422.255, 25.000],
-    ["M9", 422.255, 30.000],
-    ["M9", 427.811, 70.000],
-    ["M9", 427.811, 75.000],
-    ["M9", 427.811, 80.000],
-    ["M9", 422.255, 70.000],
-    ["M9", 422.255, 75.000],
-    ["M9", 422.255, 80.000],
-    ["M9", 427.811, 120.000],
-    ["M9", 427.811, 125.000],
-    ["M9", 427.811, 130.000],
-    ["M9", 422.255, 120.000],
-    ["M9", 422.255, 125.000],
-    ["M9", 422.255, 130.000],
-    ["M9", 427.811, 170.000],
-    ["M9", 427.811, 175.000],
-    ["M9", 427.811, 180.000],
-    ["M9", 422.255, 170.000],
-    ["M9", 422.255, 175.000],
-    ["M9", 422.255, 180.000],
-    ["M9", 427.811, 220.000],
-    ["M9", 427.811, 225.000],
-    ["M9", 427.811, 230.000],
-    ["M9", 422.255, 220.000],
-    ["M9", 422.255, 225.000],
-    ["M9", 422.255, 230.000],
-    ["M9", 427.811, 270.000],
-    ["M9", 427.811, 275.000],
-    ["M9", 427.811, 280.000],
-    ["M9", 422.255, 270.000],
-    ["M9", 422.255, 275.000],
-    ["M9", 422.255, 280.000],
-    ["M9", 477.815, 20.000],
-    ["M9", 477.815, 25.000],
-    ["M9", 477.815, 30.000],
-    ["M9", 472.259, 20.000],
-    ["M9", 472.259, 25.000],
-    ["M9", 472.259, 30.000],
-    ["M9", 477.815, 70.000],
-    ["M9", 477.815, 75.000],
-    ["M9", 477.815, 80.000],
-    ["M9", 472.259, 70.000],
-    ["M9", 472.259, 75.000],
-    ["M9", 472.259, 80.000],
-    ["M9", 477.815, 120.000],
-    ["M9", 477.815, 125.000],
-    ["M9", 477.815, 130.000],
-    ["M9", 472.259, 120.000],
-    ["M9", 472.259, 125.000],
-    ["M9", 472.259, 130.000],
-    ["M9", 477.815, 170.000],
-    ["M9", 477.815, 175.000],
-    ["M9", 477.815, 180.000],
-    ["M9", 472.259, 170.000],
-    ["M9", 472.259, 175.000],
-    ["M9", 472.259, 180.000],
-    ["M9", 477.815, 220.000],
-    ["M9", 477.815, 225.000],
-    ["M9", 477.815, 230.000],
-    ["M9", 472.259, 220.000],
-    ["M9", 472.259, 225.000],
-    ["M9", 472.259, 230.000],
-    ["M9", 477.815, 270.000],
-    ["M9", 477.815, 275.000],
-    ["M9", 477.815, 280.000],
-    ["M9", 472.259, 270.000],
-    ["M9", 472.259, 275.000],
-    ["M9", 472.259, 280.000],
-    ["M9", 527.819, 20.000],
-    ["M9", 527.819, 25.000],
-    ["M9", 527.819, 30.000],
-    ["M9", 522.263, 20.000],
-    ["M9", 522.263, 25.000],
-    ["M9", 522.263, 30.000],
-    ["M9", 527.819, 70.000],
-    ["M9", 527.819, 75.000],
-    ["M9", 527.819, 80.000],
-    ["M9", 522.263, 70.000],
-    ["M9", 522.263, 75.000],
-    ["M9", 522.263, 80.000],
-    ["M9", 527.819, 120.000],
-    ["M9", 527.819, 125.000],
-    ["M9", 527.819, 130.000],
-    ["M9", 522.263, 120.000],
-    ["M9", 522.263, 125.000],
-    ["M9", 522.263, 130.000],
-    ["M9", 527.819, 170.000],
-    ["M9", 527.819, 175.000],
-    ["M9", 527.819, 180.000],
-    ["M9", 522.263, 170.000],
-    ["M9", 522.263, 175.000],
-    ["M9", 522.263, 180.000],
-    ["M9", 527.819, 220.000],
-    ["M9", 527.819, 225.000],
-    ["M9", 527.819, 230.000],
-    ["M9", 522.263, 220.000],
-    ["M9", 522.263, 225.000],
-    ["M9", 522.263, 230.000],
-    ["M9", 527.819, 270.000],
-    ["M9", 527.819, 275.000],
-    ["M9", 527.819, 280.000],
-    ["M9", 522.263, 270.000],
-    ["M9", 522.263, 275.000],
-    ["M9", 522.263, 280.000],
-    ["M9", 577.823, 20.000],
-    ["M9", 577.823, 25.000],
-    ["M9", 577.823, 30.000],
-    ["M9", 572.267, 20.000],
-    ["M9", 572.267, 25.000],
-    ["M9", 572.267, 30.000],
-    ["M9", 577.823, 70.000],
-    ["M9", 577.823, 75.000],
-    ["M9", 577.823, 80.000],
-    ["M9", 572.267, 70.000],
-    ["M9", 572.267, 75.000],
-    ["M9", 572.267, 80.000],
-    ["M9", 577.823, 120.000],
-    ["M9", 577.823, 125.000],
-    ["M9", 577.823, 130.000],
-    ["M9", 572.267, 120.000],
-    ["M9", 572.267, 125.000],
-    ["M9", 572.267, 130.000],
-    ["M9", 577.823, 170.000],
-    ["M9", 577.823, 175.000],
-    ["M9", 577.823, 180.000],
-    ["M9", 572.267, 170.000],
-    ["M9", 572.267, 175.000],
-    ["M9", 572.267, 180.000],
-    ["M9", 577.823, 220.000],
-    ["M9", 577.823, 225.000],
-    ["M9", 577.823, 230.000],
-    ["M9", 572.267, 220.000],
-    ["M9", 572.267, 225.000],
-    ["M9", 572.267, 230.000],
-    ["M9", 577.823, 270.000],
-    ["M9", 577.823, 275.000],
-    ["M9", 577.823, 280.000],
-    ["M9", 572.267, 270.000],
-    ["M9", 572.267, 275.000],
-    ["M9", 572.267, 280.000],
-]
-VSS = [
-    ["M9", 52.781, 45.000],
-    ["M9", 52.781, 50.000],
-    ["M9", 52.781, 55.000],
-    ["M9", 47.225, 45.000],
-    ["M9", 47.225, 50.000],
-    ["M9", 47.225, 55.000],
-    ["M9", 52.781, 95.000],
-    ["M9", 52.781, 100.000],
-    ["M9", 52.781, 105.000],
-    ["M9", 47.225, 95.000],
-    ["M9", 47.225, 100.000],
-    ["M9", 47.225, 105.000],
-    ["M9", 52.781, 145.000],
-    ["M9", 52.781, 150.000],
-    ["M9", 52.781, 155.000],
-    ["M9", 47.225, 145.000],
-    ["M9", 47.225, 150.000],
-    ["M9", 47.225, 155.000],
-    ["M9", 52.781, 195.000],
-    ["M9", 52.781, 200.000],
-    ["M9", 52.781, 205.000],
-    ["M9", 47.225, 195.000],
-    ["M9", 47.225, 200.000],
-    ["M9", 47.225, 205.000],
-    ["M9", 52.781, 245.000],
-    ["M9", 52.781, 250.000],
-    ["M9", 52.781, 255.000],
-    ["M9", 47.225, 245.000],
-    ["M9", 47.225, 250.000],
-    ["M9", 47.225, 255.000],
-    ["M9", 52.781, 295.000],
-    ["M9", 52.781, 300.000],
-    ["M9", 52.781, 305.000],
-    ["M9", 47.225, 295.000],
-    ["M9", 47.225, 300.000],
-    ["M9", 47.225, 305.000],
-    ["M9", 102.785, 45.000],
-    ["M9", 102.785, 50.000],
-    ["M9", 102.785, 55.000],
-    ["M9", 97.229, 45.000],
-    ["M9", 97.229, 50.000],
-    ["M9", 97.229, 55.000],
-    ["M9", 102.785, 95.000],
-    ["M9", 102.785, 100.000],
-    ["M9", 102.785, 105.000],
-    ["M9", 97.229, 95.000],
-    ["M9", 97.229, 100.000],
-    ["M9", 97.229, 105.000],
-    ["M9", 102.785, 145.000],
-    ["M9", 102.785, 150.000],
-    ["M9", 102.785, 155.000],
-    ["M9", 97.229, 145.000],
-    ["M9", 97.229, 150.000],
-    ["M9", 97.229, 155.000],
-    ["M9", 102.785, 195.000],
-    ["M9", 102.785, 200.000],
-    ["M9", 102.785, 205.000],
-    ["M9", 97.229, 195.000],
-    ["M9", 97.229, 200.000],
-    ["M9", 97.229, 205.000],
-    ["M9", 102.785, 245.000],
-    ["M9", 102.785, 250.000],
-    ["M9", 102.785, 255.000],
-    ["M9", 97.229, 245.000],
-    ["M9", 97.229, 250.000],
-    ["M9", 97.229, 255.000],
-    ["M9", 102.785, 295.000],
-    ["M9", 102.785, 300.000],
-    ["M9", 102.785, 305.000],
-    ["M9", 97.229, 295.000],
-    ["M9", 97.229, 300.000],
-    ["M9", 97.229, 305.000],
-    ["M9", 152.789, 45.000],
-    ["M9", 152.789, 50.000],
-    ["M9", 152.789, 55.000],
-    ["M9", 147.233, 45.000],
-    ["M9", 147.233, 50.000],
-    ["M9", 147.233, 55.000],
-    ["M9", 152.789, 95.000],
-    ["M9", 152.789, 100.000],
-    ["M9", 152.789, 105.000],
-    ["M9", 147.233, 95.000],
-    ["M9", 147.233, 100.000],
-    ["M9", 147.233, 105.000],
-    ["M9", 152.789, 145.000],
-    ["M9", 152.789, 150.000],
-    ["M9", 152.789, 155.000],
-    ["M9", 147.233, 145.000],
-    ["M9", 147.233, 150.000],
-    ["M9", 147.233, 155.000],
-    ["M9", 152.789, 195.000],
-    ["M9", 152.789, 200.000],
-    ["M9", 152.789, 205.000],
-    ["M9", 147.233, 195.000],
-    ["M9", 147.233, 200.000],
-    ["M9", 147.233, 205.000],
-    ["M9", 152.789, 245.000],
-    ["M9", 152.789, 250.000],
-    ["M9", 152.789, 255.000],
-    ["M9", 147.233, 245.000],
-    ["M9", 147.233, 250.000],
-    ["M9", 147.233, 255.000],
-    ["M9", 152.789, 295.000],
-    ["M9", 152.789, 300.000],
-    ["M9", 152.789, 305.000],
-    ["M9", 147.233, 295.000],
-    ["M9", 147.233, 300.000],
-    ["M9", 147.233, 305.000],
-    ["M9", 202.793, 45.000],
-    ["M9", 202.793, 50.000],
-    ["M9", 202.793, 55.000],
-    ["M9", 197.237, 45.000],
-    ["M9", 197.237, 50.000],
-    ["M9", 197.237, 55.000],
-    ["M9", 202.793, 95.000],
-    ["M9", 202.793, 100.000],
-    ["M9", 202.793, 105.000],
-    ["M9", 197.237, 95.000],
-    ["M9", 197.237, 100.000],
-    ["M9", 197.237, 105.000],
-    ["M9", 202.793, 145.000],
-    ["M9", 202.793, 150.000],
-    ["M9", 202.793, 155.000],
-    ["M9", 197.237, 145.000],
-    ["M9", 197.237, 150.000],
-    ["M9", 197.237, 155.000],
-    ["M9", 202.793, 195.000],
-    ["M9", 202.793, 200.000],
-    ["M9", 202.793, 205.000],
-    ["M9", 197.237, 195.000],
-    ["M9", 197.237, 200.000],
-    ["M9", 197.237, 205.000],
-    ["M9", 202.793, 245.000],
-    ["M9", 202.793, 250.000],
-    ["M9", 202.793, 255.000],
-    ["M9", 197.237, 245.000],
-    ["M9", 197.237, 250.000],
-    ["M9", 197.237, 255.000],
-    ["M9", 202.793, 295.000],
-    ["M9", 202.793, 300.000],
-    ["M9", 202.793, 305.000],
-    ["M9", 197.237, 295.000],
-    ["M9", 197.237, 300.000],
-    ["M9", 197.237, 305.000],
-    ["M9", 252.797, 45.000],
-    ["M9", 252.797, 50.000],
-    ["M9", 252.797, 55.000],
-    ["M9", 247.241, 45.000],
-    ["M9", 247.241, 50.000],
-    ["M9", 247.241, 55.000],
-    ["M9", 252.797, 95.000],
-    ["M9", 252.797, 100.000],
-    ["M9", 252.797, 105.000],
-    ["M9", 247.241, 95.000],
-    ["M9", 247.241, 100.000],
-    ["M9", 247.241, 105.000],
-    ["M9", 252.797, 145.000],
-    ["M9", 252.797, 150.000],
-    ["M9", 252.797, 155.000],
-    ["M9", 247.241, 145.000],
-    ["M9", 247.241, 150.000],
-    ["M9", 247.241, 155.000],
-    ["M9", 252.797, 195.000],
-    ["M9", 252.797, 200.000],
-    ["M9", 252.797, 205.000],
-    ["M9", 247.241, 195.000],
-    ["M9", 247.241, 200.000],
-    ["M9", 247.241, 205.000],
-    ["M9", 252.797, 245.000],
-    ["M9", 252.797, 250.000],
-    ["M9", 252.797, 255.000],
-    ["M9", 247.241, 245.000],
-    ["M9", 247.241, 250.000],
-    ["M9", 247.241, 255.000],
-    ["M9", 252.797, 295.000],
-    ["M9", 252.797, 300.000],
-    ["M9", 252.797, 305.000],
-    ["M9", 247.241, 295.000],
-    ["M9", 247.241, 300.000],
-    ["M9", 247.241, 305.000],
-    ["M9", 302.801, 45.000],
-    ["M9", 302.801, 50.000],
-    ["M9", 302.801, 55.000],
-    ["M9", 297.245, 45.000],
-    ["M9", 297.245, 50.000],
-    ["M9", 297.245, 55.000],
-    ["M9", 302.801, 95.000],
-    ["M9", 302.801, 100.000],
-    ["M9", 302.801, 105.000],
-    ["M9", 297.245, 95.000],
-    ["M9", 297.245, 100.000],
-    ["M9", 297.245, 105.000],
-    ["M9", 302.801, 145.000],
-    ["M9", 302.801, 150.000],
-    ["M9", 302.801, 155.000],
-    ["M9", 297.245, 145.000],
-    ["M9", 297.245, 150.000],
-    ["M9", 297.245, 155.000],
-    ["M9", 302.801, 195.000],
-    ["M9", 302.801, 200.000],
-    ["M9", 302.801, 205.000],
-    ["M9", 297.245, 195.000],
-    ["M9", 297.245, 200.000],
-    ["M9", 297.245, 205.000],
-    ["M9", 302.801, 245.000],
-    ["M9", 302.801, 250.000],
-    ["M9", 302.801, 255.000],
-    ["M9", 297.245, 245.000],
-    ["M9", 297.245, 250.000],
-    ["M9", 297.245, 255.000],
-    ["M9", 302.801, 295.000],
-    ["M9", 302.801, 300.000],
-    ["M9", 302.801, 305.000],
-    ["M9", 297.245, 295.000],
-    ["M9", 297.245, 300.000],
-    ["M9", 297.245, 305.000],
-    ["M9", 352.805, 45.000],
-    ["M9", 352.805, 50.000],
-    ["M9", 352.805, 55.000],
-    ["M9", 347.249, 45.000],
-    ["M9", 347.249, 50.000],
-    ["M9", 347.249, 55.000],
-    ["M9", 352.805, 95.000],
-    ["M9", 352.805, 100.000],
-    ["M9", 352.805, 105.000],
-    ["M9", 347.249, 95.000],
-    ["M9", 347.249, 100.000],
-    ["M9", 347.249, 105.000],
-    ["M9", 352.805, 145.000],
-    ["M9", 352.805, 150.000],
-    ["M9", 352.805, 155.000],
-    ["M9", 347.249, 145.000],
-    ["M9", 347.249, 150.000],
-    ["M9", 347.249, 155.000],
-    ["M9", 352.805, 195.000],
-    ["M9", 352.805, 200.000],
-    ["M9", 352.805, 205.000],
-    ["M9", 347.249, 195.000],
-    ["M9", 347.249, 200.000],
-    ["M9", 347.249, 205.000],
-    ["M9", 352.805, 245.000],
-    ["M9", 352.805, 250.000],
-    ["M9", 352.805, 255.000],
-    ["M9", 347.249, 245.000],
-    ["M9", 347.249, 250.000],
-    ["M9", 347.249, 255.000],
-    ["M9", 352.805, 295.000],
-    ["M9", 352.805, 300.000],
-    ["M9", 352.805, 305.000],
-    ["M9", 347.249, 295.000],
-    ["M9", 347.249, 300.000],
-    ["M9", 347.249, 305.000],
-    ["M9", 402.809, 45.000],
-    ["M9", 402.809, 50.000],
-    ["M9", 402.809, 55.000],
-    ["M9", 397.253, 45.000],
-    ["M9", 397.253, 50.000],
-    ["M9", 397.253, 55.000],
-    ["M9", 402.809, 95.000],
-    ["M9", 402.809, 100.000],
-    ["M9", 402.809, 105.000],
-    ["M9", 397.253, 95.000],
-    ["M9", 397.253, 100.000],
-    ["M9", 397.253, 105.000],
-    ["M9", 402.809, 145.000],
-    ["M9", 402.809, 150.000],
-    ["M9", 402.809, 155.000],
-    ["M9", 397.253, 145.000],
-    ["M9", 397.253, 150.000],
-    ["M9", 397.253, 155.000],
-    ["M9", 402.809, 195.000],
-    ["M9", 402.809, 200.000],
-    ["M9", 402.809, 205.000],
-    ["M9", 397.253, 195.000],
-    ["M9", 397.253, 200.000],
-    ["M9", 397.253, 205.000],
-    ["M9", 402.809, 245.000],
-    ["M9", 402.809, 250.000],
-    ["M9", 402.809, 255.000],
-    ["M9", 397.253, 245.000],
-    ["M9", 397.253, 250.000],
-    ["M9", 397.253, 255.000],
-    ["M9", 402.809, 295.000],
-    ["M9", 402.809, 300.000],
-    ["M9", 402.809, 305.000],
-    ["M9", 397.253, 295.000],
-    ["M9", 397.253, 300.000],
-    ["M9", 397.253, 305.000],
-    ["M9", 452.813, 45.000],
-    ["M9", 452.813, 50.000],
-    ["M9", 452.813, 55.000],
-    ["M9", 447.257, 45.000],
-    ["M9", 447.257, 50.000],
-    ["M9", 447.257, 55.000],
-    ["M9", 452.813, 95.000],
-    ["M9", 452.813, 100.000],
-    ["M9", 452.813, 105.000],
-    ["M9", 447.257, 95.000],
-    ["M9", 447.257, 100.000],
-    ["M9", 447.257, 105.000],
-    ["M9", 452.813, 145.000],
-    ["M9", 452.813, 150.000],
-    ["M9", 452.813, 155.000],
-    ["M9", 447.257, 145.000],
-    ["M9", 447.257, 150.000],
-    ["M9", 447.257, 155.000],
-    ["M9", 452.813, 195.000],
-    ["M9", 452.813, 200.000],
-    ["M9", 452.813, 205.000],
-    ["M9", 447.257, 195.000],
-    ["M9", 447.257, 200.000],
-    ["M9", 447.257, 205.000],
-    ["M9", 452.813, 245.000],
-    ["M9", 452.813, 250.000],
-    ["M9", 452.813, 255.000],
-    ["M9", 447.257, 245.000],
-    ["M9", 447.257, 250.000],
-    ["M9", 447.257, 255.000],
-    ["M9", 452.813, 295.000],
-    ["M9", 452.813, 300.000],
-    ["M9", 452.813, 305.000],
-    ["M9", 447.257, 295.000],
-    ["M9", 447.257, 300.000],
-    ["M9", 447.257, 305.000],
-    ["M9", 502.817, 45.000],
-    ["M9", 502.817, 50.000],
-    ["M9", 502.817, 55.000],
-    ["M9", 497.261, 45.000],
-    ["M9", 497.261, 50.000],
-    ["M9", 497.261, 55.000],
-    ["M9", 502.817, 95.000],
-    ["M9", 502.817, 100.000],
-    ["M9", 502.817, 105.000],
-    ["M9", 497.261, 95.000],
-    ["M9", 497.261, 100.000],
-    ["M9", 497.261, 105.000],
-    ["M9", 502.817, 145.000],
-    ["M9", 502.817, 150.000],
-    ["M9", 502.817, 155.000],
-    ["M9", 497.261, 145.000],
-    ["M9", 497.261, 150.000],
-    ["M9", 497.261, 155.000],
-    ["M9", 502.817, 195.000],
-    ["M9", 502.817, 200.000],
-    ["M9", 502.817, 205.000],
-    ["M9", 497.261, 195.000],
-    ["M9", 497.261, 200.000],
-    ["M9", 497.261, 205.000],
-    ["M9", 502.817, 245.000],
-    ["M9", 502.817, 250.000],
-    ["M9", 502.817, 255.000],
-    ["M9", 497.261, 245.000],
-    ["M9", 497.261, 250.000],
-    ["M9", 497.261, 255.000],
-    ["M9", 502.817, 295.000],
-    ["M9", 502.817, 300.000],
-    ["M9", 502.817, 305.000],
-    ["M9", 497.261, 295.000],
-    ["M9", 497.261, 300.000],
-    ["M9", 497.261, 305.000],
-    ["M9", 552.821, 45.000],
-    ["M9", 552.821, 50.000],
-    ["M9", 552.821, 55.000],
-    ["M9", 547.265, 45.000],
-    ["M9", 547.265, 50.000],
-    ["M9", 547.265, 55.000],
-    ["M9", 552.821, 95.000],
-    ["M9", 552.821, 100.000],
-    ["M9", 552.821, 105.000],
-    ["M9", 547.265, 95.000],
-    ["M9", 547.265, 100.000],
-    ["M9", 547.265, 105.000],
-    ["M9", 552.821, 145.000],
-    ["M9", 552.821, 150.000],
-    ["M9", 552.821, 155.000],
-    ["M9", 547.265, 145.000],
-    ["M9", 547.265, 150.000],
-    ["M9", 547.265, 155.000],
-    ["M9", 552.821, 195.000],
-    ["M9", 552.821, 200.000],
-    ["M9", 552.821, 205.000],
-    ["M9", 547.265, 195.000],
-    ["M9", 547.265, 200.000],
-    ["M9", 547.265, 205.000],
-    ["M9", 552.821, 245.000],
-    ["M9", 552.821, 250.000],
-    ["M9", 552.821, 255.000],
-    ["M9", 547.265, 245.000],
-    ["M9", 547.265, 250.000],
-    ["M9", 547.265, 255.000],
-    ["M9", 552.821, 295.000],
-    ["M9", 552.821, 300.000],
-    ["M9", 552.821, 305.000],
-    ["M9", 547.265, 295.000],
-    ["M9", 547.265, 300.000],
-    ["M9", 547.265, 305.000],
-]
-# End of bump feed points
+# The bumps' feed points follow the M9 straps of the layout that is signed
+# off: the top's build writes them from the final DEF with
+# scripts/bump_sources.py into the part that this file includes.
 
 # ======================================================================
 # Faults
