@@ -2327,6 +2327,76 @@ module bex_tb;
     join
   endtask
 
+  // Reads with rst_core_n low and clk_core stopped, then STATUS polled from
+  // the start of clk_core until in_ready rises. A polled read is held to
+  // 00000100 only if in_ready is still low when it returns, a fabric cycle
+  // after its data was taken, and the read that meets the rise may find
+  // bit 8 either way.
+  task automatic status_in_reset(input string where);
+    logic [11:0] addresses [7];
+    logic [31:0] wanted;
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    int          faults;
+    int          judged;
+    bit          wrong;
+    string       expected;
+    string       moment;
+    longint      start;
+
+    faults = 0;
+
+    // Core clock stopped
+    moment = "with clk_core stopped";
+    addresses = '{REG_ID, REG_STATUS, REG_OVERFLOW0, REG_STATUS, REG_OVERFLOW0, REG_STATUS, REG_OVERFLOW0};
+    foreach (addresses[i]) begin
+      case (addresses[i])
+        REG_ID:     wanted = ID_VALUE;
+        REG_STATUS: wanted = 32'h0000_0100;
+        default:    wanted = 32'h0;
+      endcase
+      ahb_transfer(1'b0, addresses[i], 32'h0, 3'd2, value, error, waits);
+      if ((value !== wanted || error || waits != 0) && faults < 4) begin
+        faults++;
+        fail($sformatf("status_in_reset, %s: %03h reads %08h (hresp %b, %0d waits) %s, expected %08h",
+                       where, addresses[i], value, error, waits, moment, wanted));
+      end
+    end
+
+    // Clock start and core release
+    start = core_edges;
+    judged = 0;
+    fork
+      begin
+        core_clock_stopped = 1'b0;
+        wait_core(16);
+        core_reset_release();
+        wait_in_ready();
+      end
+      while (core_resetting) begin
+        ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'd2, value, error, waits);
+        if (core_resetting) begin
+          judged++;
+          wrong = value !== 32'h0000_0100;
+          expected = "00000100";
+        end
+        else begin
+          wrong = (value & ~32'h0000_0100) !== 32'h0;
+          expected = "00000100 or 00000000";
+        end
+        if ((wrong || error || waits != 0) && faults < 4) begin
+          faults++;
+          moment = $sformatf("%0d cycles after clk_core started", core_edges - start);
+          fail($sformatf("status_in_reset, %s: %03h reads %08h (hresp %b, %0d waits) %s, expected %s",
+                         where, REG_STATUS, value, error, waits, moment, expected));
+        end
+      end
+    join
+    if (judged == 0)
+      fail($sformatf("status_in_reset, %s: no STATUS read ended before in_ready rose", where));
+  endtask
+
   task automatic test_powerup_bus();
     longint start;
     logic [31:0] value;
@@ -2353,11 +2423,8 @@ module bex_tb;
     if ($isunknown({ahb_hreadyout, ahb_hresp}))
       finish_bench();
 
-    // The core clock starts, and then the core reset ends
-    core_clock_stopped = 1'b0;
-    wait_core(16);
-    core_reset_release();
-    wait_in_ready();
+    // STATUS in the core reset, through the clock start and the release
+    status_in_reset("power-up");
     wait_fabric(4);
     ahb_read(REG_STATUS, value);
     if (value !== 32'h0)
@@ -2377,10 +2444,7 @@ module bex_tb;
     take_phase_in_reset(REG_CTRL, 32'h1);
     bus_after_both_resets("core clock stopped", start);
     ahb_expect(REG_CTRL, 32'h1, 32'h0);
-    core_clock_stopped = 1'b0;
-    wait_core(16);
-    core_reset_release();
-    wait_in_ready();
+    status_in_reset("core clock stopped");
     check_status();
   endtask
 
