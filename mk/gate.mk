@@ -34,12 +34,13 @@ GATE_ONE_STATUS   ?= 51
 GATE_ECO_LEVEL    ?= $(TOP_ECO_LEVEL)
 
 .PHONY: gate gate-lane gate-top gate-scan-lane gate-scan-lane-bad gate-scan-top gate-scan-top-bad \
-        gate-bist-top gate-bist-top-fault gate-bist-top-bad gate-bist-top-all gate-bist-top-all-bad
+        gate-bist-top gate-bist-top-fault gate-bist-top-bad gate-bist-top-all gate-bist-top-all-bad \
+        gate-status gate-status-base
 
 gate: gate-lane gate-top
 gate-lane: gate-scan-lane gate-scan-lane-bad
 gate-top: gate-scan-top gate-scan-top-bad gate-bist-top gate-bist-top-fault gate-bist-top-bad \
-          gate-bist-top-all gate-bist-top-all-bad
+          gate-bist-top-all gate-bist-top-all-bad gate-status gate-status-base
 
 # ======================================================================
 # Simulation copies and vectors
@@ -165,3 +166,34 @@ gate-bist-top-all-bad: $(GATE)/top/netlist.v $(GATE)/lane/netlist.v
 	$(call gate_judge,$(GATE)/all-bad/run.log,BIST FAIL: 69 errors)
 	! grep -q "BIST_STATUS bit $(GATE_ONE_STATUS) is" $(GATE)/all-bad/run.log
 	echo "gate-bist-top-all-bad: one planted macro fails the check at the other 69 bits, as it must"
+
+# ======================================================================
+# STATUS in the core reset
+# ======================================================================
+# The bench's powerup_bus run on the final netlists, which read STATUS[8]
+# with clk_core stopped. The routed base, at its own ECO level, lacks the
+# metal-only change and must fail the same run.
+GATE_BASE_NETLIST ?= $(BUILD)/top/base/6_final.v
+GATE_BENCH_MACROS  = rtl/bex_pkg.sv $(sort $(wildcard rtl/macros/*.sv))
+
+$(GATE)/base/netlist.v: $(GATE_BASE_NETLIST) scripts/scan_flush.py
+	mkdir -p $(@D)
+	python3 scripts/scan_flush.py netlist $< $@
+
+# $(call gate_bench_files,LEVEL,NETLISTS,OUT)
+gate_bench_files = { echo "+define+BEX_ECO_LEVEL=$(1)"; for file in $(GATE_BENCH_MACROS) $(2); do echo $$file; done; \
+                     cat tb/bench.f; for file in $(GATE_CELL_MODELS); do echo "-v $$file"; done; } > $(3)
+
+gate-status: $(GATE)/top/netlist.v $(GATE)/lane/netlist.v
+	mkdir -p $(GATE)/status
+	$(call gate_bench_files,$(GATE_ECO_LEVEL),$(GATE)/top/netlist.v $(GATE)/lane/netlist.v,$(GATE)/status/files.f)
+	$(call gate_run,$(GATE)/status,bex_tb,+test=powerup_bus)
+	$(call gate_judge,$(GATE)/status/run.log,^BENCH PASS)
+
+gate-status-base: $(GATE)/base/netlist.v $(GATE)/lane/netlist.v
+	mkdir -p $(GATE)/status-base
+	$(call gate_bench_files,$(TOP_BASE_LEVEL),$(GATE)/base/netlist.v $(GATE)/lane/netlist.v,$(GATE)/status-base/files.f)
+	$(call gate_run,$(GATE)/status-base,bex_tb,+test=powerup_bus)
+	$(call gate_judge,$(GATE)/status-base/run.log,^BENCH FAIL)
+	$(call gate_judge,$(GATE)/status-base/run.log,status_in_reset$(comma) core clock stopped: 014 reads 00000000)
+	echo "gate-status-base: the base without the change fails the STATUS check, as it must"
