@@ -1206,7 +1206,10 @@ listed below. The lane is tested where it stands, by the top's testbench.
                            access in the first cycle after it ends (the TAP's with ``tck``
                            stopped), then a core reset pulse wholly between two edges
    ``+test=ahb``           power-up with ``clk_core`` stopped and a read in the first fabric
-                           cycle, registers, ERROR cases, address phases during a fabric
+                           cycle, ``STATUS`` and ``OVERFLOW0`` read with the core reset pin
+                           asserted and ``clk_core`` stopped and polled until ``in_ready``
+                           rises (``+test=powerup_bus`` alone), registers, ERROR cases,
+                           address phases during a fabric
                            reset, then every macro model failing, and BIST must set all 70
                            fail bits (``+macro_fault=all``)
    ``+test=tap_bist``      TAP instructions, BIST run and status, functional traffic after
