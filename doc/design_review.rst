@@ -81,8 +81,8 @@ the ports in the interface specification.
        about 405 ps of LVT logic.                              SLVT on the path.                              views derated 10%, level 5 to 8 paths    with typical-only macro views (run
                                                                                                                                                        lane-05-signoff)
 
-   R9  With VDD and VSS alternating on one bump grid  serious  Every bump on one 50 um grid, the rails        IR drop of the routed top with sources   pass: VDD 0.83%, VSS 1.03% (run
-       fed at single points, the top alone drops 3.7           alternating, each fed as points on the M9      at the bump sites                        release-1.5)
+   R9  With VDD and VSS alternating on one bump grid  serious  Every bump on one 50 um grid, the rails        IR drop of the routed top with sources   pass: VDD 0.97%, VSS 1.04% (run
+       fed at single points, the top alone drops 3.7           alternating, each fed as points on the M9      at the bump sites                        release-1.6)
        to 5.1%.                                                straps under its 16 um pad. Drop split 0.4%
                                                                lane and 2.0% top.
 

@@ -41,3 +41,5 @@ lane,release-1.4,5656ea5,sign-off,6.3,0.0,7.0,0,0,20879
 top,release-1.4,5656ea5,sign-off,0.0,0.0,8.7,0,0,9221
 lane,release-1.5,12d4028,sign-off,1.5,0.0,5.0,0,0,20797
 top,release-1.5,12d4028,sign-off,0.0,0.0,9.2,0,0,9425
+lane,release-1.6,e67a9bc,sign-off,1.5,0.0,5.0,0,0,20797
+top,release-1.6,e67a9bc,sign-off,0.0,0.0,9.2,0,0,9425

@@ -24,6 +24,6 @@ bex_top,max_delays_ns,19.501
 bex_top,period_ns,0.667
 bex_top,power_mw,323.453
 bex_top,setup_slack_ns,0
-bex_top,synth_cells,42971
+bex_top,synth_cells,43539
 bex_top,timed_endpoints,123217
-bex_top,wire_length_um,763228
+bex_top,wire_length_um,763264
