@@ -227,5 +227,6 @@ SHA-256 match ``manifest.tsv`` (SHA-256 of the manifest 9f81da07873bb3ac...).
   its fault cap of four can hide a polled fault behind clock-stopped ones.
 - Survivors lane 1, 6, 11 and top 7 stay; the top's lockup latches still
   borrow in func and bist at SS, within their windows.
-- CI was not run on a clean clone in this session; the continuous
-  integration of the landing runs it.
+- ``.ci/run`` passed on a second clean clone of commit ce19e47, with an
+  empty build folder and HOME unset, in 53 minutes (20:46 to 21:39 on
+  this machine, beside no other run).

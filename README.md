@@ -44,6 +44,10 @@ development build (run release-1.6):
     SIGNOFF PASS bex_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS bex_top: 32 passed; not applicable: antenna, rebuilt
 
+`.ci/run` (`make ci`) passed on another clean clone of commit ce19e47
+with an empty build folder and no HOME, in 53 minutes on this machine
+(run release-1.6).
+
 The project's own scripts pass on those layouts, with one listed miss in
 `signoff/pending`: the lane starts at 63.5% of its core against the 63%
 of the requirements (`make check-utilization`), since synthesis of the
@@ -205,8 +209,6 @@ Open:
 - The top drop of release 1.5 in its record (0.83% VDD, 1.03% VSS) came
   from feed points that its commit did not hold; release 1.6 gives the
   drop of the committed flow (run release-1.6).
-- CI was not run on a clean clone for release 1.6 before landing; the
-  release clone ran the layout, sign-off and the project's checks.
 
 ## Building
 
